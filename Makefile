@@ -170,15 +170,17 @@ clock-report: $(FLOW_OUT)/5_cts.odb
 	CLOCK_DB=$(FLOW_OUT)/5_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS)/clock_report.txt
 
 # routing and finishing targets
-.PHONY: global_route detail_route route finish
+.PHONY: global_route detail_route route eco finish spef views-handoff
 
 global_route: $(FLOW_OUT)/6_1_global_route.odb
 detail_route: $(FLOW_OUT)/6_2_detail_route.odb
 route: detail_route
+eco: $(FLOW_OUT)/6_3_eco.odb
 finish: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 
 # global route, timing repair and antennas
-GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS MACRO_INPUT_REACH \
+	MACRO_INPUT_BUFFER
 
 $(FLOW_OUT)/6_1_global_route.hash: $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) $(SDC_INPUTS) \
@@ -189,18 +191,57 @@ $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/6_1_global_route.hash
 
 # detailed route
 $(FLOW_OUT)/6_2_detail_route.hash: $(FLOW_OUT)/6_1_global_route.odb FORCE
-	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_1_global_route.odb flow/common.tcl \
-		flow/detail_route.tcl -- $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_1_global_route.odb flow/common.tcl flow/routing.tcl \
+		flow/detail_route.tcl -- $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS)
 
 $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/6_2_detail_route.hash
 	$(call run,6_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# timing and design-rule ECO on the extracted parasitics of the routed database
+ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \
+		$(FLOW_OUT)/6_2_detail_route_fast.spef $(SDC_INPUTS) flow/common.tcl flow/routing.tcl \
+		flow/eco.tcl -- $(call settings,$(ECO_SETTINGS))
+
+$(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco.hash
+	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
 # fill, final database, DEF and netlist
-$(FLOW_OUT)/6_final.hash: $(FLOW_OUT)/6_2_detail_route.odb FORCE
-	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb flow/common.tcl flow/finish.tcl
+$(FLOW_OUT)/6_final.hash: $(FLOW_OUT)/6_3_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_3_eco.odb flow/common.tcl flow/finish.tcl
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/6_final.hash
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
+# parasitics at the slow and fast corners, one session each
+RCX_RULES = $(foreach rules,max min,$(RCX_RULE_DIR)/rules.openrcx.sky130A.$(rules).calibre)
+
+define extract_rules
+$(FLOW_OUT)/$(1)_spef.hash: $(FLOW_OUT)/$(1).odb FORCE
+	@scripts/stage_hash.sh $$@ $(FLOW_OUT)/$(1).odb flow/common.tcl flow/extract.tcl $(RCX_RULES)
+
+$(FLOW_OUT)/$(1)_slow.spef $(FLOW_OUT)/$(1)_fast.spef &: $(FLOW_OUT)/$(1)_spef.hash
+	$$(call run,$(1)_spef_slow,EXTRACT_STAGE=$(1) EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$$(call run,$(1)_spef_fast,EXTRACT_STAGE=$(1) EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+endef
+$(eval $(call extract_rules,6_2_detail_route))
+$(eval $(call extract_rules,6_final))
+
+spef: $(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef
+
+# timing models at each corner and the abstract
+views-handoff: $(FLOW_OUT)/views/$(DESIGN)_slow.lib
+
+$(FLOW_OUT)/views_handoff.hash: $(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_slow.spef \
+		$(FLOW_OUT)/6_final_fast.spef $(SDC_INPUTS) flow/common.tcl flow/views.tcl
+
+$(FLOW_OUT)/views/$(DESIGN)_slow.lib $(FLOW_OUT)/views/$(DESIGN)_fast.lib $(FLOW_OUT)/views/$(DESIGN).lef &: \
+		$(FLOW_OUT)/views_handoff.hash
+	$(call run,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # GDS from the DEF with the kit's cell and SRAM layouts
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -1,7 +1,7 @@
 # Fill and final views
 source [file dirname [info script]]/common.tcl
 
-open_stage $out/6_2_detail_route.odb 0
+open_stage $out/6_3_eco.odb 0
 
 # fill any gap that a later edit left
 filler_placement -prefix FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4

@@ -65,6 +65,56 @@ foreach net [$block getNets] {
     }
 }
 puts "Moved [llength $moved] cells of nets across macros to the side channels"
+
+# Buffer every macro input whose driver lies further away than the reach, just outside the
+# macro edge next to the pin. The SRAM inputs have a gate area of 0.06 um2 in the run-time
+# LEF, so a long wire into one breaks the met4 side-area rule even with the most diode area
+# that the rule counts, and repair piled dozens of diodes into the channels for nothing.
+set reach [dbu $::env(MACRO_INPUT_REACH)]
+set edge_offset [dbu 4]
+set buffered 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            continue
+        }
+
+        # step out of the nearest macro edge
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+            [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set x [expr {[$box xMin] - $edge_offset}] }
+            1 { set x [expr {[$box xMax] + $edge_offset}] }
+            2 { set y [expr {[$box yMin] - $edge_offset}] }
+            3 { set y [expr {[$box yMax] + $edge_offset}] }
+        }
+        incr buffered
+        set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $::env(MACRO_INPUT_BUFFER) -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name macro_input_$buffered -net_name macro_input_$buffered
+    }
+}
+puts "Buffered $buffered macro inputs beside their pins"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -9,6 +9,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 WIRE_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULE_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -76,3 +77,14 @@ GPL_TIMING_DRIVEN = 0
 # routing layers
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
+
+# global route: macro inputs driven from further than the reach (um) get a buffer at the pin
+MACRO_INPUT_REACH = 100
+MACRO_INPUT_BUFFER = sky130_fd_sc_hd__buf_2
+
+# detailed route
+ANTENNA_ROUNDS = 3
+
+# ECO on the routed database: margins (ns) on the extracted slack
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.02

@@ -1,0 +1,55 @@
+# Shared detailed-route procedures
+
+# Fill the rows before routing, because decap cells added after routing can break spacing
+# to the wires. Plain fill takes the gaps of one and two sites, which no decap cell fits.
+proc fill_rows {} {
+    filler_placement -prefix FILLER_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+        sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+        sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    check_placement -verbose
+    connect_supplies
+}
+
+# Remove the fill and decap cells of fill_rows. The kit's merged LEF makes the decap cells
+# plain core cells, which remove_fillers keeps.
+proc remove_fill {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "Removed $removed fill and decap cells"
+}
+
+# Repair the antennas that the routed wires break. The rows are full, so the fill comes
+# out to make room for the diodes and goes back in before the router joins them.
+proc repair_routed_antennas {route_args} {
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+        incr rounds
+        puts "Antenna repair round $rounds"
+        remove_fill
+        repair_antennas
+        fill_rows
+        detailed_route {*}$route_args
+    }
+    puts "Antenna repair took $rounds rounds"
+    return $rounds
+}
+
+# Count the violations in a router's report.
+proc count_violations {report_file} {
+    set violations 0
+    if {[file exists $report_file]} {
+        set report [open $report_file]
+        foreach line [split [read $report] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
+        }
+        close $report
+    }
+    return $violations
+}
