@@ -1,5 +1,6 @@
 # Global route
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routing.tcl
 
 # Port budgets follow the built tree from here on.
 set ::clock_tree_built 1
@@ -151,21 +152,6 @@ set route [list global_route -congestion_report_file $congestion -verbose]
 if {[catch {tee -file $reports/global_route_usage.txt $route} message]} {
     save_stage $out/6_1_global_route-failed.odb
     error "global route failed, see $congestion: $message"
-}
-
-proc summarize_timing {channel title} {
-    puts $channel $title
-    foreach scene {slow fast} {
-        foreach min_max {max min} {
-            set corner [sta::find_scene $scene]
-            set worst [expr {[sta::worst_slack_scene $corner $min_max] * 1e9}]
-            set total [expr {[sta::total_negative_slack_scene_cmd $corner $min_max] * 1e9}]
-            set line [format "  %-4s %-5s worst slack %8.3f ns  total negative %9.3f ns" \
-                $scene [expr {$min_max eq "max" ? "setup" : "hold"}] $worst $total]
-            puts $channel $line
-            puts $line
-        }
-    }
 }
 
 set summary [open $reports/global_route_timing.txt w]

@@ -1,4 +1,4 @@
-# Shared detailed-route procedures
+# Shared routing procedures
 
 # Fill the rows before routing, because decap cells added after routing can break spacing
 # to the wires. Plain fill takes the gaps of one and two sites, which no decap cell fits.
@@ -52,4 +52,37 @@ proc count_violations {report_file} {
         close $report
     }
     return $violations
+}
+
+# Route, repair antennas, and record the violations and antennas left, under a report
+# prefix.
+proc route_and_repair {prefix} {
+    global reports
+    set route_args [list -output_drc $reports/${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+    detailed_route {*}$route_args
+    set rounds [repair_routed_antennas $route_args]
+
+    set violations [count_violations $reports/${prefix}_drc.rpt]
+    set count [open $reports/${prefix}_violations.txt w]
+    puts $count "router_violations $violations"
+    puts $count "antenna_rounds $rounds"
+    close $count
+    puts "Detailed route left $violations violations"
+    check_antennas -report_file $reports/${prefix}_antennas.txt
+}
+
+# Print and write the worst and total slack of each corner.
+proc summarize_timing {channel title} {
+    puts $channel $title
+    foreach scene {slow fast} {
+        foreach min_max {max min} {
+            set corner [sta::find_scene $scene]
+            set worst [expr {[sta::worst_slack_scene $corner $min_max] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $corner $min_max] * 1e9}]
+            set line [format "  %-4s %-5s worst slack %8.3f ns  total negative %9.3f ns" \
+                $scene [expr {$min_max eq "max" ? "setup" : "hold"}] $worst $total]
+            puts $channel $line
+            puts $line
+        }
+    }
 }
