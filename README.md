@@ -58,11 +58,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, and the clock controller and four-state simulations. It takes about 15 minutes on 15 cores.
+It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, and the clock controller and four-state simulations. It takes about 15 minutes on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement and the timing report), `make cts` and `make clock-report`, `make route` and `make finish` (in trial). Each stage writes its database under `build/flow/` and reruns only when the content of its inputs changes.
+The whole sign-off is:
 
-Tools the project needs, all found on the PATH: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with pytest, and KLayout's Python module for the layout picture. The PDK is sky130A with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the kit views of OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
+    make signoff
+
+It builds every stage to the GDS, extracts the parasitics and writes the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, both corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`: clock controller, four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, and the floorplan and scan check). Both parts run even when the other fails, and the target fails if either does. From a clean checkout it takes several hours on 15 cores.
+
+Stage targets: `make synth`, `make floorplan`, `make place` (through detailed placement and the timing report), `make cts` and `make clock-report`, `make global_route`, `make route`, `make eco`, `make finish` (fill, DEF, netlist and GDS), `make spef` and `make views-handoff`. Each stage writes its database under `build/flow/` and reruns only when the content of its inputs changes.
+
+| Hand-off view | File under `build/flow/` |
+|---|---|
+| Layout | `6_final.gds`, `6_final.def`, `6_final.odb` |
+| Netlist (no fill, decap or taps) | `6_final.v` |
+| Parasitics, slow (max RC) and fast (min RC) | `6_final_slow.spef`, `6_final_fast.spef` |
+| Timing models of the functional mode | `views/sumbawa_dbe_slow.lib`, `views/sumbawa_dbe_fast.lib` |
+| Abstract | `views/sumbawa_dbe.lef` |
+| Constraints | `constraints/func.sdc`, `shift.sdc`, `capture.sdc` in the repository |
+
+Tools the project needs, all found on the PATH: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with pytest, KLayout (the GDS) with its Python module (the pictures), and SymbiYosys for the proof of mutant 109 (`tests/cases/mutant109/prove.sh`). The PDK is sky130A with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the kit views of OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
