@@ -192,13 +192,15 @@ $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/6_1_global_route.hash
 # detailed route
 $(FLOW_OUT)/6_2_detail_route.hash: $(FLOW_OUT)/6_1_global_route.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_1_global_route.odb flow/common.tcl flow/routing.tcl \
-		flow/detail_route.tcl -- $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS)
+		flow/detail_route.tcl -- $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS \
+		EXTRA_ROUTE_PASSES)
 
 $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/6_2_detail_route.hash
 	$(call run,6_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # timing and design-rule ECO on the extracted parasitics of the routed database
-ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS EXTRA_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+	ECO_FILL_WINDOW
 
 $(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \

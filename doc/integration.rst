@@ -115,26 +115,35 @@ The statement of work limits the static drop within this block to 3% per rail, m
 Hand-off
 --------
 
-The Makefile builds the hand-off views from the routed database:
+``make finish spef views-handoff`` builds the hand-off views from the routed database, under ``build/flow/``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 30 56
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``6_final.gds``
      - the full layout, SRAM macros included
    * - LEF
+     - ``views/sumbawa_dbe.lef``
      - outline, pins and obstructions for placement and routing at the chip level
    * - Liberty
-     - timing model of the block at ss_100C_1v60 and ff_n40C_1v95
+     - ``views/sumbawa_dbe_slow.lib``, ``views/sumbawa_dbe_fast.lib``
+     - timing models of the functional mode at ss_100C_1v60 and ff_n40C_1v95
    * - netlist
-     - Verilog of the routed block, with the scan chains stitched
+     - ``6_final.v``
+     - Verilog of the routed block with the scan chains stitched, without fill, decap or taps
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``6_final_slow.spef``, ``6_final_fast.spef``
+     - parasitics with maximum and minimum RC
    * - SDC
-     - constraints of ``func``, ``shift`` and ``capture``
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - constraints of the three modes, in the repository
+
+Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow clock-to-output delays. The models are written with sharp input edges instead of the block's own driving cell, so you add the chip's drivers. The setup and hold figures at the input pins include the block's clock insertion delay of about 2 to 3 ns, so the chip must deliver data against the clock pin at the block's edge, not against the registers.
 
 The SRAM macros have typical-only Liberty views, so every timing figure through a macro, and the block's Liberty where it includes one, is an estimate.
 

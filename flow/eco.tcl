@@ -32,8 +32,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Lock the placed cells and the clock nets, so that only new and resized cells move.
-remove_fill
+# Lock the placed cells, fill included, and the clock nets, so that only new and resized
+# cells move.
 set locked [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -58,15 +58,48 @@ read_sdc $::env(SDC_FILE)
 repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Free the resized cells, which may now overlap their neighbours, and legalize. The
-# repair may have removed cells, so they are found again by name.
+# Free the new and resized cells, which may overlap their neighbours, and clear the fill
+# in a window around each, so that they legalize nearby and the rest of the fill stays.
+# The repair may have removed cells, so they are found again by name.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width [dbu $::env(ECO_FILL_WINDOW)]
+set windows [dict create]
+set moving 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $locked $name]
-            && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    if {[string match FILLER_* $name]} {
+        continue
+    }
+    if {![dict exists $before $name]
+            || [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
         $inst setPlacementStatus PLACED
+        incr moving
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $row_height}]
+        for {set near [expr {$row - 1}]} {$near <= $row + 1} {incr near} {
+            dict lappend windows $near [list [expr {$x - $half_width}] [expr {$x + $half_width}]]
+        }
     }
 }
+set cleared 0
+foreach inst [$block getInsts] {
+    if {![string match FILLER_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    if {![dict exists $windows $row]} {
+        continue
+    }
+    foreach window [dict get $windows $row] {
+        if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
+            odb::dbInst_destroy $inst
+            incr cleared
+            break
+        }
+    }
+}
+puts "Legalizing $moving new and resized cells in windows cleared of $cleared fill cells"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -115,7 +148,7 @@ puts $summary "Changed [dict size $changed] cells and stripped the wires of $str
 # congestion (GRT-0232) that the detailed route then clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# fill the rows, route the changed nets and repair their antennas
+# fill the windows, route the changed nets and repair their antennas
 fill_rows
 route_and_repair eco
 close $summary

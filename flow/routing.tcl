@@ -33,7 +33,7 @@ proc repair_routed_antennas {route_args} {
         remove_fill
         repair_antennas
         fill_rows
-        detailed_route {*}$route_args
+        route_with_access antenna $route_args
     }
     puts "Antenna repair took $rounds rounds"
     return $rounds
@@ -54,12 +54,52 @@ proc count_violations {report_file} {
     return $violations
 }
 
+# Route. On a routed database the router can stop on a pin that has lost its access point
+# (DRT-1231) on a net that no edit touched. Strip that pin's instance's nets and route again.
+proc route_with_access {prefix route_args} {
+    global reports
+    set log $reports/${prefix}_route.log
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        if {![catch {tee -file $log "detailed_route $route_args"} message]} {
+            return
+        }
+        set text [read [set channel [open $log]]]
+        close $channel
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+            error $message
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "$message: no instance $name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Stripped the nets of $name, whose pin $pin had no access point, and routing again"
+    }
+    error "detailed route stopped on pins without access points five times"
+}
+
 # Route, repair antennas, and record the violations and antennas left, under a report
 # prefix.
 proc route_and_repair {prefix} {
     global reports
     set route_args [list -output_drc $reports/${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-    detailed_route {*}$route_args
+    route_with_access $prefix $route_args
+
+    # Route again from where the router stopped while violations remain. On a routed
+    # database its passes can stall with a few hundred left, and a new start clears them.
+    for {set pass 1} {$pass <= $::env(EXTRA_ROUTE_PASSES)} {incr pass} {
+        set violations [count_violations $reports/${prefix}_drc.rpt]
+        if {$violations == 0} {
+            break
+        }
+        puts "Routing again from $violations violations, pass $pass"
+        route_with_access $prefix $route_args
+    }
     set rounds [repair_routed_antennas $route_args]
 
     set violations [count_violations $reports/${prefix}_drc.rpt]

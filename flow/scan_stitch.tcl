@@ -90,41 +90,81 @@ set count [llength $flops]
 puts "Found $count scan flops"
 
 # Order the flops domain by domain, each in a serpentine over columns of the band width, so
-# that a chain changes domain only where one domain ends, and cut the order into chains
-# whose lengths differ by one flop at most.
+# that a chain changes domain only where one domain ends.
 set order [lsort -integer -index 0 [lsort -integer -index 1 \
     [lsort -integer -index 2 [lsort -integer -index 3 $flops]]]]
-set chain_lists {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-    lappend chain_lists [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
-}
 
-# Keep a synchronizer's first stage off the end of a chain by swapping it with the nearest
-# earlier flop of its domain that is not one.
-set swapped 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set elements [lindex $chain_lists $chain]
-    set last [expr {[llength $elements] - 1}]
-    set tail [lindex $elements $last]
-    if {![first_stage [[lindex $tail 4] getName]]} {
+# Keep each synchronizer's first stage straight ahead of its second in the chain, so that
+# the first stage feeds one flop of its own clock and nothing else in shift mode too.
+set scan_flops [dict create]
+foreach element $order {
+    dict set scan_flops [[lindex $element 4] getName] $element
+}
+set second_of [dict create]
+foreach element $order {
+    set inst [lindex $element 4]
+    if {![first_stage [$inst getName]]} {
         continue
     }
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        set element [lindex $elements $index]
-        if {[lindex $element 5] eq [lindex $tail 5] && ![first_stage [[lindex $element 4] getName]]} {
-            lset elements $last $element
-            lset elements $index $tail
-            incr swapped
-            break
+    set second ""
+    foreach iterm [[pin_net $inst Q] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $scan_flops [$load getName]]} {
+            set second [$load getName]
         }
     }
-    if {$index < 0} {
-        error "chain $chain can only end on a synchronizer's first stage"
+    if {$second eq ""} {
+        error "synchronizer first stage [$inst getName] drives no scan flop's D"
     }
-    lset chain_lists $chain $elements
+    dict set second_of [$inst getName] $second
+}
+set seconds [dict values $second_of]
+set units {}
+foreach element $order {
+    set name [[lindex $element 4] getName]
+    if {$name in $seconds} {
+        continue
+    }
+    if {[dict exists $second_of $name]} {
+        lappend units [list $element [dict get $scan_flops [dict get $second_of $name]]]
+    } else {
+        lappend units [list $element]
+    }
+}
+puts "Ordered [llength $units] units, [dict size $second_of] of them synchronizer pairs"
+
+# Cut the order into chains whose lengths differ by one flop at most. Where a pair would
+# straddle the cut, the next single flop of the same domain takes its place.
+set chain_lists {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set elements {}
+    while {[llength $elements] < $length} {
+        set unit [lindex $units 0]
+        if {[llength $elements] + [llength $unit] > $length} {
+            set domain [lindex $unit 0 5]
+            set pick -1
+            for {set index 1} {$index < [llength $units]} {incr index} {
+                set other [lindex $units $index]
+                if {[llength $other] == 1 && [lindex $other 0 5] eq $domain} {
+                    set pick $index
+                    break
+                }
+            }
+            if {$pick < 0} {
+                error "chain $chain: no single flop of $domain to finish the chain"
+            }
+            set unit [lindex $units $pick]
+            set units [lreplace $units $pick $pick]
+        } else {
+            set units [lrange $units 1 end]
+        }
+        lappend elements {*}$unit
+    }
+    lappend chain_lists $elements
+}
+if {[llength $units] > 0} {
+    error "[llength $units] units left after cutting the chains"
 }
 
 proc output_net {inst pin} {
@@ -225,8 +265,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr lockups $chain_lockups
 }
 close $record
-puts "Stitched $count flops into $chains chains with $lockups lockup latches,\
-    $swapped chain ends moved off synchronizer first stages"
+puts "Stitched $count flops into $chains chains with $lockups lockup latches"
 
 connect_supplies
 save_stage $out/4_2_scan_stitch.odb

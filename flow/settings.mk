@@ -82,9 +82,12 @@ MAX_ROUTING_LAYER = met4
 MACRO_INPUT_REACH = 100
 MACRO_INPUT_BUFFER = sky130_fd_sc_hd__buf_2
 
-# detailed route
+# detailed route: antenna repair rounds and router restarts while violations remain
 ANTENNA_ROUNDS = 3
+EXTRA_ROUTE_PASSES = 2
 
 # ECO on the routed database: margins (ns) on the extracted slack
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.02
+# half width (um) of the fill cleared around each new or resized cell
+ECO_FILL_WINDOW = 10

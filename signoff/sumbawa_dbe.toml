@@ -118,6 +118,17 @@ reason = "the SRAM view limits address and mask transitions to 0.04 ns, which no
 [timing]
 max_slew_ns = 1.5
 
+# Structures that the netlist holds on purpose
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes from one clock domain to the next, on the launching clock's low phase"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register file ignores address bits [1:0] of its byte addresses (interface specification, Registers)"
+
 # Crossings between clk_sub and the clk_samp and aclk domains. A name ends in * to take
 # the register by its instance, whichever suffix synthesis gives it.
 [[crossing]]
