@@ -96,6 +96,39 @@ foreach {controller port} $controllers {
         [llength $members] $dx $dy $port]
 }
 
+# Clock each controller's own registers through a clock buffer, so that no port drives a
+# register without a tree between. The clock gate stays on the pin itself.
+foreach {controller port} $controllers {
+    set pin_net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$pin_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
+            lappend loads $iterm
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [centre_of [[$iterm getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_2] \
+        ${controller}_register_clock_buffer]
+    set net [odb::dbNet_create $block ${controller}_register_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [dbu [expr {$sum_x / [llength $loads]}]] [dbu [expr {$sum_y / [llength $loads]}]]
+    $buffer setPlacementStatus PLACED
+    puts "Clocked [llength $loads] registers of $controller through [$buffer getName]"
+}
+
 # keep trunk cells out of the macros and their halos
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -575,11 +608,11 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "Removed $removed upper leaf tree buffers, kept them in [llength $held] taps"
 
 # Split each leaf buffer whose registers see an edge slower than leaf_slew at the slow
-# corner into two, one for each half of its registers. 0.2 ns there is about 0.15 ns at the
-# typical corner.
-set leaf_slew 0.20
+# corner into two, one for each half of its registers. With 0.2 ns here, 20 clock pins of
+# the routed design saw up to 0.19 ns at the typical corner, over the 0.15 ns allowed.
+set leaf_slew 0.15
 set split 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set slow_leaves {}
     foreach inst [$block getInsts] {
