@@ -129,6 +129,29 @@ foreach {controller port} $controllers {
     puts "Clocked [llength $loads] registers of $controller through [$buffer getName]"
 }
 
+# Buffer each functional clock pin, which meets the clock gate and the select of its
+# controller as well as the register buffer.
+foreach {controller port} $controllers {
+    set bterm [$block findBTerm $port]
+    set pin_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] ${port}_port_buffer]
+    set net [odb::dbNet_create $block ${port}_buffered]
+    $net setSigType CLOCK
+    foreach iterm [$pin_net getITerms] {
+        set inst [$iterm getInst]
+        set untouched [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $untouched
+    }
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    lassign [centre_of [[lindex [$bterm getBPins] 0] getBBox]] port_x port_y
+    $buffer setLocation [dbu $port_x] [expr {[$core yMin] + [dbu 5]}]
+    $buffer setPlacementStatus PLACED
+}
+
 # keep trunk cells out of the macros and their halos
 set macro_boxes {}
 foreach inst [$block getInsts] {

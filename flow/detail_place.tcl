@@ -8,8 +8,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # Free the test pins that the functional constraints hold constant, because the repair
-# skips constant nets and would leave the scan enable unbuffered on thousands of flops.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# skips constant nets and would leave the scan enable unbuffered on thousands of flops,
+# and buffer_ports would leave the scan inputs without a port buffer.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 
 # buffer the ports and repair slew, capacitance and fanout
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
@@ -20,7 +21,7 @@ repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 # Repair setup in functional mode before the tree, where sizing and buffering still move
 # freely. The paths from the active coefficients into the separator start on flops with
 # twenty loads, which repair_design leaves alone because their slews meet the limit.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 estimate_parasitics -placement
 repair_timing -setup -verbose -repair_tns 100
 

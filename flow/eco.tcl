@@ -53,7 +53,7 @@ foreach net [$block getNets] {
 # as in the earlier stages, because the repair skips nets that case analysis holds.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-repair_design
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -151,6 +151,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # fill the windows, route the changed nets and repair their antennas
 fill_rows
 route_and_repair eco
-close $summary
 
-save_stage $out/6_3_eco.odb
+# Keep the routed database from before the ECO if the router left violations, since
+# shorts and opens cost more than the misses that the ECO repairs.
+set violations [count_violations $reports/eco_drc.rpt]
+if {$violations > 0} {
+    puts $summary "Rejected: the route left $violations violations, so the stage keeps the database before the ECO"
+    puts "ECO rejected with $violations router violations"
+    close $summary
+    file copy -force $out/6_2_detail_route.odb $out/6_3_eco.odb
+} else {
+    puts $summary "Applied"
+    close $summary
+    save_stage $out/6_3_eco.odb
+}

@@ -89,5 +89,7 @@ EXTRA_ROUTE_PASSES = 2
 # ECO on the routed database: margins (ns) on the extracted slack
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.02
+# margin (%) on slew and capacitance limits, for the gap between own and sign-off extraction
+ECO_DESIGN_MARGIN = 10
 # half width (um) of the fill cleared around each new or resized cell
 ECO_FILL_WINDOW = 10
