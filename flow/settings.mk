@@ -16,8 +16,10 @@ FAST_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-# cells never used by synthesis or repair
-DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# Cells never used by synthesis or repair. and2_0 beside o21ai_0, a311oi_1 or a decap cell
+# broke npc.2 in 22 places of the first routed layout.
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__and2_0
 
 # Map registers only to flops whose scan twin has the same pins plus SCD and SCE, and keep
 # delay cells for hold repair.
