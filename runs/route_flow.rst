@@ -81,7 +81,10 @@ The whole run passed lock, design, size, bench, coverage, mutants, sdc, constrai
      - the three clock pins and the scan inputs met logic with no buffer, and one pin was 0.33 fF over its capacitance limit
      - a ``clkbuf_4`` at each clock pin, the scan inputs freed for ``buffer_ports``, and 10% margins in the ECO's repair
    * - routing, lvs, parasitics
-     - the 12 trunk nets that the ECO's route left open
+     - the 12 trunk nets that the ECO's route left open, with 28 minimum-area violations on met3 and met4
      - the ECO's fallback above
+   * - drc
+     - the same 18 met3 and 10 met4 minimum-area violations, and npc.2 in 22 places, each an ``and2_0`` beside an ``o21ai_0``, an ``a311oi_1`` or a decap cell
+     - ``and2_0`` (the area of ``and2_1``) is kept out of synthesis and repair
 
-The deck (drc) had not finished when these fixes were committed.
+The whole run took 48 minutes, about 40 of them in the deck. The deck treats the SRAM macros as black boxes and did not check density.
