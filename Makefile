@@ -200,7 +200,7 @@ $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/6_2_detail_route.hash
 
 # timing and design-rule ECO on the extracted parasitics of the routed database
 ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS EXTRA_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-	ECO_FILL_WINDOW
+	ECO_DESIGN_MARGIN ECO_FILL_WINDOW ECO_ROUTE_ITERATIONS
 
 $(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \

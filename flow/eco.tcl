@@ -49,6 +49,24 @@ foreach net [$block getNets] {
     }
 }
 
+# Hold the nets into asynchronous reset and set pins. In both routed runs before this one,
+# repair rebuffered a reset net, and the router then found no access point on a reset pin
+# of an untouched flop (DRT-1231) and did not recover.
+set reset_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+            $net setDoNotTouch 1
+            lappend reset_nets $net
+            break
+        }
+    }
+}
+puts "Holding [llength $reset_nets] reset nets"
+
 # Repair design rules, then setup and hold. The test pins are freed for the design rules
 # as in the earlier stages, because the repair skips nets that case analysis holds.
 global_route -start_incremental
@@ -110,7 +128,7 @@ foreach inst [$block getInsts] {
 
 # Take the padding off again, since the fill before this ECO already abuts the tie cells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach net $clock_nets {
+foreach net [concat $clock_nets $reset_nets] {
     $net setDoNotTouch 0
 }
 
@@ -150,7 +168,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # fill the windows, route the changed nets and repair their antennas
 fill_rows
-route_and_repair eco
+# Give the router a bounded number of iterations and no restart, because a route that has
+# not converged by then is rejected below.
+route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] 0
 
 # Keep the routed database from before the ECO if the router left violations, since
 # shorts and opens cost more than the misses that the ECO repairs.

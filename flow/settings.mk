@@ -95,3 +95,5 @@ ECO_HOLD_MARGIN = 0.02
 ECO_DESIGN_MARGIN = 10
 # half width (um) of the fill cleared around each new or resized cell
 ECO_FILL_WINDOW = 10
+# router iterations of the ECO, after which a route with violations is rejected
+ECO_ROUTE_ITERATIONS = 20
