@@ -114,7 +114,7 @@ foreach {controller port} $controllers {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_2] \
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] \
         ${controller}_register_clock_buffer]
     set net [odb::dbNet_create $block ${controller}_register_clock]
     $net setSigType CLOCK
