@@ -180,7 +180,7 @@ finish: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 
 # global route, timing repair and antennas
 GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS MACRO_INPUT_REACH \
-	MACRO_INPUT_BUFFER
+	MACRO_INPUT_BUFFER ROUTE_DESIGN_MARGIN
 
 $(FLOW_OUT)/6_1_global_route.hash: $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) $(SDC_INPUTS) \

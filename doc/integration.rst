@@ -1,7 +1,7 @@
 Sumbawa-DBE integration notes
 =============================
 
-Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its core is planned at about 3,070 x 1,535 um, and the LEF of the hand-off gives the final outline. Every signal pin is on the south long edge except the test pins, which are on the west edge. The ports, registers and the behaviour at each reset are specified in the interface specification.
+Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its core is 2,983.56 x 1,490.56 um inside a die of 3,003.80 x 1,512.32 um, and the LEF of the hand-off gives the outline with the pins. Every signal pin is on the south long edge except the test pins, which are on the west edge. The ports, registers and the behaviour at each reset are specified in the interface specification.
 
 Pins
 ----
@@ -106,7 +106,7 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shift
 Supply
 ------
 
-The block has one power and one ground net, ``VDD`` and ``VSS``, brought out as met5 pins at both ends of every met5 strap on the west and east edges. The met5 straps are horizontal, and the chip's met5 straps must join them at both edges. The block's own grid is designed for feeding at both ends. Fed from one edge only, its drop along met5 would be about four times larger.
+The block has one power and one ground net, ``VPWR`` and ``VGND``, brought out as pins on its horizontal met5 straps (the grid of ``pdngen`` with ``-pins met5``). The chip's grid must join every strap at both the west and east edges. The block's own grid is designed for feeding at both ends. Fed from one edge only, its drop along met5 would be about four times larger.
 
 The planned load is about 108 mW per block (68 mW of SRAM macros and 40 mW of logic), 60 mA at 1.8 V, and so about 480 mA for eight copies. These are estimates until the power is computed from the workload run on the routed design.
 

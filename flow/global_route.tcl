@@ -179,10 +179,11 @@ hold_clock_nets 1
 
 # Repair slew, capacitance and fanout on the routed lengths, which detour around the macros
 # where placement saw straight lines. The test pins are freed as in the tree stage, because
-# the repair skips nets that case analysis holds constant.
+# the repair skips nets that case analysis holds constant. The margin covers the gap to the
+# extracted layout, where 49 pins were still up to 24% over their slew limit.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-repair_design
+repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_DESIGN_MARGIN)
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 
@@ -203,7 +204,7 @@ hold_clock_nets 1
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-repair_design
+repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_DESIGN_MARGIN)
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_diodes.rpt

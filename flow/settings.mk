@@ -83,6 +83,8 @@ MAX_ROUTING_LAYER = met4
 # global route: macro inputs driven from further than the reach (um) get a buffer at the pin
 MACRO_INPUT_REACH = 100
 MACRO_INPUT_BUFFER = sky130_fd_sc_hd__buf_2
+# margin (%) on slew and capacitance limits in the repair at global route
+ROUTE_DESIGN_MARGIN = 25
 
 # detailed route: antenna repair rounds and router restarts while violations remain
 ANTENNA_ROUNDS = 3
