@@ -60,3 +60,21 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, 34 antenna nets
      - not recorded
+   * - ``route_flow.rst``
+     - ecd3582 to b73e9d2 (development build)
+     - detailed route, ECO, whole sign-off
+     - +0.291 ns (extracted, before the ECO)
+     - 0 ns
+     - +0.042 ns
+     - 0
+     - 0 router violations before the ECO; 212 after it
+     - 425,500 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``
+     - fae96df (clean checkout)
+     - GDS, whole sign-off, own checks
+     - +0.349 ns (sign-off)
+     - 0 ns
+     - +0.003 ns (shift), +0.046 ns (func)
+     - 0
+     - 0 router violations; deck: npc.2 in 22 places
+     - 426,010 um\ :sup:`2` placed (sign-off figure)

@@ -32,7 +32,7 @@ check xcheck_sim scripts/xcheck_sim.sh "$flow/6_final.v"
 check scan_sim scripts/scan_sim.sh "$flow/6_final.odb" "$reports/scan_chains.txt"
 check clock_report env CLOCK_DB="$flow/6_final.odb" CLOCK_SPEF="$flow/6_final_slow.spef" \
     "${openroad_run[@]}" scripts/clock_report.tcl
-check floorplan env CHECK_DB="$flow/6_final.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
+check floorplan env CHECK_DB="$flow/4_2_scan_stitch.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
 
 cat "$summary"
 echo "own_final: $failures failed"

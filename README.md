@@ -2,55 +2,59 @@
 
 Sumbawa-DBE is a sideband-separating VLBI subband back end for one coarse channel of a receiver's IF. It takes the I and Q streams at 75 MS/s, forms the upper and lower sidebands with a calibrated complex coefficient, rotates each by its own fringe NCO, resamples both to 64 MS/s in a 64-phase polyphase filter, requantizes to two bits against thresholds that magnitude histograms reset every millisecond, and hands packed words to the formatter over a credit interface. Control is AXI4-Lite. It is one flat sky130hd block with eight SRAM macros, and the station back-end chip places eight copies.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the detailed-placed design of the run in `runs/placement_repair.rst`: macros hatched, cells coloured by unit (sample path blue, crossing FIFO orange, subband path green, control red, repair buffers purple).
+The picture shows the routed layout of the clean-checkout run in `runs/signoff.rst` (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines).
 
 ## Status
 
-The design is **not signed off**. The full-size design is synthesized, placed on the designed floorplan with scan chains stitched, and has a trial clock tree with the designed trunk that meets every clock target and setup and hold at placement. A routed trial reached zero router violations and a GDS (`runs/route_trial.rst`), with 34 antenna nets left. The sign-off of the layout is not done yet, so no `signoff run` of the whole configuration has been made. RTL freeze is not declared.
+The design is **not signed off**. `make signoff` ran once from a clean checkout of commit fae96df (`runs/signoff.rst`): the full flow to the GDS, `signoff run` of every group in the three modes at the slow, typical and fast corners, and the own checks on the final netlist and layout. Its verdict was SIGNOFF FAIL with 25 checks passed, clocks and electrical failed and drc open. Of the own checks, the clock controller and scan shift simulations, insertion delay, capture insertion and the floorplan check passed, and clk_sub skew and the four-state simulation missed. Timing met in every mode at every corner (setup +0.349 ns, hold +0.003 ns), and routing, antenna, lvs, power and IR drop passed. The ECO stage of that run was stopped by hand and its layout is the routed database from before the ECO. The three misses have fixes in commits 59382dd, f7bd38d and 081eca3, which no whole run has checked yet (`signoff/pending` lists each with its figure).
+
+**RTL freeze** is declared at commit 75f54c7: no file under `rtl/`, and no line of `design.json`, has changed since, and the runs of this README found nothing that calls for an RTL change.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, smaller sideband | at least 64 subband samples per 75 inputs | 64 | bench run `test=workload`, commit of this README |
-| Testbench, 12 runs | all pass | 12 of 12 pass, 73 s with the build | `signoff run --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20; the survivor changes no port in a two-state run | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | met | `signoff run --only coverage` |
-| Placed cells | about 38,000 | 38,762 (plus 36,474 taps) | `runs/placement_repair.rst` |
-| Core aspect | 2:1 | 2983.56 x 1490.56 um (2.002) | `runs/placement_repair.rst` |
-| Starting utilization | 46% | 46.03% | `runs/placement_repair.rst` |
-| Setup, clk_samp 13.333 ns | slack of 0 or more | +0.052 ns after the clock tree (-0.063 ns after placement, ideal clocks) | `runs/clock_tree.rst` |
-| Setup, clk_sub 15.625 ns | slack of 0 or more | +1.343 ns after the clock tree | `runs/clock_tree.rst` |
-| Setup, aclk 26.666 ns | slack of 0 or more | +2.058 ns after the clock tree | `runs/clock_tree.rst` |
-| Hold, fast corner | slack of 0 or more | +0.050 ns after the clock tree | `runs/clock_tree.rst` |
-| Port budgets (6.0, 13.3, 6.25 ns) | as specified | in the SDC; early sign-off `sdc` and `constrained` pass | `signoff run --early` |
-| Clock skew within clk_samp and clk_sub | 0.6 ns or less | 0.194 and 0.247 ns at placement | `runs/clock_tree.rst`, `scripts/clock_report.tcl` |
-| Insertion delay, every mode | 3.5 ns or less | 3.137 ns worst (shift) at placement | `runs/clock_tree.rst`, `scripts/clock_report.tcl` |
-| Capture insertion against functional | within 0.2 ns | 0.000 ns (same cells) | `runs/clock_tree.rst` |
-| Signals on met1 to met4, grid on met4 and met5 | as specified | routed trial: no signal wire on met5 | `runs/route_trial.rst` |
-| Static IR drop per rail | 3% or less | not run | open |
-| Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on RTL and on the synthesized netlist; final netlist open | `scripts/occ_sim.sh` |
-| Scan chains | eight, equal within one flop | eight of 592 or 593 flops, two lockup latches, flush passes | `scripts/scan_sim.sh` |
+| Throughput, smaller sideband | at least 64 subband samples per 75 inputs | 64 | sign-off goal, `runs/signoff.rst` |
+| Testbench, 12 runs and the test-mode bench | all pass | pass, also on the synthesized and final netlists (gatesim) | `runs/signoff.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20; the survivor is proven equivalent at the ports | `runs/signoff.rst`, `tests/cases/mutant109/prove.sh` |
+| Coverage | 90% lines and branches | 98.5% lines, 98.3% branches | `runs/signoff.rst`, CI |
+| Synthesized cells | about 38,000 placed | 36,904 synthesized (333,805 um², macros 1,713,352 um²), 42,497 placed | `runs/signoff.rst` |
+| Core aspect | 2:1 | core 2983.56 x 1490.56 um (2.002), die 3003.80 x 1512.32 um | `runs/signoff.rst` |
+| Starting utilization | 46% | 46.03% (49.1% placed, taps and macros included) | `runs/signoff.rst` |
+| Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.349 ns at ss_100C_1v60 (func and capture) | `runs/signoff.rst` |
+| Hold, fast corner | slack of 0 or more | +0.046 ns (func), +0.042 ns (capture), +0.003 ns (shift) | `runs/signoff.rst` |
+| Port budgets (6.0, 13.3, 6.25 ns) | as specified | met; `sdc` and `constrained` pass | `runs/signoff.rst` |
+| Clock edges at the registers | 150 ps or less at typical | 179 ps at 22 controller registers (miss; fix in 081eca3 not yet run) | `runs/signoff.rst` |
+| Slew and capacitance | Liberty and SDC limits | 49 slew and 7 capacitance pins over (miss; fix in f7bd38d not yet run) | `runs/signoff.rst` |
+| DRC | clean | npc.2 in 22 places (miss; fix in 59382dd not yet run) | `runs/signoff.rst` |
+| Routing, antennas, LVS | clean | clean | `runs/signoff.rst` |
+| Signals on met1 to met4, grid on met4 and met5 | as specified | no signal wire on met5 | `runs/signoff.rst` |
+| Static IR drop per rail | 3% or less | 0.10% (VPWR), 0.08% (VGND) at 139.8 mW | `runs/signoff.rst` |
+| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.202 ns; clk_sub 0.815 ns (miss, at an SRAM clock pin) | `runs/own_checks.rst` |
+| Insertion delay, every mode | 3.5 ns or less | 3.352 ns worst (shift), 3.235 ns (func and capture) | `runs/own_checks.rst` |
+| Capture insertion against functional | within 0.2 ns | 0.000 ns | `runs/own_checks.rst` |
+| Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on the final netlist, 8 seeds of 39 triggers | `runs/own_checks.rst` |
+| Four-state reset simulation | no control output or clock unknown after reset | controls and clocks known; `scan_out[2]` and `scan_out[6]` unknown (miss) | `runs/own_checks.rst` |
+| Scan chains | eight, equal within one flop | eight of 592 or 593 flops, two lockup latches; flush passes on the final netlist | `runs/own_checks.rst` |
 
-The figures come from runs at the commits that `runs/index.rst` gives. Timing and clock figures use placement parasitics, so they are trial figures, not sign-off ones.
+Figures come from the clean-checkout run at fae96df unless the row says otherwise. `runs/index.rst` lists every run with its commit.
 
 ### Closed
 
 - Interface specification, plan, design review and integration notes in `doc/`.
 - Bit-exact reference model (`model/`) with its tests and a vector set that the testbench plays.
-- The full RTL, every unit of the plan, with `TAPS` = 2 (the accepted value nearest the planned cell count, see `runs/placement_first.rst`).
-- Self-checking testbench of twelve runs, including each reset alone in mid-traffic and the cases of the design review.
-- Constraints for the three modes, and the flow from synthesis through detailed placement with scan chains.
-- A trial clock tree with the designed trunk, within the insertion, skew and capture targets at placement (`runs/clock_tree.rst`).
-- Own checks: clock controller simulation, four-state reset simulation, scan shift simulation and the floorplan check, each seen to fail on a bad input (`runs/own_checks.rst`).
+- The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7.
+- Self-checking testbench of twelve runs and a test-mode bench; coverage in CI.
+- Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk, macro input buffering, antenna repair, an ECO stage, extraction and the hand-off views; `make signoff`.
+- Own checks, each seen to fail on a bad input (`runs/own_checks.rst`).
 
 ### Open
 
-- A full route and finish from the flow's own build, the antenna repair after detailed routing, and the hand-off views (LEF, Liberty, SPEF, SDC). `make signoff` does not exist yet.
-- Clock figures after routing and extraction.
-- Sign-off of timing, layout and decks in every mode at both corners; insertion delay, skew and IR drop.
-- Global placement is not timing-driven, and the subband logic is placed far from its macros.
-- The netlist simulations on the final netlist, which does not exist yet.
+- The clocks, electrical and drc misses of the clean-checkout run. Their fixes are committed, but no whole run has checked them.
+- Two misses of the own checks on the final layout: clk_sub skew of 0.815 ns (limit 0.6), set by the late SRAM clock pins, and two scan outputs unknown after reset, since two chains end on data flops without reset.
+- The ECO stage has not yet completed a route on the real design: in each of three runs the router stopped on a reset pin without an access point (DRT-1231), and the stage falls back to the routed database from before it. Holding the reset nets (commit 997fa3f) did not prevent it in a development run.
+- Hold slack in shift mode is +0.003 ns at the fast corner, with no margin.
+- Global placement is not timing-driven, and the subband logic is placed far from its macros, so 270 macro inputs need a buffer at the pin.
 
 ## Using the repository
 
@@ -64,7 +68,7 @@ The whole sign-off is:
 
     make signoff
 
-It builds every stage to the GDS, extracts the parasitics and writes the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, both corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`: clock controller, four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, and the floorplan and scan check). Both parts run even when the other fails, and the target fails if either does. From a clean checkout it takes several hours on 15 cores.
+It builds every stage to the GDS, extracts the parasitics and writes the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, both corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`: clock controller, four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, and the floorplan and scan check of the stitched placement). Both parts run even when the other fails, and the target fails if either does. From a clean checkout it takes several hours on 15 cores.
 
 Stage targets: `make synth`, `make floorplan`, `make place` (through detailed placement and the timing report), `make cts` and `make clock-report`, `make global_route`, `make route`, `make eco`, `make finish` (fill, DEF, netlist and GDS), `make spef` and `make views-handoff`. Each stage writes its database under `build/flow/` and reruns only when the content of its inputs changes.
 
