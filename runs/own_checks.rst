@@ -21,6 +21,9 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
    * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
      - Detailed placement: all 11 items pass.
      - One histogram macro turned to R180: 6 failures (orientation, four channels at 0 um, blockage coverage).
+   * - ``tests/cases/mutant109/prove.sh``
+     - Proves that mutant 109 changes no output of ``sumbawa_dbe`` once ``sub_rst_n`` has been asserted: ``PASS`` in about 2 minutes.
+     - Without the input rule of its first step (an epoch first after each reset), the unit-level proof gives an 8-step counterexample. Its second step fails without the initial reset and without the term for the epoch seen. Each was a harness edit in a scratch copy.
    * - CI checks of the flow (``make ci-checks``)
      - Stitched placement: no unconstrained endpoint, no SDC warning, legal macros, connected supplies.
      - An SDC with one unmatched ``get_ports``: fails with the SDC warning. An SDC without the formatter output delays: 69 unconstrained endpoints.

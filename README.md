@@ -52,7 +52,7 @@ Figures come from the clean-checkout run at fae96df unless the row says otherwis
 
 - The clocks, electrical and drc misses of the clean-checkout run. Their fixes are committed, but no whole run has checked them.
 - Two misses of the own checks on the final layout: clk_sub skew of 0.815 ns (limit 0.6), set by the late SRAM clock pins, and two scan outputs unknown after reset, since two chains end on data flops without reset.
-- The ECO stage has not yet completed a route on the real design: in each of three runs the router stopped on a reset pin without an access point (DRT-1231), and the stage falls back to the routed database from before it. Holding the reset nets (commit 997fa3f) did not prevent it in a development run.
+- The ECO stage has not yet completed a clean route on the real design. In each of three runs its router stopped on a reset pin without an access point (DRT-1231) and did not converge after the retry. The stage now keeps the routed database from before it in that case, but no run has taken that path to the end, and holding the reset nets (commit 997fa3f) did not prevent the stop in a development run.
 - Hold slack in shift mode is +0.003 ns at the fast corner, with no margin.
 - Global placement is not timing-driven, and the subband logic is placed far from its macros, so 270 macro inputs need a buffer at the pin.
 
