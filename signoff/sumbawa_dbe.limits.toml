@@ -19,23 +19,24 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 10.0
 
 # clocks: setup uncertainty 3% of each period, hold 50 ps
+# The pin clocks run in every mode and clock at least the root controllers' own flops.
 [[timing.clock]]
 name = "clk_samp"
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.400]
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 
 [[timing.clock]]
 name = "clk_sub"
 period_ns = 15.625
 uncertainty_ns = [0.05, 0.469]
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 
 [[timing.clock]]
 name = "aclk"
 period_ns = 26.666
 uncertainty_ns = [0.05, 0.800]
-modes = ["func"]
+modes = ["func", "shift", "capture"]
 
 [[timing.clock]]
 name = "scan_clk"
@@ -43,22 +44,22 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 1.200]
 modes = ["shift", "capture"]
 
-# port budgets in functional mode
+# port budgets in functional mode and at-speed capture
 [[timing.port]]
 name = "in_*"
 input_ns = [0.5, 6.0]
-modes = ["func"]
+modes = ["func", "capture"]
 
 [[timing.port]]
 name = "s_axi_*"
 input_ns = [0.0, 13.3]
 output_ns = [0.0, 13.3]
-modes = ["func"]
+modes = ["func", "capture"]
 
 [[timing.port]]
 name = "fmt_*"
 output_ns = [0.0, 6.25]
-modes = ["func"]
+modes = ["func", "capture"]
 
 [[timing.port]]
 name = "*"
@@ -69,3 +70,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_subband_per_75"
 min = 64
+
+# outline at RTL freeze: 46% starting utilization at 2:1 gives a core of
+# 2983.56 x 1490.56 um and a die of 3003.80 x 1512.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 4543000

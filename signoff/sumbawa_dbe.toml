@@ -34,49 +34,29 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# Pin clocks in the test modes. They reach only the root controllers' own flops, which run
-# from the pins in every mode, so they keep their functional periods and uncertainties.
-[[timing.clock]]
-name = "clk_samp"
-period_ns = 13.333
-uncertainty_ns = [0.05, 0.400]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "clk_sub"
-period_ns = 15.625
-uncertainty_ns = [0.05, 0.469]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "aclk"
-period_ns = 26.666
-uncertainty_ns = [0.05, 0.800]
-modes = ["shift", "capture"]
-
 # The formatter returns credits from the clk_sub register beside the one that takes the
 # words, so the credits get the same 6.25 ns as the words.
 [[timing.port]]
 name = "fmt_*_credit"
 input_ns = [0.0, 6.25]
 
-# Functional ports keep their functional budgets in the test modes, against the clock that
-# captures them there (scan_clk for every domain in shift, and for AXI in capture).
+# Functional ports keep their functional budgets in scan shift, against scan_clk, which
+# captures every domain there. The specification's limits hold them in func and capture.
 [[timing.port]]
 name = "in_*"
 input_ns = [0.5, 6.0]
-modes = ["shift", "capture"]
+modes = ["shift"]
 
 [[timing.port]]
 name = "s_axi_*"
 input_ns = [0.0, 13.3]
 output_ns = [0.0, 13.3]
-modes = ["shift", "capture"]
+modes = ["shift"]
 
 [[timing.port]]
 name = "fmt_*"
 output_ns = [0.0, 6.25]
-modes = ["shift", "capture"]
+modes = ["shift"]
 
 # Scan ports take 40% of the 40 ns scan_clk period on each side, as the formatter does.
 [[timing.port]]
