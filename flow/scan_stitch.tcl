@@ -167,6 +167,42 @@ if {[llength $units] > 0} {
     error "[llength $units] units left after cutting the chains"
 }
 
+# End every chain on a flop with a reset, so that no scan output is unknown after reset in
+# functional mode. The nearest such flop of the last domain moves to the end. The aclk
+# domain resets synchronously and has no reset pins.
+proc has_reset {inst} {
+    return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
+set ends_moved 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set elements [lindex $chain_lists $chain]
+    set last [lindex $elements end]
+    if {[has_reset [lindex $last 4]]} {
+        continue
+    }
+    set pick -1
+    for {set index [expr {[llength $elements] - 2}]} {$index >= 0} {incr index -1} {
+        set element [lindex $elements $index]
+        set name [[lindex $element 4] getName]
+        if {[lindex $element 5] eq [lindex $last 5] && [has_reset [lindex $element 4]]
+                && ![first_stage $name] && $name ni $seconds} {
+            set pick $index
+            break
+        }
+    }
+    if {$pick < 0} {
+        puts "Chain $chain ends in [lindex $last 5], which has no flop with a reset pin"
+        continue
+    }
+    set element [lindex $elements $pick]
+    lset chain_lists $chain [concat [lreplace $elements $pick $pick] [list $element]]
+    puts [format "Chain %d ends on %s, moved from position %d of %d" $chain \
+        [[lindex $element 4] getName] $pick [llength $elements]]
+    incr ends_moved
+}
+puts "Moved $ends_moved flops with reset to the ends of their chains"
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
