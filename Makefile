@@ -115,7 +115,7 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_pdn.hash
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # global placement
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN REGION_DOMAIN REGION_MACROS SCAN_DOMAINS MACRO_CHANNEL ROW_HALO \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 $(FLOW_OUT)/4_1_global_place.hash: $(FLOW_OUT)/3_pdn.odb FORCE
@@ -160,10 +160,16 @@ cts: $(FLOW_OUT)/5_cts.odb
 
 $(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_3_detail_place.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/4_3_detail_place.odb $(SRAM_RUN_LIBS) $(SDC_INPUTS) \
-		flow/common.tcl flow/cts.tcl -- $(call settings,DONT_USE_CELLS)
+		flow/common.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl \
+		-- $(call settings,DONT_USE_CELLS HOLD_MARGIN)
 
+# the tree and functional repair, then hold in each test mode, one session a mode
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,5_2_hold_shift,HOLD_MODE=shift HOLD_INPUT=5_1_cts HOLD_OUTPUT=5_2_hold_shift \
+		SDC_FILE=$(dir $(SDC_FILE))shift.sdc $(OPENROAD) flow/hold_mode.tcl)
+	$(call run,5_3_hold_capture,HOLD_MODE=capture HOLD_INPUT=5_2_hold_shift HOLD_OUTPUT=5_cts \
+		SDC_FILE=$(dir $(SDC_FILE))capture.sdc $(OPENROAD) flow/hold_mode.tcl)
 
 # insertion delay, skew and capture against functional, in every mode
 clock-report: $(FLOW_OUT)/5_cts.odb
@@ -184,7 +190,7 @@ GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS MACRO
 
 $(FLOW_OUT)/6_1_global_route.hash: $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) $(SDC_INPUTS) \
-		flow/common.tcl flow/global_route.tcl -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
+		flow/common.tcl flow/clock_balance.tcl flow/global_route.tcl -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
 
 $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/6_1_global_route.hash
 	$(call run,6_1_global_route,$(OPENROAD) flow/global_route.tcl)

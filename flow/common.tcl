@@ -112,3 +112,14 @@ proc um {value} {
 proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Print the worst and total hold slack at each corner.
+proc summarize_hold {title} {
+    puts $title
+    foreach name {slow fast} {
+        set scene [sta::find_scene $name]
+        set worst [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+        puts [format "  %-5s worst slack %8.3f ns  total negative %9.3f ns" $name $worst $total]
+    }
+}

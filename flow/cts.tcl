@@ -520,44 +520,13 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_cluster
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-set clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    dict set clock_pins [string map {\\ ""} [get_full_name $pin]] $pin
-}
-
-proc pin_name {iterm} {
-    return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc is_clock_pin {iterm} {
-    global clock_pins
-    return [dict exists $clock_pins [pin_name $iterm]]
-}
-
-proc sta_pin {iterm} {
-    global clock_pins
-    return [dict get $clock_pins [pin_name $iterm]]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc edge_of {net} {
-    set pin [get_pins [[net_driver $net] getName]/Y]
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
+source [file dirname [info script]]/clock_balance.tcl
+load_clock_pins
 
 # The tree builder puts a clkbuf_16 at the root of each leaf tree, and a level below it in
 # a large or wide tap, each about 0.45 ns. A trunk inverter can drive the level below
 # itself, so take out every buffer that drives no register. A tap whose driver would then
 # have an edge slower than driver_slew gets its buffers back.
-set driver_slew 0.45
 
 proc upper_buffers {net} {
     set found {}
@@ -682,163 +651,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "Split $split slow leaf buffers"
 
-# Balance the taps on their mean latency at the slow corner. aclk shares the target of
-# clk_samp, so that the transfers between them meet hold without padding.
-
-proc tap_latency {net} {
-    set total 0.0
-    set count 0
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set output [[$iterm getInst] findITerm X]
-            if {[is_clock_pin $iterm]} {
-                set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
-                incr count
-            } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    return [expr {$count ? $total / $count : 0.0}]
-}
-
-proc output_of {inst} {
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm Y]
-    }
-    return $output
-}
-
-# Put a chain of cells in front of a tap driver and return the cells.
-proc insert_delay {driver masters} {
-    global db block serial
-    set net [[$driver findITerm A] getNet]
-    [$driver findITerm A] disconnect
-    set cells {}
-    foreach master_name $masters {
-        set inst [odb::dbInst_create $block [$db findMaster $master_name] \
-            clock_balance_delay_[incr serial]]
-        $inst setLocation {*}[$driver getLocation]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block clock_balance_[incr serial]]
-        $net setSigType CLOCK
-        [output_of $inst] connect $net
-        lappend cells $inst
-    }
-    [$driver findITerm A] connect $net
-    return $cells
-}
-
-proc remove_delay {driver cells} {
-    set input [[[lindex $cells 0] findITerm A] getNet]
-    [$driver findITerm A] disconnect
-    foreach inst $cells {
-        set output [[output_of $inst] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-    [$driver findITerm A] connect $input
-}
-
-# Try each delay in front of the tap driver and each weaker driver, and keep the change that
-# brings the tap closest to its target without passing it by more than the overshoot. The
-# inverter pairs give steps under the 0.35 ns of the fastest buffer. A driver whose edge
-# would exceed driver_slew is not taken.
-set delays {
-    sky130_fd_sc_hd__clkdlybuf4s50_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2
-    sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkbuf_16
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-}
-set tap_drivers {
-    sky130_fd_sc_hd__clkinv_16
-    sky130_fd_sc_hd__clkinv_8
-    sky130_fd_sc_hd__clkinv_4
-}
-set balance_tolerance 0.05
-set balance_overshoot 0.03
-
-proc pad_tap {net target} {
-    global db delays tap_drivers balance_overshoot driver_slew
-    set driver [net_driver $net]
-    set best ""
-    set best_time [tap_latency $net]
-    foreach masters $delays {
-        set cells [insert_delay $driver $masters]
-        set time [tap_latency $net]
-        remove_delay $driver $cells
-        if {$time <= $target + $balance_overshoot && $time > $best_time} {
-            set best [list delay $masters]
-            set best_time $time
-        }
-    }
-    set master [$driver getMaster]
-    set weaker [lrange $tap_drivers [expr {[lsearch -exact $tap_drivers [$master getName]] + 1}] end]
-    foreach master_name $weaker {
-        $driver swapMaster [$db findMaster $master_name]
-        set time [tap_latency $net]
-        set slew [edge_of $net]
-        $driver swapMaster $master
-        if {$slew <= $driver_slew && $time <= $target + $balance_overshoot && $time > $best_time} {
-            set best [list driver $master_name]
-            set best_time $time
-        }
-    }
-    lassign $best kind choice
-    if {$kind eq "delay"} {
-        insert_delay $driver $choice
-    } elseif {$kind eq "driver"} {
-        $driver swapMaster [$db findMaster $choice]
-    } else {
-        return 0
-    }
-    return 1
-}
-
-# The target of each group is its latest tap before any change.
-set target [dict create]
-for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set latency [dict create]
-    foreach {group net} $balance_taps {
-        set mean [tap_latency $net]
-        dict set latency $net $mean
-        if {$round == 1 && (![dict exists $target $group] || $mean > [dict get $target $group])} {
-            dict set target $group $mean
-        }
-    }
-    foreach group [dict keys $target] {
-        set means {}
-        foreach {tap_group net} $balance_taps {
-            if {$tap_group eq $group} {
-                lappend means [dict get $latency $net]
-            }
-        }
-        puts [format "Balance round %d: %s taps %.3f to %.3f ns" $round $group \
-            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-    }
-    set changed 0
-    foreach {group net} $balance_taps {
-        set target_time [dict get $target $group]
-        if {$target_time - [dict get $latency $net] >= $balance_tolerance} {
-            incr changed [pad_tap $net $target_time]
-        }
-    }
-    puts "Balance round $round: changed $changed taps"
-    if {$changed == 0} {
-        break
-    }
-}
+balance_clock_taps $balance_taps placement
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -895,4 +708,4 @@ close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_design_rules.txt
 report_design_area
 
-save_stage $out/5_cts.odb
+save_stage $out/5_1_cts.odb

@@ -158,6 +158,24 @@ set summary [open $reports/global_route_timing.txt w]
 estimate_parasitics -global_routing
 summarize_timing $summary "Before repair, parasitics from global route"
 
+# Balance the clock taps again on the routed lengths. The tree stage saw straight wires, and
+# the branches to the macro clock pins came out up to 0.8 ns later than the register taps
+# once extracted.
+source [file dirname [info script]]/clock_balance.tcl
+set db [ord::get_db]
+set balance_prefix clock_rebalance
+load_clock_pins
+set clock_taps [find_clock_taps]
+puts "Found [expr {[llength $clock_taps] / 2}] clock taps"
+global_route -start_incremental
+lower_clock_taps $clock_taps global_routing
+balance_clock_taps $clock_taps global_routing
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_clock.rpt
+estimate_parasitics -global_routing
+report_clock_taps $clock_taps
+
 # Hold the clock nets while a repair runs, as in the tree stage.
 proc hold_clock_nets {hold} {
     global clock_nets
