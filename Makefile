@@ -233,17 +233,53 @@ $(eval $(call extract_rules,6_final))
 
 spef: $(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef
 
-# timing models at each corner and the abstract
-views-handoff: $(FLOW_OUT)/views/$(DESIGN)_slow.lib
+# Hand-off views: the layout, netlist and parasitics, a timing model of each mode at each
+# corner, the abstract, the constraints and the pin table, read back at the end.
+VIEW_MODES = func shift capture
+VIEW_CORNERS = slow fast
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDC_DIR = $(dir $(SDC_FILE))
+VIEW_SDCS = $(addprefix $(VIEWS)/,$(notdir $(SDC_INPUTS)))
+VIEW_PINS = $(VIEWS)/$(DESIGN)_pins.csv
 
-$(FLOW_OUT)/views_handoff.hash: $(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef FORCE
-	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_slow.spef \
-		$(FLOW_OUT)/6_final_fast.spef $(SDC_INPUTS) flow/common.tcl flow/views.tcl
+export VIEW_MODES VIEW_CORNERS
 
-$(FLOW_OUT)/views/$(DESIGN)_slow.lib $(FLOW_OUT)/views/$(DESIGN)_fast.lib $(FLOW_OUT)/views/$(DESIGN).lef &: \
-		$(FLOW_OUT)/views_handoff.hash
-	$(call run,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+views-handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final_slow.spef \
+		$(FLOW_OUT)/6_final_fast.spef $(VIEW_MODELS) $(VIEWS)/$(DESIGN).lef $(VIEW_SDCS) $(VIEW_PINS)
+	$(call run,views_check,VIEW_STEP=check $(OPENROAD) flow/views.tcl)
+
+# timing model of one mode at one corner, each in a session of its own
+VIEW_MODEL_ENV = VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC_FILE=$(VIEW_SDC_DIR)$(1).sdc
+
+define view_model
+$(FLOW_OUT)/views_$(1)_$(2).hash: $(FLOW_OUT)/6_final_$(2).spef FORCE
+	@scripts/stage_hash.sh $$@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_$(2).spef $(SDC_INPUTS) \
+		flow/common.tcl flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_OUT)/views_$(1)_$(2).hash
+	$$(call run,views_$(1)_$(2),$(VIEW_MODEL_ENV) $(OPENROAD) flow/views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# abstract
+$(FLOW_OUT)/views_abstract.hash: $(FLOW_OUT)/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_final.odb flow/common.tcl flow/views.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(FLOW_OUT)/views_abstract.hash
+	$(call run,views_abstract,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
+
+# The mode SDCs source their neighbours from their own folder, so every one is copied.
+$(VIEWS)/%.sdc: $(VIEW_SDC_DIR)%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# pin table
+$(FLOW_OUT)/views_pins.hash: $(FLOW_OUT)/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_final.odb $(SDC_INPUTS) flow/common.tcl \
+		scripts/pin_table.tcl -- $(call settings,VIEW_MODES)
+
+$(VIEW_PINS): $(FLOW_OUT)/views_pins.hash
+	$(call run,views_pins,$(OPENROAD) scripts/pin_table.tcl)
 
 # GDS from the DEF with the kit's cell and SRAM layouts
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
