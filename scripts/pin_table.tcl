@@ -99,12 +99,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Number the pins along each edge, west to east and south to north.
+# Number the signal pins along each edge, west to east and south to north, and the supply
+# pin shapes apart from them.
 set table {}
 foreach edge {south west north east} {
-    set order 0
+    set order {0 0}
     foreach row [lsort -real -index 3 [lsearch -all -inline -index 2 -exact $rows $edge]] {
         lassign $row name direction - - layer x y supply
+        lset order $supply [expr {[lindex $order $supply] + 1}]
         set related {}
         foreach mode $modes {
             if {$supply} {
@@ -115,7 +117,7 @@ foreach edge {south west north east} {
                 lappend related none
             }
         }
-        lappend table [list $name $direction $edge [incr order] $layer \
+        lappend table [list $name $direction $edge [lindex $order $supply] $layer \
             [format %.3f $x] [format %.3f $y] {*}$related]
     }
 }
