@@ -1,40 +1,167 @@
 Sumbawa-DBE integration notes
 =============================
 
-Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its core is 2,983.56 x 1,490.56 um inside a die of 3,003.80 x 1,512.32 um, and the LEF of the hand-off gives the outline with the pins. Every signal pin is on the south long edge except the test pins, which are on the west edge. The ports, registers and the behaviour at each reset are specified in the interface specification.
+Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
+
+The block is not signed off. The views and figures below come from the layout of the clean-checkout run of commit fae96df, whose sign-off failed on clocks, electrical and drc and whose layout lacks the ECO's repairs. Every figure names its run, so that it can be renewed from the next clean run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Run
+     - Source
+   * - S
+     - run record Whole sign-off from a clean checkout, commit fae96df
+   * - O
+     - run record Own checks, section Final layout, in the same checkout (``make own-final``, including the report of ``scripts/clock_report.tcl``)
+   * - V
+     - ``make views-handoff`` with the scripts of commit bf45d71 on the layout of run S, with the views it wrote and the checks that were run by hand on the same database and SPEF
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - die (LEF ``SIZE``)
+     - 3,003.80 x 1,512.32 um (S)
+   * - core
+     - 2,983.56 x 1,490.56 um at (10.12, 10.88) um (S)
+   * - orientation
+     - R0, with the pins on the south edge. The views were made and checked only in R0.
+   * - origin
+     - on a multiple of 0.46 um in x and 0.68 um in y, so that the south pins stay on the chip's met2 tracks and the west pins on its met3 tracks
+   * - routing over the block
+     - none. The abstract obstructs li1 to met5 from y = 0 to 1,501.68 um across the whole width (V).
+   * - layers used inside
+     - signals on met1 to met4, supply grid on met4 and met5, met5 for supply only (S)
+   * - chip cells and wires inside the outline
+     - none. The block needs no halo of its own, because its die margin holds no cell.
+
+The north strip of the abstract, from 1,501.68 um to the top edge, is free of shapes, but nothing of the block needs it.
 
 Pins
 ----
 
-The south edge follows the order of the chip spine, from west to east. Every bus is placed LSB first, that is with bit 0 furthest west.
+The LEF abstract and the pin table ``build/flow/views/sumbawa_dbe_pins.csv`` give the exact position of every pin. The table has one row per pin shape (name, direction, edge, order along the edge, layer, centre x and y in um) and the clock that each mode's SDC relates it to. A reset pin shows ``none``, because it is bounded by a maximum delay and not by a clock, and a pin that a mode holds by case analysis shows its constant.
+
+South edge pins are on met2, 0.14 x 1.0 um, at a pitch of 9.2 um, in three groups centred at 20%, 50% and 84% of the die width. Every bus is placed LSB first, bit 0 furthest west. The x values are the centres of the first and last pin of each row (V):
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 72 20
+   :widths: 40 10 18 32
 
-   * - Order
-     - Pins
-     - Count
-   * - 1
-     - ``in_i_valid``, ``in_i_re[9:0]``, ``in_i_im[9:0]``, ``in_q_valid``, ``in_q_re[9:0]``, ``in_q_im[9:0]``, ``in_epoch``
+   * - Pins, west to east
+     - Order
+     - x (um)
+     - Clock in func, shift, capture
+   * - ``in_i_valid``, ``in_i_re[9:0]``, ``in_i_im[9:0]``
+     - 1 to 21
+     - 398.59 to 582.59
+     - ``clk_samp``, ``scan_clk``, ``clk_samp``
+   * - ``in_q_valid``, ``in_q_re[9:0]``, ``in_q_im[9:0]``
+     - 22 to 42
+     - 591.79 to 775.79
+     - ``clk_samp``, ``scan_clk``, ``clk_samp``
+   * - ``in_epoch``
      - 43
-   * - 2
-     - ``clk_samp``, ``samp_rst_n``
-     - 2
-   * - 3
-     - ``aclk``, ``aresetn``
-     - 2
-   * - 4
-     - AXI4-Lite, channels in the order ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
-     - 106
-   * - 5
-     - ``clk_sub``, ``sub_rst_n``
-     - 2
-   * - 6
-     - ``fmt_usb_valid``, ``fmt_usb_data[31:0]``, ``fmt_usb_epoch``, ``fmt_usb_credit``, the same four for ``fmt_lsb_``, then ``fmt_ready``
-     - 71
+     - 784.99
+     - ``clk_samp``, ``scan_clk``, ``clk_samp``
+   * - ``clk_samp``
+     - 44
+     - 794.19
+     - its own clock in every mode
+   * - ``samp_rst_n``
+     - 45
+     - 803.39
+     - none
+   * - ``aclk``
+     - 46
+     - 1,009.93
+     - its own clock in every mode
+   * - ``aresetn``
+     - 47
+     - 1,019.13
+     - none
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - 48 to 61
+     - 1,028.33 to 1,147.93
+     - ``aclk``, ``scan_clk``, ``scan_clk``
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - 62 to 99
+     - 1,157.13 to 1,497.53
+     - ``aclk``, ``scan_clk``, ``scan_clk``
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - 100 to 103
+     - 1,506.73 to 1,534.33
+     - ``aclk``, ``scan_clk``, ``scan_clk``
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - 104 to 117
+     - 1,543.53 to 1,663.13
+     - ``aclk``, ``scan_clk``, ``scan_clk``
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - 118 to 153
+     - 1,672.33 to 1,994.33
+     - ``aclk``, ``scan_clk``, ``scan_clk``
+   * - ``clk_sub``
+     - 154
+     - 2,192.13
+     - its own clock in every mode
+   * - ``sub_rst_n``
+     - 155
+     - 2,201.33
+     - none
+   * - ``fmt_usb_valid``, ``fmt_usb_data[31:0]``, ``fmt_usb_epoch``, ``fmt_usb_credit``
+     - 156 to 190
+     - 2,210.53 to 2,523.33
+     - ``clk_sub``, ``scan_clk``, ``clk_sub``
+   * - ``fmt_lsb_valid``, ``fmt_lsb_data[31:0]``, ``fmt_lsb_epoch``, ``fmt_lsb_credit``
+     - 191 to 225
+     - 2,532.53 to 2,845.33
+     - ``clk_sub``, ``scan_clk``, ``clk_sub``
+   * - ``fmt_ready``
+     - 226
+     - 2,854.53
+     - ``clk_sub``, ``scan_clk``, ``clk_sub``
 
-That is 226 pins on the south edge. The 19 test pins (``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``) are on the west edge near the south-west corner. The LEF gives the exact position and layer of every pin.
+West edge pins are on met3, 1.0 x 0.3 um, from y = 39.78 um upwards at a pitch of 9.2 um, each snapped to the nearest met3 track (V):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Pins, south to north
+     - Order
+     - y (um)
+     - Clock or constant in func, shift, capture
+   * - ``scan_clk``
+     - 1
+     - 39.78
+     - 0, ``scan_clk``, ``scan_clk``
+   * - ``scan_en``
+     - 2
+     - 49.30
+     - 0, 1, 0
+   * - ``test_mode``
+     - 3
+     - 58.14
+     - 0, 1, 1
+   * - ``scan_in[7:0]``
+     - 4 to 11
+     - 67.66 to 132.26
+     - 0, ``scan_clk``, 0
+   * - ``scan_out[7:0]``
+     - 12 to 19
+     - 141.10 to 205.70
+     - none, ``scan_clk``, none
+
+The functional constraints hold ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` at 0, so you must hold them there in functional mode.
+
+``VPWR`` and ``VGND`` are met5 straps 3.2 um wide that run the full width of the die and end on both the west and east edges. ``VGND`` straps are centred at y = 40.88 + 60 k um (k = 0 to 24) and ``VPWR`` straps at y = 70.88 + 60 k um (k = 0 to 23), so the nets alternate every 30 um (V). Each strap end is a pin shape 1.6 um deep, and the table lists every one.
 
 Clocks
 ------
@@ -45,27 +172,134 @@ Clocks
 
    * - Pin
      - Frequency
-     - What the block expects
+     - Relation
    * - ``clk_samp``
      - 75 MHz
      - the channelizer's sample clock
    * - ``aclk``
      - 37.5 MHz
-     - the divide-by-two of ``clk_samp``, with rising edges aligned at the block's pins
+     - the chip's divide-by-two of ``clk_samp``, rising edges aligned, timed as synchronous
    * - ``clk_sub``
      - 64 MHz
-     - locked at 64:75 to ``clk_samp``, any phase
+     - locked at 64:75 to ``clk_samp`` with unknown phase, timed as asynchronous
    * - ``scan_clk``
      - 25 MHz
-     - the test controller's clock, used in shift and for the ``aclk`` domain in capture
+     - the test controller's clock, every register in shift and the ``aclk`` domain in capture
 
-The block times ``aclk`` and ``clk_samp`` as synchronous and balances its own trees so that transfers between them meet hold without padding. Any offset between the two clocks at the pins adds to the skew of every such transfer, and the block's constraints do not include it. Keep the two pins' arrivals matched. ``clk_sub`` is treated as asynchronous, and every crossing into or out of it is synchronized inside the block.
-
-The block is timed with the following external delays and port conditions, and the chip must stay within them:
+The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers leaves a window of 0.17 ns early to 0.15 ns late for ``aclk`` against ``clk_samp`` (V, fast corner, from the worst paths between the two clocks in ``func``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 30 14 14 42
+
+   * - Transfer
+     - Check
+     - Slack, fast (slow)
+     - Limits ``aclk`` at its pin
+   * - ``aclk`` to ``clk_samp``
+     - hold
+     - 0.173 (0.858) ns
+     - no earlier than 0.17 ns before ``clk_samp``
+   * - ``clk_samp`` to ``aclk``
+     - hold (removal)
+     - 0.150 (0.401) ns
+     - no later than 0.15 ns after ``clk_samp``
+   * - ``aclk`` to ``clk_samp``
+     - setup
+     - 11.281 (7.809) ns
+     - not binding
+   * - ``clk_samp`` to ``aclk``
+     - setup
+     - 11.511 (9.637) ns
+     - not binding
+
+The timing models contain no internal path, so your chip timing will not check this window. Build the divider and both clock trees so that it holds at every corner.
+
+``clk_sub`` has no phase relation to either. Every crossing into or out of it is synchronized inside the block, with its delay bounded by the block's constraints.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock pin drives a port buffer, the root controller and a designed trunk to the registers. The insertion delay from the pin at the slow corner is (O):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 14 16
+
+   * - Clock, mode
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk_samp``, func and capture
+     - 2,913
+     - 2.200
+     - 2.310
+     - 2.402
+     - 0.202
+   * - ``aclk``, func
+     - 662
+     - 2.289
+     - 2.360
+     - 2.457
+     - 0.168
+   * - ``clk_sub``, func and capture
+     - 1,182
+     - 2.420
+     - 2.802
+     - 3.235
+     - 0.815
+   * - ``scan_clk``, shift
+     - 4,757
+     - 2.287
+     - 2.537
+     - 3.352
+     - 1.065
+   * - ``scan_clk``, capture (``aclk`` domain)
+     - 662
+     - 2.398
+     - 2.469
+     - 2.566
+     - 0.168
+
+The controllers' own registers sit beside the pins at 0.53 ns (``aclk``), 0.64 ns (``clk_samp``) and 0.65 ns (``clk_sub``). Capture insertion equals functional insertion at every sink of both fast domains (0.000 ns, O). ``clk_sub`` skew is over the 0.6 ns limit, because of the late clock pins of the east SRAM macros.
+
+The port budgets count from the mean arrival at the port registers, 2.193 ns for ``clk_samp``, 2.230 ns for ``aclk`` and 2.646 ns for ``clk_sub`` at the slow corner (S). Balance the chip registers that talk to the block against those arrivals, not against the clock pins. The timing models carry the same delays as ``max_clock_tree_path`` on each clock pin (V):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock, mode
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_samp``, func and capture
+     - 2.30
+     - 0.89
+   * - ``aclk``, func
+     - 2.34
+     - 0.88
+   * - ``clk_sub``, func and capture
+     - 3.08
+     - 1.21
+   * - ``scan_clk``, shift
+     - 3.19
+     - 1.28
+   * - ``scan_clk``, capture
+     - 2.44
+     - 0.96
+
+Their ``min_clock_tree_path`` is the path to the controllers' own registers (0.50 to 0.62 ns slow, 0.18 to 0.24 ns fast), not to the data registers, so a chip clock tool must balance against the maximum.
+
+Port timing
+-----------
+
+The block is closed against these external delays, counted from the mean clock arrival at the port registers, with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Every port meets its budget (S).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
 
    * - Ports
      - Clock
@@ -82,72 +316,153 @@ The block is timed with the following external delays and port conditions, and t
    * - ``fmt_*_credit``
      - ``clk_sub``
      - input 6.25 ns max, 0 ns min
-   * - every port
+   * - ``scan_in``, ``scan_out`` (shift)
+     - ``scan_clk``
+     - input and output 16.0 ns max, 0 ns min
+   * - ``samp_rst_n``, ``sub_rst_n``, ``aresetn``
      - 
-     - driven by ``sky130_fd_sc_hd__buf_4``, loaded with 10 fF
+     - asynchronous, bounded inside to 13.333 ns (fast resets) and 26.666 ns (``aresetn``) from the pin
+
+The outputs are timed into 10 fF only, so put a buffer next to each output pin. The timing models give the real arcs against any load.
 
 Resets
 ------
 
-``samp_rst_n``, ``sub_rst_n`` and ``aresetn`` are active low and may be asserted at any time. The block synchronizes their release to its own clocks. At power-up you must assert all three while ``test_mode`` is 0, and release them with the clocks running. The clock controllers are reset only in functional mode, and a controller that was never reset can leave its domain without a clock.
+``samp_rst_n``, ``sub_rst_n`` and ``aresetn`` are active low, asserted asynchronously and released inside the block on the second rising edge of their own clock. You can assert each one alone at any time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What the block does
+     - What the chip must do
+   * - ``samp_rst_n``
+     - The sample path and both sides of the crossing FIFO restart. Groups 0 to 3 take their reset values and are armed again if clean, and ``SAMP_RESET`` is set. ``COEF`` writes answer SLVERR while the reset lasts. The subband side restarts at the next epoch.
+     - Keep ``clk_samp`` running, and expect no formatter words until the next epoch.
+   * - ``sub_rst_n``
+     - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, the credit counts are 0 and credits are ignored. Group 4 takes its reset values and is armed again if clean, and ``SUB_RESET`` is set. Output resumes at the next epoch.
+     - When ``fmt_ready`` rises, return one credit for each free slot of the formatter's buffer, and one for each held word as it drains.
+   * - ``aresetn``
+     - Every AXI ready and valid output is low. ``ARM``, ``STATUS`` and the drop counts clear and every ``DIRTY`` bit is set. Shadow registers and active settings keep their values.
+     - Start no AXI transfer until ``aresetn`` is high, then write and arm again the groups that must change.
+
+At power-up, assert all three with ``test_mode`` at 0 and release them with the clocks running. The root controllers are reset only in functional mode, through their own synchronizers, and a controller that was never reset can leave its domain without a clock. In test mode the synchronizers are bypassed and the pins drive the domains directly, so the tester controls the resets and must hold them high through every change of ``test_mode`` or ``scan_en``.
 
 Test
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted on ``scan_clk``. The modes and the protocol are given in the interface specification, section Test modes. Each step below happens with ``scan_clk`` low and the reset pins high, and is followed by the settling window that section gives before the next ``scan_clk`` edge:
-
-#. Set ``test_mode`` and ``scan_en`` to 1, then shift on ``scan_clk``.
-#. Set ``scan_en`` to 0. The ``clk_samp`` and ``clk_sub`` domains each get exactly two pulses of their own clock. Then give one ``scan_clk`` pulse for the ``aclk`` domain.
-#. Set ``scan_en`` to 1 and shift out, loading the next pattern.
-#. To leave test, set ``test_mode`` to 0 with ``scan_en`` at 0.
-
-``clk_samp`` and ``clk_sub`` must run in both test modes, because their controllers count the capture pulses on them. ``aclk`` must also run whenever ``test_mode`` changes, because the ``aclk`` controller moves its select on ``aclk`` edges.
-
-Supply
-------
-
-The block has one power and one ground net, ``VPWR`` and ``VGND``, brought out as pins on its horizontal met5 straps (the grid of ``pdngen`` with ``-pins met5``). The chip's grid must join every strap at both the west and east edges. The block's own grid is designed for feeding at both ends. Fed from one edge only, its drop along met5 would be about four times larger.
-
-The planned load is about 108 mW per block (68 mW of SRAM macros and 40 mW of logic), 60 mA at 1.8 V, and so about 480 mA for eight copies. These are estimates until the power is computed from the workload run on the routed design.
-
-The statement of work limits the static drop within this block to 3% per rail, measured from its met5 pins. At the chip level the drops of the levels add, so the drop of the chip's grid up to those pins must be budgeted on top of the block's 3%.
-
-Hand-off
---------
-
-``make finish spef views-handoff`` builds the hand-off views from the routed database, under ``build/flow/``:
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted on ``scan_clk``. ``clk_samp`` and ``clk_sub`` each have a root controller that passes exactly two pulses of its own clock after each shift, and the ``aclk`` root has a select that moves to ``scan_clk`` in both test modes. Each controller synchronizes ``test_mode`` (and the fast ones ``scan_en``) to its own clock, so ``clk_samp``, ``clk_sub`` and ``aclk`` must run whenever either pin changes. After each change, hold ``scan_clk`` low and the reset pins high for 250 ns before the next ``scan_clk`` edge. The times in the table are the latest moves within that window, from the design plan, section Test protocol.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 18 18 21 21 22
+
+   * - Step
+     - Pins
+     - ``clk_samp`` domain
+     - ``clk_sub`` domain
+     - ``aclk`` domain
+   * - 1 enter test
+     - ``test_mode`` 1 and ``scan_en`` 1 in either order, wait 250 ns
+     - gate closes, select moves to ``scan_clk`` within 53 ns
+     - as ``clk_samp``, within 63 ns
+     - select moves to ``scan_clk`` within 107 ns
+   * - 2 shift
+     - ``scan_en`` 1, N pulses of ``scan_clk``
+     - N pulses of ``scan_clk``
+     - N pulses of ``scan_clk``
+     - N pulses of ``scan_clk``
+   * - 3 capture trigger
+     - ``scan_en`` 0, wait 250 ns
+     - select back on ``clk_samp`` within 40 ns, then exactly two ``clk_samp`` pulses on the sixth and seventh rising edges (one edge later if the fall is close to an edge), done within 100 ns
+     - as ``clk_samp``, within 47 ns and 117 ns
+     - nothing, because ``scan_clk`` is held low
+   * - 4 ``aclk`` capture
+     - one pulse of ``scan_clk``
+     - nothing, the gate is closed
+     - nothing, the gate is closed
+     - one capture on ``scan_clk``
+   * - 5 unload
+     - ``scan_en`` 1, wait 250 ns, then shift as in step 2
+     - select moves to ``scan_clk`` within 40 ns
+     - as ``clk_samp``, within 47 ns
+     - stays on ``scan_clk``
+   * - 6 leave test
+     - ``test_mode`` 0 and ``scan_en`` 0 in either order, wait 250 ns
+     - back on ``clk_samp``
+     - back on ``clk_sub``
+     - back on ``aclk``
+
+The netlist simulation of the controllers runs this protocol with random phases of ``clk_sub`` and random entry and exit points. On the final netlist it gave two full-width pulses per trigger in each fast domain and none while shifting, over 8 seeds of 39 triggers (O). The capture constraints bound the transfers between the ``clk_samp`` and ``aclk`` domains to one ``clk_samp`` period, which the order of steps 3 and 4 provides.
+
+After a functional reset, ``scan_out[2]`` and ``scan_out[6]`` are unknown in a four-state simulation, because chains 2 and 6 end on data flops without reset (O). Do not compare them in chip-level simulations of functional mode.
+
+Power
+-----
+
+Each copy draws 139.8 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 90.8 mW and the clock network 15.0 mW (S). That is 77.7 mA at 1.8 V per copy, and 1.12 W or 621 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate.
+
+The static drop within the block, from its met5 pins with every strap fed at both ends, is 0.10% on ``VPWR`` and 0.08% on ``VGND`` of 1.8 V (1.8 mV and 1.4 mV, S). The 3% limit holds for each rail from the chip's pads to every cell, and the drop of the chip grid up to the block's pins adds to the block's own. The block therefore takes 0.10 of the 3% on ``VPWR`` (3.3% of the budget) and 0.08 on ``VGND`` (2.7%), which leaves 2.90% and 2.92% to the chip grid. The sign-off figure is much lower than the hand estimate in the design plan, section Power grid (about 15 mV with each met5 strap loaded evenly and fed at its ends), and the difference has not been examined.
+
+Join every met5 strap at both the west and east edges. The block's grid relies on feeding at both ends, and fed from one edge only its drop along met5 would be about four times larger.
+
+Hand-off views
+--------------
+
+``make views-handoff`` builds every view from a clean checkout, through the whole flow, and reads each timing model and the LEF back at the end. All files are under ``build/flow/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
 
    * - View
+     - Target
      - File
      - Content
    * - GDS
+     - ``make finish``
      - ``6_final.gds``
      - the full layout, SRAM macros included
-   * - LEF
-     - ``views/sumbawa_dbe.lef``
-     - outline, pins and obstructions for placement and routing at the chip level
-   * - Liberty
-     - ``views/sumbawa_dbe_slow.lib``, ``views/sumbawa_dbe_fast.lib``
-     - timing models of the functional mode at ss_100C_1v60 and ff_n40C_1v95
+   * - DEF and database
+     - ``make finish``
+     - ``6_final.def``, ``6_final.odb``
+     - the routed block
    * - netlist
+     - ``make finish``
      - ``6_final.v``
-     - Verilog of the routed block with the scan chains stitched, without fill, decap or taps
+     - Verilog of the routed block with the scan chains, without fill, decap or taps
    * - SPEF
+     - ``make spef``
      - ``6_final_slow.spef``, ``6_final_fast.spef``
      - parasitics with maximum and minimum RC
+   * - Liberty
+     - ``make views-handoff``
+     - ``views/sumbawa_dbe_<mode>_<corner>.lib`` for ``func``, ``shift`` and ``capture`` at ``slow`` and ``fast``
+     - timing model of one mode at ss_100C_1v60 with maximum RC or ff_n40C_1v95 with minimum RC, library ``sumbawa_dbe_<mode>_<corner>``, cell ``sumbawa_dbe``
+   * - LEF
+     - ``make views-handoff``
+     - ``views/sumbawa_dbe.lef``
+     - outline, pins and obstructions
    * - SDC
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
-     - constraints of the three modes, in the repository
+     - ``make views-handoff``
+     - ``views/func.sdc``, ``views/shift.sdc``, ``views/capture.sdc`` and the files that they read
+     - constraints of the three modes, copied from ``constraints/``
+   * - pin table
+     - ``make views-handoff``
+     - ``views/sumbawa_dbe_pins.csv``
+     - every pin shape with its edge, order, layer, position and clock in each mode, written by ``scripts/pin_table.tcl``
 
-Each timing model is written in a session that loads only its own corner, because with both corners loaded the fast model would take the slow clock-to-output delays. The models are written with sharp input edges instead of the block's own driving cell, so you add the chip's drivers. The setup and hold figures at the input pins include the block's clock insertion delay of about 2 to 3 ns, so the chip must deliver data against the clock pin at the block's edge, not against the registers.
+Each timing model is written in a session that loads only its corner and its mode. With both corners loaded, the fast model would take the slow clock-to-output delays and hide hold. The models are written with sharp input edges instead of the block's own driving cell, so your drivers set the input slew. The setup and hold figures at the input pins include the clock insertion delay, so they are relative to the clock pin at the block's edge. In run V the clock-to-output of ``fmt_usb_valid`` at the smallest load is 4.50 ns slow and 1.62 ns fast, and every model reads back in OpenSTA with 262 pins.
 
-The SRAM macros have typical-only Liberty views, so every timing figure through a macro, and the block's Liberty where it includes one, is an estimate.
+The mode SDCs read ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which sets the port delays against the mean register arrival. Set ``::clock_tree_built`` to 1 before you read one, or the clocks stay ideal.
 
-Open items
-----------
+Known limits
+------------
 
-The first full pass to GDS has not been run. Its figures (outline, pin positions, power, IR drop, insertion delay and skew in each mode) will be added to the README, and until then the figures above are those of the design plan. The block is signed off only when sign-off passes in all three modes at both corners and the netlist simulation of the clock controllers passes.
+* The layout of run S is not signed off, and its ECO was not applied. The fixes for its misses are committed but have not been run, so every view and figure here must be renewed after the next clean run.
+* The SRAM macros have typical-only Liberty views, which both corners use. Every figure through a macro is an estimate, and so is the macro power.
+* The timing models contain only boundary paths. The ``aclk`` phase window, the crossings of ``clk_sub`` and the test protocol are not checked by chip timing.
+* Hold slack in shift is +0.003 ns at the fast corner (S), and ``clk_sub`` skew is 0.815 ns against 0.6 ns (O).
+* The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored.
+* The window for the ``aclk`` phase was measured by hand on the block's own extraction and has no script of its own.
