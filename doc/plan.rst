@@ -165,7 +165,7 @@ The controllers work as follows:
 Test protocol
 ~~~~~~~~~~~~~
 
-The test protocol is stated in the interface specification, section Test modes. Its window of 125 ns after each change of ``test_mode`` or ``scan_en`` must cover every move of a select and both capture pulses. A change is taken by an edge at most one period after it, because an edge that catches it too early and resolves to the old value is followed by another within the period. The k-th edge after the change therefore comes at most k periods after it:
+The test protocol is stated in the interface specification, section Test modes. Its window of 250 ns after each change of ``test_mode`` or ``scan_en`` must cover every move of a select and both capture pulses. A change is taken by an edge at most one period after it, because an edge that catches it too early and resolves to the old value is followed by another within the period. The k-th edge after the change therefore comes at most k periods after it:
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ The test protocol is stated in the interface specification, section Test modes. 
      - 117 ns
      - 
 
-The two capture pulses come on the sixth and seventh edges. The tightest case is the second ``clk_sub`` pulse, 8 ns inside the window.
+The two capture pulses come on the sixth and seventh edges. The latest event is the end of the second ``clk_sub`` pulse at 117 ns, well inside the window, which also holds 16 cycles of ``clk_sub`` and 9 of ``aclk``.
 
 Resets
 ------
@@ -297,35 +297,35 @@ The histogram update is a three-stage pipeline: the bin address is presented on 
 Floorplan
 ---------
 
-Data enters at the south-west and leaves at the south-east, so the flow runs up the west part of the die and across and down the east part. A south strip 450 um tall holds the logic that touches pins: the input stage, separator and rotators in the west, ``axi_regs`` in the centre, and the requantizers, packers, output registers and credit logic in the east. The three root controllers are placed in this strip beside their clock pins, and the crossing FIFO at the domain boundary. The macros stand above the strip in two rows of five aligned columns, none rotated or mirrored:
+Data enters at the south-west and leaves at the south-east, so the flow runs up the west part of the die and across and down the east part. A south strip holds the logic that touches pins: the input stage, separator and rotators in the west, ``axi_regs`` in the centre, and the requantizers, packers, output registers and credit logic in the east. The three root controllers are placed in this strip beside their clock pins, and the crossing FIFO at the domain boundary. The macros stand above the strip in two rows of five aligned columns, none rotated or mirrored. ``flow/floorplan.tcl`` finds each macro by its master and hierarchy and places it by this plan:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 16 16 15 15 14
+   :widths: 12 16 16 16 14 14 12
 
    * - Row
-     - Bottom
      - Column 1
      - Column 2
      - Column 3
      - Column 4
      - Column 5
+     - Top
    * - north
-     - 987 um
      - coefficient bank 0
      - coefficient bank 1
      - histogram USB re
      - histogram USB im
      - output buffer USB
+     - 1,387.58 um
    * - middle
-     - 510 um
      - resampler logic
      - resampler logic
      - histogram LSB re
      - histogram LSB im
      - output buffer LSB
+     - 897.98 um
 
-The resampler sits under the south edge of the coefficient banks, where their port 0 pins are. The update logic of each histogram is placed in the channels beside its macro.
+The columns start at x = 73.60, 616.86, 1,160.12, 1,703.38 and 2,246.64 um. The 256x32 macros of the north row have their bottom edge at 990.08 um and the 512x32 at 971.04 um, and those of the middle row at 500.48 and 481.44 um. The resampler sits under the south edge of the coefficient banks, where their port 0 pins are, and the update logic of each histogram is placed in the channels beside its macro. Every figure of this section is from the floorplan report of the clean-checkout run of commit fae96df.
 
 Macro area
 ~~~~~~~~~~
@@ -339,43 +339,70 @@ From the macro LEF sizes::
 Core size
 ~~~~~~~~~
 
-Cells and macros fill 46% of a 2:1 core. With about 450,000 um2 of cells::
+Cells and macros fill 46% (``CORE_UTILIZATION``) of a core twice as wide as it is tall (``CORE_ASPECT``). The flow takes the cell area from the synthesized netlist, rounds the width to the 0.46 um site and the height to the 2.72 um row::
 
-    core area = (450,000 + 1,713,354) / 0.46 = 4,702,900 um2
-    height    = sqrt(4,702,900 / 2)           = 1,533 um
-    width     = 2 x 1,533                     = 3,067 um
+    core area = (333,805 + 1,713,352) / 0.46   = 4,450,341 um2
+    width     = sqrt(2 x 4,450,341)            = 2,983.4 um  -> 6,486 sites = 2,983.56 um
+    height    = 2,983.56 / 2                   = 1,491.8 um  -> 548 rows   = 1,490.56 um
+    start     = 2,047,157 / (2,983.56 x 1,490.56) = 46.03%
 
-which is rounded up to 3,070 x 1,535 um. The flow recomputes the outline in the same way from the synthesized cell area, so the final figures differ. You find them in the README and in ``runs/``.
+The die margin of 10 um (``DIE_MARGIN``) is rounded up to whole sites and rows, 22 x 0.46 = 10.12 um at the west and east and 4 x 2.72 = 10.88 um at the south and north, which keeps the core origin and every cell pin on the track grid. The die is 3,003.80 x 1,512.32 um. Before the first synthesis the plan assumed about 450,000 um2 of cells and a core of 3,070 x 1,535 um.
 
 Cell count and taps
 ~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of the full design, at ``TAPS`` = 4, gave 45,258 cells and about 53,000 placed cells, against the planned 38,000. The resampler held 18,754 of them, with 16 multipliers of 13 x 16 bits. Each tap per phase costs about 4,600 cells, so ``TAPS`` = 2 lands nearest the plan, and the design is built at 2. Synthesis then gives 36,904 cells (333,805 um2), and the placed design 38,762::
-
-    core area = (333,805 + 1,713,354) / 0.46 = 4,450,346 um2
-    core      = 2,983.56 x 1,490.56 um (2.002:1, 46.03%)
-
-With two taps the resampler is a linear interpolator between the two nearest inputs, and the coefficient words of odd number are not read.
+The first synthesis of the full design, at ``TAPS`` = 4, gave 45,258 cells and about 53,000 placed cells, against the planned 38,000. The resampler held 18,754 of them, with 16 multipliers of 13 x 16 bits. Each tap per phase costs about 4,600 cells, so ``TAPS`` = 2 lands nearest the plan, and the design is built at 2. Synthesis then gives 36,904 cells (333,805 um2), and the placed design 38,762. With two taps the resampler is a linear interpolator between the two nearest inputs, and the coefficient words of odd number are not read.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-Each 1rw1r macro has pins on all four edges. Port 0 has its data and write mask on the south edge and its address, chip select and write enable on the west edge (``clk0`` too on the 512x32). Port 1 has its read data and ``clk1`` on the north edge, its chip select and part of its address on the east edge and its high address bits on the south edge. Every macro therefore keeps a 60 um channel, with rows and taps, on all four sides, and soft blockages keep the placer from packing the channels. A 60 um channel holds 88 met3 tracks along a horizontal channel, and 130 met2 and 65 met4 tracks along a vertical one. The read bus on a north edge (34 pins, 35 on the 512x32) turns along the channel to the nearest vertical channel, so one channel carries the buses of two neighbours (about 70 signals) with their port controls (9 or 10 pins on a west edge, 4 or 6 on an east edge), and leaves room for the straps and the channel's own cells.
+Each 1rw1r macro has pins on all four edges. Port 0 has its data and write mask on the south edge and its address, chip select and write enable on the west edge (``clk0`` too on the 512x32). Port 1 has its read data and ``clk1`` on the north edge, its chip select and part of its address on the east edge and its high address bits on the south edge. Every macro therefore keeps a channel of at least 60 um (``MACRO_CHANNEL``), with rows and taps, on all four sides. A 60 um channel holds 88 met3 tracks along a horizontal channel, and 130 met2 and 65 met4 tracks along a vertical one. The read bus on a north edge (34 pins, 35 on the 512x32) turns along the channel to the nearest vertical channel, so one channel carries the buses of two neighbours (about 70 signals) with their port controls (9 or 10 pins on a west edge, 4 or 6 on an east edge), and leaves room for the straps and the channel's own cells.
 
-::
+Each column is as wide as its widest macro, and the spare width is shared evenly between the six gaps, the two at the core edges included::
 
-    width:  4 x 479.78 + 683.1 + 6 x 60 = 2,962 um  (of 3,070)
-    height: 450 + 60 + 417 + 60 + 417 + 60 = 1,464 um  (of 1,535)
+    columns: 4 x 479.78 + 683.1           = 2,602.22 um
+    gap:     (2,983.56 - 2,602.22) / 6    = 63.56 um
 
-A row is 417 um tall, the height of the 512x32 (416.54 um) rounded up. The 256x32 macros (397.5 um) stand on the row's bottom edge. The columns are centred, with 54 um to spare at each end.
+Each column start is then rounded down to the site, so no gap is under 63.1 um. A soft blockage covers the channel on each side of every macro (32 in all), because the placer otherwise packs the channel mouths, which global routing then cannot pass.
+
+Macro rows
+~~~~~~~~~~
+
+The north row hangs at least one channel below the core top and the middle row at least one channel below the north row, so a taller or shorter core changes only the south strip. Every macro's bottom edge is on the row grid. The 512x32 is 19.04 um taller than the 256x32, exactly 7 rows, so both can share one top line. That line is also held within 0.3 um (``MACRO_TOP_TOLERANCE``) of 0.8 um above a multiple of 6.9 um (``MACRO_TOP_OFFSET``, ``MACRO_TOP_PITCH``). Row steps of 2.72 um meet that grid only every few rows, so the flow searches 40 rows (``MACRO_TOP_SEARCH_ROWS``) below each limit and keeps the pair of rows that loses the least height::
+
+    north top:   1,501.44 - 60 = 1,441.44 allowed, 1,387.58 taken (residue -0.12 um)
+    middle top:  971.04 - 60   =   911.04 allowed,   897.98 taken (residue +0.18 um)
+    lost:        53.86 + 13.06 = 66.9 um
+    south strip: 481.44 - 60 - 10.88 = 410.6 um  (SOUTH_STRIP_MIN 350 um)
+
+The flow and its runs record no derivation of the 6.9 um grid, and in this build it costs 66.9 um of the south strip, which the plan had at 450 um.
+
+Pins
+~~~~
+
+The south edge carries 226 pins in three groups: inputs with ``clk_samp`` and ``samp_rst_n`` (45 pins), AXI with ``aclk`` and ``aresetn`` (108) and formatter with ``clk_sub`` and ``sub_rst_n`` (73). ``flow/pins.tcl`` centres each group under the logic that it feeds, at 20%, 50% and 84% of the die width (``SOUTH_GROUP_CENTRES``), on met2 at a pitch of 9.2 um (``PIN_PITCH``), snapped to the met2 tracks (0.23 um offset, 0.46 um pitch)::
+
+    pitch:   9.2 / 0.46       = 20 met2 tracks per pin
+    inputs:  44 x 9.2 = 405 um,  398.6 to 803.4 um
+    AXI:     107 x 9.2 = 984 um, 1,009.9 to 1,994.3 um
+    outputs: 72 x 9.2 = 662 um,  2,192.1 to 2,854.5 um
+
+At this pitch the three groups span 2,051 um of the 3,004 um edge and keep about 200 um between them, and every pin has 19 free met2 tracks beside it. The 19 test pins are on the west edge on met3 from y = 40 um (``WEST_PIN_START``), at the same pitch snapped to the met3 tracks (0.34 um offset, 0.68 um pitch). The pin table of the hand-off views lists every position.
+
+Well taps
+~~~~~~~~~
+
+``tapcell`` places ``sky130_fd_sc_hd__tapvpwrvgnd_1`` at a distance of 14 um (``TAP_DISTANCE``), after the rows are cut 2 um (``ROW_HALO``) clear of each macro. Every cell, also in the short rows beside a macro, is then within 15 um of a tap on both wells. The floorplan of run fae96df has 36,474 taps.
 
 Domain split
 ~~~~~~~~~~~~
 
-``clk_samp`` takes the west 38% of the die and ``clk_sub`` the east 62%. The boundary runs down the middle of the channel between columns 2 and 3, so that columns 1 and 2 (coefficient banks and resampler) are in ``clk_samp`` and columns 3 to 5 are in ``clk_sub``::
+``clk_samp`` takes the west part of the die and ``clk_sub`` the east. The boundary runs down the middle of the channel between columns 2 and 3, so that columns 1 and 2 (coefficient banks and resampler) are in ``clk_samp`` and columns 3 to 5 are in ``clk_sub``::
 
-    boundary = 54 + 60 + 479.78 + 60 + 479.78 + 30 = 1,163 um
-    1,163 / 3,070 = 38%
+    boundary = 616.86 + 479.78 + 63.56 / 2 = 1,128 um
+    1,128 / 3,003.80 = 38%
+
+The split is the intent of the placement, not a fence. In the trial clock tree, placement by wirelength had put ``clk_sub`` registers as far west as x = 1,100 um.
 
 Timing budgets
 --------------
@@ -412,16 +439,54 @@ A read is launched at the falling edge and captured at the next rising edge, so 
 
 These figures rest on a typical-only SRAM view and are estimates. With the 3 ns read time of the simulation model (3.3 ns derated) the slack is 2.7 ns at 75 MHz and 3.7 ns at 64 MHz, so the read still closes.
 
-Clock insertion delay
-~~~~~~~~~~~~~~~~~~~~~
+Repair margins
+~~~~~~~~~~~~~~
 
-The specification's limit is 3.5 ns from the pin through the controller to every flop and macro clock pin, in every mode. The longest path is in ``shift``, from the ``scan_clk`` pin on the west edge through ``occ_sub`` (about 2.1 mm east) to the clock pins of the north-east macros (about 2.3 mm further), 4.4 mm in all. A stock tree with a met3 trunk of ``clkbuf_16`` every 1 mm is over 4 ns on that path, so the trunk is designed. It is built from ``sky130_fd_sc_hd__clkinv_16`` pairs every 1 to 1.5 mm, routed on met3 and met4 at double width and spacing, for about 0.3 ns per mm:
+Each repair aims past zero by a margin that covers the error of its parasitics against the extraction that follows. Slew and capacitance repairs take a margin in percent of the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Stage
+     - Margin
+     - Reason
+   * - clock tree (``flow/cts.tcl``)
+     - setup 0.05 ns, hold 0.05 ns
+     - parasitics are estimated from placement, and global routing detours the nets that they shorten
+   * - global route
+     - hold 0.05 ns, slew and capacitance 25% (``ROUTE_DESIGN_MARGIN``)
+     - the last repair before detailed routing, which cannot move cells. Without it, the routed layout of run fae96df had 49 pins over their slew limit once its ECO was left out. The margin came with commit f7bd38d and has not been run.
+   * - ECO on the routed layout
+     - setup 0.05 ns (``ECO_SETUP_MARGIN``), hold 0.02 ns (``ECO_HOLD_MARGIN``), slew and capacitance 10% (``ECO_DESIGN_MARGIN``)
+     - parasitics are the flow's own extraction, and the margin covers its difference from the sign-off extraction
+
+Every stage repairs against the functional constraints only. In the clean-checkout run of commit fae96df, without the ECO, the flow's own extraction gave setup +0.349 ns and hold +0.046 ns in ``func``, and sign-off found the same in ``func`` but hold +0.003 ns in ``shift``, a mode that no repair stage times.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds every tree from the root controllers outwards. The stock tree builder only makes the leaf trees under taps that the script defines. In order:
+
+#. Each controller, with the cells that drive only it, is moved beside its clock pin, centred 20 um north of it. Placement by wirelength had left ``occ_sub`` 929 um from its pin. Its gate and select cells are fixed once the trunk is built.
+#. Each controller's own registers are clocked through a ``clkbuf_8`` next to them, so that no pin drives a register without a tree. The clock gate stays on the pin net. The layout of run fae96df still had ``clkbuf_2`` there, whose 22 registers were over the 150 ps edge limit.
+#. Each functional clock pin drives a ``clkbuf_4`` port buffer at the core edge, which feeds the gate, the select and the register buffer.
+#. The registers behind each root select are split into taps of about 100 (``tap_size``) by k-means on their locations, and any tap over 150 is halved. At 100 registers the leaf tree under a tap has two levels, which is what the insertion budget gives it. The build of run fae96df made 31 taps for 2,909 ``clk_samp`` registers, 15 for 1,170 ``clk_sub`` registers and 7 for 662 ``aclk`` registers.
+#. The taps are grouped under hubs with at most six children (``node_fanout``), split across the longer side of each set, in the fewest levels. At each hub one ``clkinv_16`` takes the input for every three children and one ``clkinv_16`` drives the wire to each child, so every stage is an inverter pair.
+#. Each wire runs vertical first and gets a repeater (two ``clkinv_16`` side by side) wherever it would exceed 1.7 mm (``segment_length``). A ``clkinv_16`` drives 1.7 mm of met3 with an edge of about 0.45 ns at the slow corner, and the trunk allows itself no slower edge.
+#. Each SRAM clock pin hangs on the nearest hub of the last level through inverters of its own and a repeater at the pin, which keeps its edge sharp.
+#. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
+#. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
+#. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df,, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
+#. Every tap is padded to the latest tap of its clock, within 0.05 ns and with at most 0.03 ns of overshoot, by a delay cell or an inverter pair before its driver or by a weaker driver. ``aclk`` takes the target of ``clk_samp``, so that their transfers meet hold without padding of the data paths.
+
+The insertion budget is:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
-   * - Stage
+   * - Stage, longest path (``scan_clk`` in shift, 4.4 mm)
      - Delay
    * - port buffer
      - 0.26 ns
@@ -436,14 +501,74 @@ The specification's limit is 3.5 ns from the pin through the controller to every
    * - with the 5% derate
      - 2.86 ns
 
-That leaves about 0.6 ns against 3.5 ns. The same trunk serves ``clk_samp`` and ``clk_sub`` in ``func`` and ``capture``, and their paths are shorter. Skew within ``clk_samp`` and within ``clk_sub`` must be 0.6 ns or less. Capture insertion must be within 0.2 ns of functional, which holds because the same cells carry both. A trial tree on the placed trial netlist at the slow corner checks these figures before routing.
+The specification limits insertion to 3.5 ns from the pin through the controller to every flop and macro clock pin, in every mode. The longest path is in ``shift``, from the ``scan_clk`` pin on the west edge through ``occ_sub`` (about 2.1 mm east) to the clock pins of the north-east macros (about 2.3 mm further). A stock tree with a met3 trunk of ``clkbuf_16`` every 1 mm is over 4 ns on that path, which is why the trunk is designed. The same trunk serves ``clk_samp`` and ``clk_sub`` in ``func`` and ``capture``, and their paths are shorter. Skew within ``clk_samp`` and within ``clk_sub`` must be 0.6 ns or less, and capture insertion must be within 0.2 ns of functional, which holds because the same cells carry both.
+
+On the routed and extracted layout of run fae96df at the slow corner, from the clock report of its own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Clock, mode
+     - Min (ns)
+     - Max (ns)
+     - Skew (ns)
+     - Limit
+   * - ``clk_samp``, func and capture
+     - 2.200
+     - 2.402
+     - 0.202
+     - 3.5, 0.6
+   * - ``aclk``, func
+     - 2.289
+     - 2.457
+     - 0.168
+     - 3.5
+   * - ``clk_sub``, func and capture
+     - 2.420
+     - 3.235
+     - 0.815
+     - 3.5, 0.6 (missed)
+   * - ``scan_clk``, shift
+     - 2.287
+     - 3.352
+     - 1.065
+     - 3.5
+   * - ``scan_clk``, capture
+     - 2.398
+     - 2.566
+     - 0.168
+     - 3.5
+
+The worst path is 2.86 ns in the derated budget and 3.352 ns built, and it ends at the clock pin of the LSB output buffer macro in both ``shift`` and ``func``. The ``clk_sub`` skew comes from the SRAM clock pins, which arrive latest. Capture insertion equals functional insertion at every sink (0.000 ns).
 
 Power grid
 ----------
 
-The grid has met4 vertical and met5 horizontal straps over the whole core, met1 rails along the rows, and a macro grid that joins each SRAM's met4 supply pins to met5. Signals route on met1 to met4, so met5 carries only supply. The block is fed through its met5 pins, at both ends of every met5 strap on the west and east edges.
+The grid has met4 vertical and met5 horizontal straps over the whole core, met1 rails along the rows, and a macro grid that joins each SRAM's met4 supply pins to met5. Signals route on met1 to met4, so met5 carries only supply. The block is fed through its met5 pins, at both ends of every met5 strap on the west and east edges. ``flow/pdn.tcl`` builds it with these settings:
 
-The static drop limit is 3% per rail, 54 mV at 1.8 V. The load is about 68 mW of macros (6 x 8 mW + 2 x 10 mW) and 40 mW of logic, 60 mA in all. The densest load is a 256x32 macro::
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Same-net pitch
+     - Placement
+   * - met1
+     - 0.48 um
+     - every row
+     - rails along the cell rows
+   * - met4
+     - 1.6 um
+     - 60 um
+     - first strap 30 um from the core edge, ``VPWR`` and ``VGND`` alternate
+   * - met5
+     - 3.2 um
+     - 60 um
+     - first strap 30 um from the core edge, ``VPWR`` and ``VGND`` 30 um apart, extended to the die edge as pins
+
+The static drop limit is 3% per rail, 54 mV at 1.8 V. The planned load was about 68 mW of macros (6 x 8 mW + 2 x 10 mW) and 40 mW of logic, 60 mA in all. The densest load is a 256x32 macro::
 
     J = (8 mW / 1.8 V) / 190,713 um2 = 23 mA/mm2
 
@@ -453,7 +578,9 @@ The static drop limit is 3% per rail, 54 mV at 1.8 V. The load is about 68 mW of
        = 23e-9 A/um2 x 0.0285 ohm x 3,070^2 um2 / 8 x (p / w)
        = 0.78 mV x (p / w)
 
-with Rs = 0.0285 ohm/sq, the nominal met5 sheet resistance of the sky130 technology LEF (0.0358 at the maximum corner, which gives 0.98 mV x (p / w)). Giving met5 half of the rail budget, 27 mV, needs p / w of 34 or less. Straps of 1.6 um must then be no more than 54 um apart, and straps of 3.2 um every 60 um (p / w = 19) drop about 15 mV. The met4 pitch is not set by the drop. Between two met5 straps a met4 strap loses a few microvolts, and a met1 rail (0.48 um, 0.125 ohm/sq) between met4 straps 200 um apart loses about 0.1 mV even at four times the average logic density. The met4 pitch is therefore chosen to leave met4 tracks for signals, with every macro's supply pins reached through the macro grid. These figures are estimates until the sign-off drop is run with the activity of the workload run.
+with Rs = 0.0285 ohm/sq, the nominal met5 sheet resistance of the sky130 technology LEF (0.0358 at the maximum corner, which gives 0.98 mV x (p / w)). Giving met5 half of the rail budget, 27 mV, needs p / w of 34 or less. Straps of 1.6 um must then be no more than 54 um apart, and straps of 3.2 um every 60 um (p / w = 19) drop about 15 mV. The met4 pitch is not set by the drop. Between two met5 straps a met4 strap loses a few microvolts, and a met1 rail (0.48 um, 0.125 ohm/sq) 60 um long between met4 straps under 0.01 mV. The met4 pitch of 60 um matches met5 and takes two straps of 1.6 um, about 5 of the 65 met4 tracks, from every 60 um, which leaves met4 for signals. Every macro's supply pins are reached through the macro grid.
+
+The clean-checkout run of commit fae96df measured 139.8 mW on the workload and a static drop of 0.10% on ``VPWR`` and 0.08% on ``VGND``. That is far below the 15 mV of the estimate above, which lets met5 alone carry the current along each row although the met1 rails, about 11 of each net in every 60 um, run beside it. How much of the difference that explains has not been examined.
 
 Verification
 ------------
