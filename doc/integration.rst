@@ -466,3 +466,4 @@ Known limits
 * Hold slack in shift is +0.003 ns at the fast corner (S), and ``clk_sub`` skew is 0.815 ns against 0.6 ns (O).
 * The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored.
 * The window for the ``aclk`` phase was measured by hand on the block's own extraction and has no script of its own.
+* ``make views-handoff`` has not yet run from a clean checkout. Its view rules ran on the layout of run S, and the chain from synthesis was only listed with ``make -n``.
