@@ -72,11 +72,6 @@ PLACE_DENSITY = 0.50
 GPL_ROUTABILITY_DRIVEN = 0
 PORT_BUFFER = sky130_fd_sc_hd__buf_4
 
-# Fence the subband domain east of its first macro column during global placement, so that
-# its logic lies between its macros and the formatter pins.
-REGION_DOMAIN = occ_sub
-REGION_MACROS = u_subband_path.*
-
 # Place for wirelength only. The repairs inside timing-driven placement had not finished the
 # first of their two rounds after 18 minutes at 46,000 nets, which no CI run can afford.
 GPL_TIMING_DRIVEN = 0
