@@ -205,10 +205,10 @@ ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS EXTRA_ROUTE_PA
 $(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \
 		$(FLOW_OUT)/6_2_detail_route_fast.spef $(SDC_INPUTS) flow/common.tcl flow/routing.tcl \
-		flow/eco.tcl -- $(call settings,$(ECO_SETTINGS))
+		flow/eco.tcl flow/eco_route.tcl scripts/eco_stage.sh -- $(call settings,$(ECO_SETTINGS))
 
 $(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco.hash
-	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,6_3_eco,OPENROAD="$(OPENROAD)" scripts/eco_stage.sh)
 
 # fill, final database, DEF and netlist
 $(FLOW_OUT)/6_final.hash: $(FLOW_OUT)/6_3_eco.odb FORCE

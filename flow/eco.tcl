@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Timing ECO edits on the routed database
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/routing.tcl
 
@@ -160,28 +160,26 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO changed [dict size $changed] cells and stripped the wires of $stripped nets"
+
+# list each changed cell with its old and new master and place
+set changes [open $reports/eco_changes.txt w]
+dict for {name _} $changed {
+    set inst [$block findInst $name]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+    puts $changes "$name was {$was} now {$now}"
+}
+close $changes
 puts $summary "Changed [dict size $changed] cells and stripped the wires of $stripped nets"
 
 # Let the incremental route end with congestion. On the routed database it reports
 # congestion (GRT-0232) that the detailed route then clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# fill the windows, route the changed nets and repair their antennas
+# Fill the windows and save the edits. The route runs in processes of its own
+# (flow/eco_route.tcl), because a detailed route that stops on a pin without access point
+# leaves the router's state behind in this session.
 fill_rows
-# Give the router a bounded number of iterations and no restart, because a route that has
-# not converged by then is rejected below.
-route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] 0
-
-# Keep the routed database from before the ECO if the router left violations, since
-# shorts and opens cost more than the misses that the ECO repairs.
-set violations [count_violations $reports/eco_drc.rpt]
-if {$violations > 0} {
-    puts $summary "Rejected: the route left $violations violations, so the stage keeps the database before the ECO"
-    puts "ECO rejected with $violations router violations"
-    close $summary
-    file copy -force $out/6_2_detail_route.odb $out/6_3_eco.odb
-} else {
-    puts $summary "Applied"
-    close $summary
-    save_stage $out/6_3_eco.odb
-}
+summarize_timing $summary "After the repair, extracted parasitics, new wires not yet routed"
+close $summary
+save_stage $out/6_3_eco_edits.odb

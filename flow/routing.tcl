@@ -56,6 +56,9 @@ proc count_violations {report_file} {
 
 # Route. On a routed database the router can stop on a pin that has lost its access point
 # (DRT-1231) on a net that no edit touched. Strip that pin's instance's nets and route again.
+# With ::access_restart_db set, the stripped database is written there instead and the
+# process exits with code 3 for its caller to start a new one, because a second route in
+# the same session starts from the state that the stopped route left behind.
 proc route_with_access {prefix route_args} {
     global reports
     set log $reports/${prefix}_route.log
@@ -77,6 +80,11 @@ proc route_with_access {prefix route_args} {
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+        }
+        if {[info exists ::access_restart_db]} {
+            puts "Stripped the nets of $name, whose pin $pin had no access point, for a new route process"
+            write_db $::access_restart_db
+            exit 3
         }
         puts "Stripped the nets of $name, whose pin $pin had no access point, and routing again"
     }

@@ -1,0 +1,57 @@
+#!/bin/bash
+# ECO stage
+
+# Run the edits, then route them in a new process each time the router stops on a pin
+# without access point, and keep the routed database only if the router left no violation.
+# Any other failure of either step stops the stage.
+set -euo pipefail
+out=$FLOW_OUT
+reports=$out/reports
+openroad=${OPENROAD:-openroad -no_init -no_splash -exit -threads $THREADS}
+route_processes=4
+
+# start from no result
+rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$out/6_3_eco_routed.odb"
+
+echo "ECO edits"
+$openroad flow/eco.tcl
+
+# route, in a new process after each pin without access point
+process=1
+while true; do
+    echo "ECO route, process $process of at most $route_processes"
+    status=0
+    $openroad flow/eco_route.tcl || status=$?
+    if [ "$status" -ne 3 ] || [ "$process" -ge "$route_processes" ]; then
+        break
+    fi
+    process=$((process + 1))
+done
+
+# keep the route only if it is clean
+if [ "$status" -eq 3 ]; then
+    result="eco rejected: the route stopped on a pin without access point in each of $process processes"
+elif [ "$status" -ne 0 ]; then
+    echo "ECO route failed with exit code $status" >&2
+    exit "$status"
+else
+    violations=$(awk '$1 == "router_violations" {print $2}' "$reports/eco_violations.txt")
+    if [ -z "$violations" ]; then
+        echo "ECO route wrote no violation count" >&2
+        exit 1
+    elif [ "$violations" -eq 0 ]; then
+        result="eco kept"
+    else
+        result="eco rejected: $violations router violations"
+    fi
+fi
+
+# Fall back to the routed database from before the ECO, since shorts and opens cost more
+# than the misses that the ECO repairs.
+if [ "$result" = "eco kept" ]; then
+    mv "$out/6_3_eco_routed.odb" "$out/6_3_eco.odb"
+else
+    cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
+fi
+echo "$result" > "$reports/eco_result.txt"
+echo "$result"
