@@ -49,24 +49,6 @@ foreach net [$block getNets] {
     }
 }
 
-# Hold the nets into asynchronous reset and set pins. In both routed runs before this one,
-# repair rebuffered a reset net, and the router then found no access point on a reset pin
-# of an untouched flop (DRT-1231) and did not recover.
-set reset_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net isSpecial]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-            $net setDoNotTouch 1
-            lappend reset_nets $net
-            break
-        }
-    }
-}
-puts "Holding [llength $reset_nets] reset nets"
-
 # Repair design rules, then setup and hold. The test pins are freed for the design rules
 # as in the earlier stages, because the repair skips nets that case analysis holds.
 global_route -start_incremental
@@ -128,7 +110,7 @@ foreach inst [$block getInsts] {
 
 # Take the padding off again, since the fill before this ECO already abuts the tie cells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach net [concat $clock_nets $reset_nets] {
+foreach net $clock_nets {
     $net setDoNotTouch 0
 }
 
@@ -161,6 +143,53 @@ foreach net [$block getNets] {
 }
 puts "ECO changed [dict size $changed] cells and stripped the wires of $stripped nets"
 
+# Strip the nets whose wires end on one of their own pins exactly on a global-route cell
+# line. The router cuts its worker boxes on these lines, and the box past the line takes
+# such an end for a pin connection while every access point of the pin lies on the other
+# side, so the incremental route stops with DRT-1231. The RESET_B bar of sdfrtp_1 reaches
+# 55 nm over a line in two places of the routed database.
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+set grid_y [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_ends 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set ends {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
+                lappend ends $x $y
+            }
+        }
+    }
+    set pin_end {}
+    foreach {x y} $ends {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set pin_end "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ([um $x], [um $y])"
+            }
+        }
+    }
+    if {$pin_end ne ""} {
+        puts "Stripping [$net getName], whose wire ends on $pin_end on a cell line"
+        odb::dbWire_destroy [$net getWire]
+        incr cut_ends
+    }
+}
+puts "Stripped the wires of $cut_ends more nets that ended on a pin on a cell line"
+
 # list each changed cell with its old and new master and place
 set changes [open $reports/eco_changes.txt w]
 dict for {name _} $changed {
@@ -170,7 +199,7 @@ dict for {name _} $changed {
     puts $changes "$name was {$was} now {$now}"
 }
 close $changes
-puts $summary "Changed [dict size $changed] cells and stripped the wires of $stripped nets"
+puts $summary "Changed [dict size $changed] cells and stripped the wires of [expr {$stripped + $cut_ends}] nets"
 
 # Let the incremental route end with congestion. On the routed database it reports
 # congestion (GRT-0232) that the detailed route then clears.
