@@ -116,12 +116,13 @@ proc route_and_repair {prefix {extra_args {}} {passes -1}} {
     set rounds [repair_routed_antennas $route_args]
 
     set violations [count_violations $reports/${prefix}_drc.rpt]
+    set antenna_nets [check_antennas -report_file $reports/${prefix}_antennas.txt]
     set count [open $reports/${prefix}_violations.txt w]
     puts $count "router_violations $violations"
     puts $count "antenna_rounds $rounds"
+    puts $count "antenna_nets $antenna_nets"
     close $count
-    puts "Detailed route left $violations violations"
-    check_antennas -report_file $reports/${prefix}_antennas.txt
+    puts "Detailed route left $violations violations and $antenna_nets antenna nets"
 }
 
 # Print and write the worst and total slack of each corner.

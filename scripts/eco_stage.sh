@@ -3,7 +3,8 @@
 
 # Run the edits, then route them in a new process each time the router stops on a pin
 # without access point, and keep the routed database only if the router left no violation.
-# Any other failure of either step stops the stage.
+# Antenna nets that three repair rounds left do not reject the ECO, but the result line
+# counts them. Any other failure of either step stops the stage.
 set -euo pipefail
 out=$FLOW_OUT
 reports=$out/reports
@@ -36,19 +37,22 @@ elif [ "$status" -ne 0 ]; then
     exit "$status"
 else
     violations=$(awk '$1 == "router_violations" {print $2}' "$reports/eco_violations.txt")
-    if [ -z "$violations" ]; then
+    antenna_nets=$(awk '$1 == "antenna_nets" {print $2}' "$reports/eco_violations.txt")
+    if [ -z "$violations" ] || [ -z "$antenna_nets" ]; then
         echo "ECO route wrote no violation count" >&2
         exit 1
-    elif [ "$violations" -eq 0 ]; then
-        result="eco kept"
-    else
+    elif [ "$violations" -ne 0 ]; then
         result="eco rejected: $violations router violations"
+    elif [ "$antenna_nets" -ne 0 ]; then
+        result="eco kept, $antenna_nets antenna nets left"
+    else
+        result="eco kept"
     fi
 fi
 
 # Fall back to the routed database from before the ECO, since shorts and opens cost more
 # than the misses that the ECO repairs.
-if [ "$result" = "eco kept" ]; then
+if [ "${result%%,*}" = "eco kept" ]; then
     mv "$out/6_3_eco_routed.odb" "$out/6_3_eco.odb"
 else
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
