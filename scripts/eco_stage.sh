@@ -3,7 +3,7 @@
 
 # Run the edits, then route them in a new process each time the router stops on a pin
 # without access point, and keep the routed database only if the router left no violation.
-# Antenna nets that three repair rounds left do not reject the ECO, but the result line
+# Antenna nets that the repair rounds left do not reject the ECO, but the result line
 # counts them. Any other failure of either step stops the stage.
 set -euo pipefail
 out=$FLOW_OUT
