@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Timing ECO edits on the routed database
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/routing.tcl
 
@@ -48,24 +48,6 @@ foreach net [$block getNets] {
         lappend clock_nets $net
     }
 }
-
-# Hold the nets into asynchronous reset and set pins. In both routed runs before this one,
-# repair rebuffered a reset net, and the router then found no access point on a reset pin
-# of an untouched flop (DRT-1231) and did not recover.
-set reset_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net isSpecial]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-            $net setDoNotTouch 1
-            lappend reset_nets $net
-            break
-        }
-    }
-}
-puts "Holding [llength $reset_nets] reset nets"
 
 # Repair design rules, then setup and hold. The test pins are freed for the design rules
 # as in the earlier stages, because the repair skips nets that case analysis holds.
@@ -128,7 +110,7 @@ foreach inst [$block getInsts] {
 
 # Take the padding off again, since the fill before this ECO already abuts the tie cells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach net [concat $clock_nets $reset_nets] {
+foreach net $clock_nets {
     $net setDoNotTouch 0
 }
 
@@ -160,28 +142,73 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO changed [dict size $changed] cells and stripped the wires of $stripped nets"
-puts $summary "Changed [dict size $changed] cells and stripped the wires of $stripped nets"
+
+# Strip the nets whose wires end on one of their own pins exactly on a global-route cell
+# line. The router cuts its worker boxes on these lines, and the box past the line takes
+# such an end for a pin connection while every access point of the pin lies on the other
+# side, so the incremental route stops with DRT-1231. The RESET_B bar of sdfrtp_1 reaches
+# 55 nm over a line in two places of the routed database.
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+set grid_y [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_ends 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set ends {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
+                lappend ends $x $y
+            }
+        }
+    }
+    set pin_end {}
+    foreach {x y} $ends {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set pin_end "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ([um $x], [um $y])"
+            }
+        }
+    }
+    if {$pin_end ne ""} {
+        puts "Stripping [$net getName], whose wire ends on $pin_end on a cell line"
+        odb::dbWire_destroy [$net getWire]
+        incr cut_ends
+    }
+}
+puts "Stripped the wires of $cut_ends more nets that ended on a pin on a cell line"
+
+# list each changed cell with its old and new master and place
+set changes [open $reports/eco_changes.txt w]
+dict for {name _} $changed {
+    set inst [$block findInst $name]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+    puts $changes "$name was {$was} now {$now}"
+}
+close $changes
+puts $summary "Changed [dict size $changed] cells and stripped the wires of [expr {$stripped + $cut_ends}] nets"
 
 # Let the incremental route end with congestion. On the routed database it reports
 # congestion (GRT-0232) that the detailed route then clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# fill the windows, route the changed nets and repair their antennas
+# Fill the windows and save the edits. The route runs in processes of its own
+# (flow/eco_route.tcl), because a detailed route that stops on a pin without access point
+# leaves the router's state behind in this session.
 fill_rows
-# Give the router a bounded number of iterations and no restart, because a route that has
-# not converged by then is rejected below.
-route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] 0
-
-# Keep the routed database from before the ECO if the router left violations, since
-# shorts and opens cost more than the misses that the ECO repairs.
-set violations [count_violations $reports/eco_drc.rpt]
-if {$violations > 0} {
-    puts $summary "Rejected: the route left $violations violations, so the stage keeps the database before the ECO"
-    puts "ECO rejected with $violations router violations"
-    close $summary
-    file copy -force $out/6_2_detail_route.odb $out/6_3_eco.odb
-} else {
-    puts $summary "Applied"
-    close $summary
-    save_stage $out/6_3_eco.odb
-}
+summarize_timing $summary "After the repair, extracted parasitics, new wires not yet routed"
+close $summary
+save_stage $out/6_3_eco_edits.odb
