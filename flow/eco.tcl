@@ -143,6 +143,16 @@ foreach net [$block getNets] {
 }
 puts "ECO changed [dict size $changed] cells and stripped the wires of $stripped nets"
 
+# Leave the routed database as it is when the repair changed nothing.
+set edits [open $reports/eco_edits.txt w]
+puts $edits "changed_cells [dict size $changed]"
+close $edits
+if {[dict size $changed] == 0} {
+    close $summary
+    puts "ECO made no edits"
+    exit
+}
+
 # Strip the nets whose wires end on one of their own pins exactly on a global-route cell
 # line. The router cuts its worker boxes on these lines, and the box past the line takes
 # such an end for a pin connection while every access point of the pin lies on the other

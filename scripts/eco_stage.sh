@@ -2,9 +2,8 @@
 # ECO stage
 
 # Run the edits, then route them in a new process each time the router stops on a pin
-# without access point, and keep the routed database only if the router left no violation.
-# Antenna nets that the repair rounds left do not reject the ECO, but the result line
-# counts them. Any other failure of either step stops the stage.
+# without access point, and keep the routed database only if the router left no violation
+# and no antenna net. Any other failure of either step stops the stage.
 set -euo pipefail
 out=$FLOW_OUT
 reports=$out/reports
@@ -15,7 +14,18 @@ route_processes=4
 rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$out/6_3_eco_routed.odb"
 
 echo "ECO edits"
+rm -f "$reports/eco_edits.txt"
 $openroad flow/eco.tcl
+edits=$(awk '$1 == "changed_cells" {print $2}' "$reports/eco_edits.txt")
+if [ -z "$edits" ]; then
+    echo "ECO edits wrote no count of changed cells" >&2
+    exit 1
+elif [ "$edits" -eq 0 ]; then
+    cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
+    echo "eco made no edits" > "$reports/eco_result.txt"
+    echo "eco made no edits"
+    exit 0
+fi
 
 # route, in a new process after each pin without access point
 process=1
@@ -44,7 +54,7 @@ else
     elif [ "$violations" -ne 0 ]; then
         result="eco rejected: $violations router violations"
     elif [ "$antenna_nets" -ne 0 ]; then
-        result="eco kept, $antenna_nets antenna nets left"
+        result="eco rejected: $antenna_nets antenna nets left"
     else
         result="eco kept"
     fi
@@ -52,7 +62,7 @@ fi
 
 # Fall back to the routed database from before the ECO, since shorts and opens cost more
 # than the misses that the ECO repairs.
-if [ "${result%%,*}" = "eco kept" ]; then
+if [ "$result" = "eco kept" ]; then
     mv "$out/6_3_eco_routed.odb" "$out/6_3_eco.odb"
 else
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
