@@ -1,6 +1,7 @@
 # Continuous integration and sign-off targets
 
-.PHONY: ci ci-model ci-function ci-early ci-own signoff own-final model
+.PHONY: ci ci-model ci-function ci-early ci-own signoff own-final model sdf own-occ-sim \
+	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan
 
 SIGNOFF_CONFIG = signoff/sumbawa_dbe.toml
 CI_OUT = build/ci
@@ -39,5 +40,47 @@ signoff:
 	$(MAKE) own-final || status=1; \
 	exit $$status
 
-own-final: $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final_slow.spef
-	scripts/own_final.sh $(FLOW_OUT)
+# Own checks on the final layout, each on the built files as they stand. None names a
+# built file as a prerequisite, so that no own target ever starts the flow, and each fails
+# on a missing file. A failed delay file is deleted, so no stale one is simulated.
+OWN_THREADS ?= 2
+OWN_OPENROAD = openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
+
+own-final:
+	status=0; \
+	$(MAKE) sdf || status=1; \
+	scripts/own_final.sh $(FLOW_OUT) || status=1; \
+	exit $$status
+
+own-occ-sim:
+	scripts/occ_sim.sh $(FLOW_OUT)/6_final.v 8 20
+
+own-occ-timed-slow own-occ-timed-fast: own-occ-timed-%: $(FLOW_OUT)/6_final_%.sdf
+	scripts/occ_sim.sh $(FLOW_OUT)/6_final.v 8 20 $(FLOW_OUT)/6_final_$*.sdf
+
+own-xcheck-sim:
+	scripts/xcheck_sim.sh $(FLOW_OUT)/6_final.v
+
+own-scan-sim:
+	scripts/scan_sim.sh $(FLOW_OUT)/6_final.odb $(REPORTS)/scan_chains.txt
+
+own-clock-report:
+	CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final_slow.spef \
+		$(OWN_OPENROAD) scripts/clock_report.tcl
+
+own-floorplan:
+	CHECK_DB=$(FLOW_OUT)/4_2_scan_stitch.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+
+# delay files of the final layout, one corner a session
+define sdf_rules
+$(FLOW_OUT)/6_final_sdf_$(1).hash: FORCE
+	@scripts/stage_hash.sh $$@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_$(1).spef \
+		$(SRAM_RUN_LIBS) flow/common.tcl flow/write_sdf.tcl \
+		$(if $(filter slow,$(1)),$(SLOW_LIB),$(FAST_LIB))
+
+$(FLOW_OUT)/6_final_$(1).sdf $(FLOW_OUT)/6_final_$(1)_roots.txt &: $(FLOW_OUT)/6_final_sdf_$(1).hash
+	$$(call run,6_final_sdf_$(1),SDF_CORNER=$(1) THREADS=$(OWN_THREADS) $(OWN_OPENROAD) flow/write_sdf.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call sdf_rules,$(corner))))
+
+sdf: $(FLOW_OUT)/6_final_slow.sdf $(FLOW_OUT)/6_final_fast.sdf

@@ -4,11 +4,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# usage: scripts/own_final.sh [FLOW_OUT] (run from make, which exports the flow settings)
+# usage: scripts/own_final.sh [FLOW_OUT]
 flow="${1:-build/flow}"
 reports="$flow/reports"
 summary="$reports/own_final.txt"
-openroad_run=(openroad -no_init -no_splash -exit -threads "${THREADS:-4}")
 mkdir -p "$reports"
 : > "$summary"
 failures=0
@@ -27,12 +26,11 @@ check() {
     tail -n 4 "$reports/own_$name.log"
 }
 
-check occ_sim scripts/occ_sim.sh "$flow/6_final.v" 8 20
-check xcheck_sim scripts/xcheck_sim.sh "$flow/6_final.v"
-check scan_sim scripts/scan_sim.sh "$flow/6_final.odb" "$reports/scan_chains.txt"
-check clock_report env CLOCK_DB="$flow/6_final.odb" CLOCK_SPEF="$flow/6_final_slow.spef" \
-    "${openroad_run[@]}" scripts/clock_report.tcl
-check floorplan env CHECK_DB="$flow/4_2_scan_stitch.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
+# Each check is the make target of the same name, which the faults of the sign-off
+# configuration run too.
+for name in occ-sim occ-timed-slow occ-timed-fast xcheck-sim scan-sim clock-report floorplan; do
+    check "${name//-/_}" make --no-print-directory "own-$name" FLOW_OUT="$flow"
+done
 
 cat "$summary"
 echo "own_final: $failures failed"

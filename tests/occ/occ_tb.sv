@@ -8,12 +8,23 @@
 `define CTRL_ROOT dut.aclk_select.u_select.u_nand_out.Y
 `endif
 
+// Zero-delay runs match root edges to source edges exactly. Timed runs allow each root
+// edge to trail its source by up to the latency and the width to differ by the tolerance.
+`ifndef LATENCY_MAX
+`define LATENCY_MAX 0.0
+`endif
+`ifndef WIDTH_TOLERANCE
+`define WIDTH_TOLERANCE 0.0
+`endif
+
 module occ_tb;
 
     localparam real SAMP_HALF = 13.333 / 2.0;
     localparam real SUB_HALF = 15.625 / 2.0;
     localparam real SCAN_HALF = 20.0;
     localparam real SETTLE = 250.0;
+    localparam real LATENCY = `LATENCY_MAX;
+    localparam real TOLERANCE = `WIDTH_TOLERANCE;
 
     logic clk_samp = 1'b0;
     logic aclk = 1'b0;
@@ -82,6 +93,11 @@ module occ_tb;
         .scan_out       ()
     );
 
+`ifdef SDF_FILE
+    // annotate before the first event
+    initial $sdf_annotate(`SDF_FILE, dut);
+`endif
+
     // source clocks
     initial begin
         forever begin
@@ -104,8 +120,9 @@ module occ_tb;
         end
     end
 
-    // Edge bookkeeping of every source and root: a root pulse is full width only when
-    // it rises and falls in the same time step as one source pulse.
+    // Edge bookkeeping of every source and root. A root pulse is full width when its rise
+    // and its fall each trail the same source pulse, with no later source rise, by at most
+    // the latency, and its width matches that pulse within the tolerance.
     real samp_rise, samp_fall, sub_rise, sub_fall, ctrl_src_rise, ctrl_src_fall;
     real scan_rise, scan_fall;
 
@@ -120,34 +137,72 @@ module occ_tb;
 
     int samp_fast_pulses, samp_scan_pulses, sub_fast_pulses, sub_scan_pulses, ctrl_fast_pulses, ctrl_scan_pulses;
 
+    // widths and latencies seen at each root, by root and source, for the summary
+    localparam int SAMP = 0, SUB = 2, CTRL = 4, FAST = 0, SCAN = 1;
+    string span_names[6] = '{"samp root fast", "samp root scan", "sub root fast", "sub root scan",
+                             "aclk root fast", "aclk root scan"};
+    real width_low[6], width_high[6], latency_low[6], latency_high[6];
+    int  span_count[6];
+
+    function automatic void note(input int index, input real width, input real latency);
+        if (span_count[index] == 0 || width < width_low[index]) width_low[index] = width;
+        if (span_count[index] == 0 || width > width_high[index]) width_high[index] = width;
+        if (span_count[index] == 0 || latency < latency_low[index]) latency_low[index] = latency;
+        if (span_count[index] == 0 || latency > latency_high[index]) latency_high[index] = latency;
+        span_count[index]++;
+    endfunction
+
     task automatic fail(input string what);
         errors++;
         $display("occ: FAIL at %0.3f ns: %s", $realtime, what);
     endtask
 
+    function automatic bit trails(input real root_edge, input real source_edge);
+        return root_edge >= source_edge && root_edge - source_edge <= LATENCY;
+    endfunction
+
+    function automatic bit full_width(input real width, input real source_width);
+        return width >= source_width - TOLERANCE && width <= source_width + TOLERANCE;
+    endfunction
+
     // classify the pulses of one root
-    `define ROOT_MONITOR(ROOT, RISE, FALL, FAST, SCAN, NAME) \
+    `define ROOT_MONITOR(ROOT, RISE, FALL, FAST_COUNT, SCAN_COUNT, INDEX, NAME) \
     begin : monitor_``ROOT \
-        real  rise_time; \
-        int   source; \
+        real rise_time, fast_rise, scan_rise_seen, width; \
+        bit  fast_rose, scan_rose, fast_match, scan_match; \
         forever begin \
             @(posedge ROOT); \
             rise_time = $realtime; \
             #0.001; \
-            if (rise_time == RISE && rise_time != scan_rise) source = 1; \
-            else if (rise_time == scan_rise && rise_time != RISE) source = 2; \
-            else begin source = 0; fail({NAME, " rose with no single source edge"}); end \
+            fast_rise = RISE; \
+            scan_rise_seen = scan_rise; \
+            fast_rose = trails(rise_time, fast_rise); \
+            scan_rose = trails(rise_time, scan_rise_seen); \
+            if (!fast_rose && !scan_rose) fail({NAME, " rose with no single source edge"}); \
             @(negedge ROOT); \
-            if (source == 1 && $realtime != FALL) fail({NAME, " fast pulse cut short or stretched"}); \
-            if (source == 2 && $realtime != scan_fall) fail({NAME, " scan pulse cut short or stretched"}); \
-            if (source == 1) FAST++; \
-            if (source == 2) SCAN++; \
+            width = $realtime - rise_time; \
+            fast_match = fast_rose && RISE == fast_rise && FALL > fast_rise \
+                && trails($realtime, FALL) && full_width(width, FALL - fast_rise); \
+            scan_match = scan_rose && scan_rise == scan_rise_seen && scan_fall > scan_rise_seen \
+                && trails($realtime, scan_fall) && full_width(width, scan_fall - scan_rise_seen); \
+            if (fast_match && scan_match) fail({NAME, " rose with no single source edge"}); \
+            else if (fast_match) begin \
+                FAST_COUNT++; \
+                note(INDEX + FAST, width, rise_time - fast_rise); \
+            end \
+            else if (scan_match) begin \
+                SCAN_COUNT++; \
+                note(INDEX + SCAN, width, rise_time - scan_rise_seen); \
+            end \
+            else if (fast_rose && !scan_rose) fail({NAME, " fast pulse cut short or stretched"}); \
+            else if (scan_rose && !fast_rose) fail({NAME, " scan pulse cut short or stretched"}); \
+            else if (fast_rose) fail($sformatf("%s pulse of %0.3f ns matches no source pulse", NAME, width)); \
         end \
     end
 
-    initial `ROOT_MONITOR(samp_root, samp_rise, samp_fall, samp_fast_pulses, samp_scan_pulses, "samp root")
-    initial `ROOT_MONITOR(sub_root, sub_rise, sub_fall, sub_fast_pulses, sub_scan_pulses, "sub root")
-    initial `ROOT_MONITOR(ctrl_root, ctrl_src_rise, ctrl_src_fall, ctrl_fast_pulses, ctrl_scan_pulses, "aclk root")
+    initial `ROOT_MONITOR(samp_root, samp_rise, samp_fall, samp_fast_pulses, samp_scan_pulses, SAMP, "samp root")
+    initial `ROOT_MONITOR(sub_root, sub_rise, sub_fall, sub_fast_pulses, sub_scan_pulses, SUB, "sub root")
+    initial `ROOT_MONITOR(ctrl_root, ctrl_src_rise, ctrl_src_fall, ctrl_fast_pulses, ctrl_scan_pulses, CTRL, "aclk root")
 
     task automatic clear_counts;
         samp_fast_pulses = 0;
@@ -167,6 +222,11 @@ module occ_tb;
         #(($urandom % 10000) / 10000.0 * span);
     endtask
 
+    // let the last root edge arrive before its pulses are counted
+    task automatic await_roots;
+        if (LATENCY > 0.0) #(LATENCY);
+    endtask
+
     task automatic scan_pulses(input int count);
         repeat (count) begin
             #(SCAN_HALF) scan_clk = 1'b1;
@@ -179,6 +239,7 @@ module occ_tb;
         clear_counts();
         scan_pulses(shift_length);
         random_wait(20.0);
+        await_roots();
         expect_count("samp root fast pulses while shifting", samp_fast_pulses, 0);
         expect_count("sub root fast pulses while shifting", sub_fast_pulses, 0);
         expect_count("aclk root fast pulses while shifting", ctrl_fast_pulses, 0);
@@ -196,6 +257,7 @@ module occ_tb;
         clear_counts();
         scan_pulses(1);
         random_wait(20.0);
+        await_roots();
         expect_count("aclk root capture pulse", ctrl_scan_pulses, 1);
         expect_count("samp root pulses at the aclk capture", samp_fast_pulses + samp_scan_pulses, 0);
         expect_count("sub root pulses at the aclk capture", sub_fast_pulses + sub_scan_pulses, 0);
@@ -257,6 +319,19 @@ module occ_tb;
             $display("occ: round %0d done, %0d triggers, %0d errors", round, triggers, errors);
         end
 
+        for (int index = 0; index < 6; index++) begin
+            if (span_count[index] > 0) begin
+                $display("occ: %s pulses %0d, width %0.3f to %0.3f ns, latency %0.3f to %0.3f ns",
+                    span_names[index], span_count[index], width_low[index], width_high[index],
+                    latency_low[index], latency_high[index]);
+            end
+`ifdef SDF_FILE
+            // A root without latency was left untimed by the annotation.
+            checks++;
+            if (span_count[index] == 0) fail({span_names[index], " pulses never seen"});
+            else if (latency_low[index] <= 0.0) fail({span_names[index], " pulses without delay"});
+`endif
+        end
         $display("occ: %0d checks, %0d triggers, %0d errors", checks, triggers, errors);
         if (errors == 0) $display("OCC PASS");
         else $display("OCC FAIL");
