@@ -180,3 +180,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the functional comparison holds the test pins at their functional values"
+
+# Own checks, each made to fail by a bad netlist, chain list, delay file, setting or
+# constraint. A patch of a built file applies only while the lines around it are unchanged,
+# so a new layout may need the patch made again.
+[[fault]]
+patch = "tests/faults/occ_gate_open.patch"
+command = "make own-occ-sim"
+says = "samp root capture pulses"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/occ_timed_gate_stretched.patch"
+command = "make own-occ-timed-slow"
+says = "samp root fast pulse cut short or stretched"
+needs = ["build/flow/6_final.v", "build/flow/6_final.odb", "build/flow/6_final_slow.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_controller_unreset.patch"
+command = "make own-xcheck-sim"
+says = "unknown control output"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_rtl_unreset.patch"
+command = "scripts/xcheck_sim.sh rtl"
+says = "unknown control output"
+release = true
+
+[[fault]]
+patch = "tests/faults/scan_chain_list_moved.patch"
+command = "make own-scan-sim"
+says = "scan_sim: 6 passed, 2 failed"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+patch = "tests/faults/clock_capture_on_scan.patch"
+command = "make own-clock-report"
+says = "FAIL capture_clk_samp"
+needs = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/floorplan_pin_layer.patch"
+command = "make own-floorplan"
+says = "not on the south edge on met4"
+needs = ["build/flow/4_2_scan_stitch.odb"]
+release = true
