@@ -221,7 +221,7 @@ release = true
 [[fault]]
 patch = "tests/faults/clock_capture_on_scan.patch"
 command = "make own-clock-report"
-says = "FAIL capture_clk_samp"
+says = "register clock pins have no clock"
 needs = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef"]
 release = true
 
