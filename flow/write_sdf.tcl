@@ -23,7 +23,7 @@ puts "Wrote $sdf"
 
 # List every cell that can reach a root select through any of its inputs. The timed
 # simulation annotates these only, because Icarus searches the flat top scope for every
-# name in the file and would take hours over the whole block.
+# name in the file and had not finished the whole block's file after 9 minutes.
 set block [ord::get_db_block]
 set cone {}
 set queue {}

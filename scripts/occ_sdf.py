@@ -45,7 +45,7 @@ def split_pin(path):
 
 
 # Keep the cells of the cone and the wires into them. Icarus searches the whole flat top
-# scope for each name, which takes hours over every cell of the block.
+# scope for each name, and had not finished the whole block's file after 9 minutes.
 with open(sdf_in) as source:
     text = source.read()
 blocks = re.split(r"\n(?= \(CELL\n)", text)
@@ -93,6 +93,7 @@ ties = {name for name in cone - found if types.get(name, "").startswith("sky130_
 missing = cone - found - ties
 if missing:
     sys.exit(f"occ_sdf: {len(missing)} cells of the cone have no delays, for example {sorted(missing)[0]}")
+
 # Give the header's operating conditions their typical value, which Icarus reads.
 header = re.sub(r"(-?\d[\d.]*)::(-?[\d.]+)", r"\1:\1:\2", header)
 with open(sdf_out, "w") as target:
