@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The project's own scripts cover what ``signoff`` does not measure. Each was run on the design as it stands and seen to fail once on a bad input. The bad inputs live under ``build/`` only and are not committed, so the commands below name the change to make.
+The project's own scripts cover what ``signoff`` does not measure. Each was run on the design as it stands and seen to fail once on a bad input. The bad inputs of the checks on the final layout are now faults of the sign-off configuration (section Faults below), so you can repeat them. The others lived under ``build/`` only, and the table names the change to make.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,118 @@ Final layout
    * - floorplan and scan check, stitched placement
      - all 11 items pass: 46.03% starting utilization, core 2983.56 x 1490.56 um (2.002)
 
+
+Timed clock controller simulation
+---------------------------------
+
+The zero-delay runs above show the protocol, but a root pulse can also be cut by the delays of the gate and select cells. ``make own-occ-timed-slow`` and ``make own-occ-timed-fast`` therefore run the clock controller testbench on the final netlist with the delays of the final layout. ``flow/write_sdf.tcl`` writes one SDF per corner with OpenSTA, each in a session of its own: ``ss_100C_1v60`` with ``6_final_slow.spef`` (maximum RC) and ``ff_n40C_1v95`` with ``6_final_fast.spef`` (minimum RC), the SRAM views at their typical corner. No SDC is read, because the case analysis of ``func`` would drop the scan paths of the selects. ``scripts/occ_sim.sh`` then compiles the kit's cell models with their specify blocks (no ``FUNCTIONAL``), annotates the SDF with ``$sdf_annotate`` and runs the same 8 seeds of 20 rounds, with the clock periods of the specification.
+
+A root pulse passes when its rise and its fall trail one source pulse by at most 3 ns and its width is that pulse's width within 0.2 ns. Every root must also show a latency above zero, so that a root left untimed fails, and any annotation error or warning fails the seed.
+
+The run used the final layout of commit fae96df (the worktree's ``build/flow``, a full flow build of that commit), with the scripts of commit c85601b. Both corners passed: ``occ_sim: 8 passed, 0 failed``, 39 triggers a seed. Cell delays are fixed in the simulation, so each root gives one width and one latency for every pulse of a kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root pulse
+     - Source high time
+     - Slow corner width
+     - Slow latency
+     - Fast corner width
+     - Fast latency
+   * - ``clk_samp`` root, own clock
+     - 6.667 ns
+     - 6.616 ns
+     - 0.920 ns
+     - 6.658 ns
+     - 0.327 ns
+   * - ``clk_sub`` root, own clock
+     - 7.813 ns
+     - 7.769 ns
+     - 0.870 ns
+     - 7.815 ns
+     - 0.302 ns
+   * - ``aclk`` root, own clock
+     - 13.333 ns
+     - 13.295 ns
+     - 0.840 ns
+     - 13.338 ns
+     - 0.290 ns
+   * - ``clk_samp`` root, ``scan_clk``
+     - 20.000 ns
+     - 20.011 ns
+     - 0.817 ns
+     - 19.992 ns
+     - 0.329 ns
+   * - ``clk_sub`` root, ``scan_clk``
+     - 20.000 ns
+     - 20.024 ns
+     - 0.793 ns
+     - 20.008 ns
+     - 0.319 ns
+   * - ``aclk`` root, ``scan_clk``
+     - 20.000 ns
+     - 20.022 ns
+     - 0.752 ns
+     - 20.005 ns
+     - 0.300 ns
+
+The own-clock rows include both capture pulses of every trigger. The largest change of width is 0.050 ns, at the slow corner on the ``clk_samp`` root.
+
+Icarus 13 could not take the whole delay file, so the check annotates less than the layout has:
+
+* Icarus splits every SDF path at its dots, even escaped ones, and so finds no flat instance such as ``\occ_samp.u_gate.u_cell``. ``scripts/occ_sdf.py`` gives the netlist and the SDF the same plain names (a dot becomes ``__``) and stops if two names clash.
+* Icarus searches the flat top scope for every name of the file. The whole file of 39,901 cells and 109,980 wires had not finished annotating after 9 minutes, so only the 96 cells that reach a root select through any input are annotated (90 with delays, 6 tie cells) with the 212 wires into them. The cells after the roots run at zero delay, and no root sees them. ``write_sdf.tcl`` lists the 96 cells from the database.
+* The SRAM models have no specify block, and none is in the roots' fan-in.
+* Icarus ignores the ``TIMINGCHECK`` entries (267 checks in 31 cells) and the ``$setuphold`` and ``$width`` of the cell models, which makes their delayed inputs plain copies. Setup and hold of the controller registers are left to the timing check of ``signoff``. The bench measures every root pulse width itself.
+
+With the rise of the ``clk_samp`` gate stretched from 0.364 ns to 2 ns in the slow SDF (fault ``occ_timed_gate_stretched``), every ``clk_samp`` pulse lost about 1.6 ns and the check failed on every seed, while the other roots kept the widths above::
+
+    occ: FAIL at 14.203 ns: samp root fast pulse cut short or stretched
+    occ: FAIL at 27.537 ns: samp root fast pulse cut short or stretched
+    occ_sim: 0 passed, 8 failed
+
+``make own-final`` then ran every own check on the same layout, the timed simulation at both corners included, in 34 minutes on two cores. The clock controller simulations, the scan shift simulation and the floorplan check passed. The four-state simulation and the clock report failed as in the table above, on ``scan_out[2]`` and ``scan_out[6]`` and on the ``clk_sub`` skew of 0.815 ns.
+
+Faults
+------
+
+Each own check on the final layout has a ``[[fault]]`` entry in ``signoff/sumbawa_dbe.toml``. The patch under ``tests/faults/`` plants the bad input in a copy of the project and its build, and the command is the make target that ``make own-final`` runs for that check. A fault passes when the command passes on a clean copy, fails on the planted one and prints the ``says`` line. Every entry is ``release = true``. A release run includes every check, so each entry was run with ``signoff run ... --only faults -v`` from a copy of the configuration without the ``release`` key, on the build of fae96df. ``signoff`` ran with ``taskset`` on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Command
+     - Bad input
+     - Result
+   * - ``occ_gate_open``
+     - ``make own-occ-sim``
+     - final netlist with the enable of the ``clk_samp`` gate tied high
+     - caught: ``occ_sim: 0 passed, 8 failed``, ``samp root capture pulses: 16 pulses, expected 2``
+   * - ``occ_timed_gate_stretched``
+     - ``make own-occ-timed-slow``
+     - ``write_sdf.tcl`` stretches the ``clk_samp`` gate's rise to 2 ns
+     - caught: ``occ_sim: 0 passed, 8 failed``, ``samp root fast pulse cut short or stretched``
+   * - ``xcheck_controller_unreset``
+     - ``make own-xcheck-sim``
+     - final netlist with ``gate_open`` and ``select_scan`` of the ``clk_samp`` controller on flops without set or reset
+     - not judged: the clean copy fails already, because ``scan_out[2]`` and ``scan_out[6]`` stay unknown, so ``signoff`` reports an error and plants nothing
+   * - ``xcheck_rtl_unreset``
+     - ``scripts/xcheck_sim.sh rtl``
+     - RTL of the fast controllers with ``gate_open`` and ``select_scan`` without reset
+     - caught: 11,685 errors, ``unknown control output``
+   * - ``scan_chain_list_moved``
+     - ``make own-scan-sim``
+     - chain list with the last flop of chain 0 moved to chain 1
+     - caught: ``scan_sim: 6 passed, 2 failed``, with 317 and 319 bits wrong in chains 0 and 1
+   * - ``clock_capture_on_scan``
+     - ``make own-clock-report``
+     - ``capture.sdc`` holds the ``clk_samp`` select on ``scan_clk``
+     - not judged: the clean copy fails already on the ``clk_sub`` skew of 0.815 ns, so ``signoff`` reports an error and plants nothing. Planted by hand, it gives ``FAIL capture: 2913 register clock pins have no clock``, a line that the clean copy does not print
+   * - ``floorplan_pin_layer``
+     - ``make own-floorplan``
+     - the settings put the south pins on met4, where the stitched placement has met2
+     - caught: 226 failures, ``in_i_valid is on met2, not on the south edge on met4``
+
+The patches of ``build/flow/6_final.v`` and ``build/flow/reports/scan_chains.txt`` apply only while the lines around them are unchanged, so a new layout may need them made again. The faults on the final netlist's four-state simulation and on the clock report will stay errors until those checks pass on the design, and the ``faults`` check of a release fails until then.
