@@ -212,7 +212,8 @@ says = "unknown control output"
 release = true
 
 [[fault]]
-patch = "tests/faults/scan_chain_list_moved.patch"
+name = "scan_chain_list_moved"
+build = "python3 tests/faults/move_chain_flop.py build/flow/reports/scan_chains.txt"
 command = "make own-scan-sim"
 says = "scan_sim: 6 passed, 2 failed"
 needs = ["build/flow/6_final.odb"]
