@@ -238,22 +238,30 @@ proc delay_chain {driver} {
     return $chain
 }
 
-# Take delay out of the latest tap of each group, one cell or inverter pair a round, while
-# it has any. The taps are then padded to the new latest.
+# Take delay out of the latest taps of each group, one cell or inverter pair from every tap
+# within the tolerance of the latest, while the latest has any. The taps are then padded to
+# the new latest.
 proc lower_clock_taps {taps parasitics} {
+    global balance_tolerance
     set removed 0
-    for {set round 1} {$round <= 40} {incr round} {
+    for {set round 1} {$round <= 20} {incr round} {
         estimate_parasitics -$parasitics
+        set latency [dict create]
         set latest [dict create]
         foreach {group net} $taps {
             set time [tap_latency $net]
+            dict set latency $net $time
             if {![dict exists $latest $group] || $time > [lindex [dict get $latest $group] 0]} {
                 dict set latest $group [list $time $net]
             }
         }
         set changed 0
-        dict for {group entry} $latest {
-            lassign $entry time net
+        foreach {group net} $taps {
+            lassign [dict get $latest $group] latest_time latest_net
+            if {[llength [delay_chain [net_driver $latest_net]]] == 0
+                    || [dict get $latency $net] < $latest_time - $balance_tolerance} {
+                continue
+            }
             set driver [net_driver $net]
             set chain [delay_chain $driver]
             if {[llength $chain] == 0} {
@@ -262,9 +270,11 @@ proc lower_clock_taps {taps parasitics} {
             set last [lindex $chain end]
             set count [expr {[string match *clkinv* [[$last getMaster] getName]] ? 2 : 1}]
             remove_delay $driver [lrange $chain end-[expr {$count - 1}] end]
-            puts [format "Lowered a %s tap from %.3f ns by %d delay cells" $group $time $count]
             incr removed $count
             incr changed
+        }
+        dict for {group entry} $latest {
+            puts [format "Lowering round %d: latest %s tap %.3f ns" $round $group [lindex $entry 0]]
         }
         if {$changed == 0} {
             break

@@ -1,5 +1,15 @@
 # Shared routing procedures
 
+# Reserve part of each layer for the detailed router. The stock 0.2 everywhere crowds met1
+# and met2 at the cells' pins, and these values routed a flat block with SRAMs. They are
+# set for global routing only, because the placer reads them too and would inflate cells.
+proc reserve_router_tracks {} {
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+}
+
 # Fill the rows before routing, because decap cells added after routing can break spacing
 # to the wires. Plain fill takes the gaps of one and two sites, which no decap cell fits.
 proc fill_rows {} {
