@@ -147,7 +147,7 @@ Modes
      - 0
      - exactly two pulses of ``clk_samp`` and of ``clk_sub`` after each shift, the ``aclk`` domain on ``scan_clk``
 
-The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched in placement order after global placement by the project's own script. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. The controller flops are on no chain.
+The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched in placement order after global placement by the project's own script. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. A chain that would end on a flop without a reset pin ends instead on the nearest flop with one of the same domain, so that no scan output is unknown after reset. The ``aclk`` domain resets synchronously and keeps its last flop. The controller flops are on no chain.
 
 Root controllers
 ~~~~~~~~~~~~~~~~
@@ -454,14 +454,17 @@ Each repair aims past zero by a margin that covers the error of its parasitics a
    * - clock tree (``flow/cts.tcl``)
      - setup 0.05 ns, hold 0.05 ns
      - parasitics are estimated from placement, and global routing detours the nets that they shorten
+   * - clock tree, ``shift`` and ``capture`` (``flow/hold_mode.tcl``)
+     - hold 0.1 ns (``HOLD_MARGIN``)
+     - no later stage repairs these modes, so the margin covers the global route, the detailed route and the extraction together
    * - global route
      - hold 0.05 ns, slew and capacitance 25% (``ROUTE_DESIGN_MARGIN``)
-     - the last repair before detailed routing, which cannot move cells. Without it, the routed layout of run fae96df had 49 pins over their slew limit once its ECO was left out. The margin came with commit f7bd38d and has not been run.
+     - the last repair before detailed routing, which cannot move cells. Without it, the routed layout of run fae96df had 49 pins over their slew limit once its ECO was left out.
    * - ECO on the routed layout
      - setup 0.05 ns (``ECO_SETUP_MARGIN``), hold 0.02 ns (``ECO_HOLD_MARGIN``), slew and capacitance 10% (``ECO_DESIGN_MARGIN``)
      - parasitics are the flow's own extraction, and the margin covers its difference from the sign-off extraction
 
-Every stage repairs against the functional constraints only. In the clean-checkout run of commit fae96df, without the ECO, the flow's own extraction gave setup +0.349 ns and hold +0.046 ns in ``func``, and sign-off found the same in ``func`` but hold +0.003 ns in ``shift``, a mode that no repair stage times.
+The stages after the clock tree repair against the functional constraints. In ``shift`` every domain runs on ``scan_clk``, so the paths between domains are timed there and nowhere else, and the clock-tree stage repairs hold in ``shift`` and then in ``capture``, one session a mode. In the clean-checkout run of commit fae96df, which had no such repair, sign-off found hold +0.046 ns in ``func`` but +0.003 ns in ``shift``, on a Gray pointer bit from ``clk_samp`` into its ``clk_sub`` synchronizer.
 
 Clock trees
 -----------
@@ -477,8 +480,9 @@ Clock trees
 #. Each SRAM clock pin hangs on the nearest hub of the last level through inverters of its own and a repeater at the pin, which keeps its edge sharp.
 #. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
 #. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
-#. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df,, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
+#. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
 #. Every tap is padded to the latest tap of its clock, within 0.05 ns and with at most 0.03 ns of overshoot, by a delay cell or an inverter pair before its driver or by a weaker driver. ``aclk`` takes the target of ``clk_samp``, so that their transfers meet hold without padding of the data paths.
+#. After a first global route (``flow/clock_rebalance.tcl``), the taps are balanced again on the parasitics of the routed lengths. Delay is taken out of the latest taps of each clock while the latest has any, and the other taps are padded to the new latest as above. Placement parasitics see straight wires, and in run fae96df the branches to the SRAM clock pins came out up to 0.8 ns later than the register taps once extracted, which put ``clk_sub`` skew at 0.815 ns.
 
 The insertion budget is:
 
