@@ -69,7 +69,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations before the ECO; 212 after it
      - 425,500 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``
+   * - ``signoff_fae96df.rst``
      - fae96df (clean checkout)
      - GDS, whole sign-off, own checks
      - +0.349 ns (sign-off)
@@ -78,3 +78,21 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations; deck: npc.2 in 22 places
      - 426,010 um\ :sup:`2` placed (sign-off figure)
+   * - ``placement_fence.rst``
+     - 12e70c0 (development build)
+     - global route, failed with congestion
+     - not recorded
+     - not recorded
+     - not recorded
+     - 40
+     - not routed
+     - 2,165,248 um\ :sup:`2` placed (core and macros, detailed placement)
+   * - ``eco_route.rst``
+     - 1ffc3a2 to a234acc, on the routed database of fae96df
+     - ECO route
+     - +0.351 ns (extracted, after the repair, before its route)
+     - 0 ns
+     - +0.046 ns
+     - 0
+     - 0 router violations; 2 antenna nets
+     - not recorded

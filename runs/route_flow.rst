@@ -1,7 +1,7 @@
 Route, ECO and first whole sign-off
 ===================================
 
-The first route of the flow's own build ran by ``make eco`` in a development build folder from commit ecd3582 onwards, on the clock tree of ``clock_tree.rst``. Finish, GDS, extraction and the hand-off views were then run with the stage scripts directly, and ``signoff run signoff/sumbawa_dbe.toml`` judged the result (development run, not a clean checkout). This record gives what that run decided. The figures of the clean-checkout run are in ``signoff.rst``.
+The first route of the flow's own build ran by ``make eco`` in a development build folder from commit ecd3582 onwards, on the clock tree of ``clock_tree.rst``. Finish, GDS, extraction and the hand-off views were then run with the stage scripts directly, and ``signoff run signoff/sumbawa_dbe.toml`` judged the result (development run, not a clean checkout). This record gives what that run decided. The figures of the first clean-checkout run are in ``signoff_fae96df.rst``.
 
 Antennas into the SRAM inputs
 -----------------------------
