@@ -1,6 +1,6 @@
 # Continuous integration and sign-off targets
 
-.PHONY: ci ci-model ci-function ci-early ci-own signoff own-final model sdf own-occ-sim \
+.PHONY: ci ci-model ci-function ci-early ci-own signoff signoff-run own-final model sdf own-occ-sim \
 	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan
 
 SIGNOFF_CONFIG = signoff/sumbawa_dbe.toml
@@ -28,17 +28,19 @@ ci-own:
 	scripts/occ_sim.sh rtl 4 10
 	scripts/xcheck_sim.sh rtl
 
-# Build to GDS, then run every sign-off group and the own checks on the final layout. Both
-# run even when the other fails, and the target fails if either does.
+# Build to GDS, then run every sign-off group and the own checks on the final layout side by
+# side. Both run to the end even when the other fails, and the target fails if either does.
+# signoff refuses --record together with --release: record in one run, commit the record,
+# then release in another.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) finish spef views-handoff
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-final || status=1; \
-	exit $$status
+	$(MAKE) -k -j 2 signoff-run own-final
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Own checks on the final layout, each on the built files as they stand. None names a
 # built file as a prerequisite, so that no own target ever starts the flow, and each fails

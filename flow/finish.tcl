@@ -10,6 +10,18 @@ check_placement -verbose
 connect_supplies
 report_design_area
 
+# Rename each net that shares its name with a cell, since Verilog keeps both in one scope.
+# insert_buffer gave the 269 macro input buffers and their output nets the same names.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that shared a name with a cell"
+
 save_stage $out/6_final.odb
 write_def $out/6_final.def
 
