@@ -2,8 +2,9 @@
 # ECO stage
 
 # Run the edits, then route them in a new process each time the router stops on a pin
-# without access point, and keep the routed database only if the router left no violation
-# and no antenna net. Any other failure of either step stops the stage.
+# without access point, and keep the routed database only if the router left no violation,
+# no antenna net and every other net's wire as it was. Any other failure of either step
+# stops the stage.
 set -euo pipefail
 out=$FLOW_OUT
 reports=$out/reports
@@ -48,13 +49,16 @@ elif [ "$status" -ne 0 ]; then
 else
     violations=$(awk '$1 == "router_violations" {print $2}' "$reports/eco_violations.txt")
     antenna_nets=$(awk '$1 == "antenna_nets" {print $2}' "$reports/eco_violations.txt")
-    if [ -z "$violations" ] || [ -z "$antenna_nets" ]; then
+    rewired_nets=$(awk '$1 == "rewired_nets" {print $2}' "$reports/eco_violations.txt")
+    if [ -z "$violations" ] || [ -z "$antenna_nets" ] || [ -z "$rewired_nets" ]; then
         echo "ECO route wrote no violation count" >&2
         exit 1
     elif [ "$violations" -ne 0 ]; then
         result="eco rejected: $violations router violations"
     elif [ "$antenna_nets" -ne 0 ]; then
         result="eco rejected: $antenna_nets antenna nets left"
+    elif [ "$rewired_nets" -ne 0 ]; then
+        result="eco rejected: the route rewired $rewired_nets nets that the ECO did not change"
     else
         result="eco kept"
     fi
