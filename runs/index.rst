@@ -96,3 +96,12 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations; 2 antenna nets
      - not recorded
+   * - ``signoff.rst``
+     - 29abfd9, finished at fdff80a (clean checkout)
+     - GDS, whole sign-off, own checks
+     - +0.463 ns (sign-off)
+     - 0 ns
+     - +0.026 ns (shift), +0.115 ns (func)
+     - 0
+     - 0 router violations; deck: m3.6 in 14 and m4.4a in 2 places, 10 open nets, all from the ECO's route
+     - 428,640 um\ :sup:`2` placed (sign-off figure)
