@@ -77,3 +77,22 @@ The stage took 4,978 s. The edits took about 2.5 minutes, and the route and thre
 The two antenna nets are ``net2491`` and ``net2492``, driven by the new ``clkbuf_1`` repair buffers ``wire2491`` and ``wire2492`` into the ``SCD`` pins of ``u_axi_regs.s_axi_rvalid_reg`` and ``u_sample_path.u_usb_nco.phase_high[4]_reg``. Each buffer sits about 960 um from its flop, and each net has a met3 side-area ratio of about 9,800 against 8,474 allowed, which 22 more diodes a round did not clear. The routed database before the ECO had none. The stage keeps such an ECO, and since commit 5553460 its line reads ``eco kept, 2 antenna nets left``. That wording was checked only with the stand-in, and the run above wrote the bare ``eco kept``.
 
 Not checked: the timing of the routed ECO on new parasitics (the extraction stage runs only on ``6_final``), the sign-off checks on the result, the restart of the route in a new process on this design (no pin stopped the route in this run), and the detailed-route stage, which shares ``route_with_access`` and ``route_and_repair`` and was not rerun. Whether two antenna nets should reject the ECO is open.
+
+Later changes
+-------------
+
+Commit 432cd3d rejects an ECO that leaves antenna nets, since the routed database must pass on its own and the ECO only trims, and passes the routed database on unchanged when the repair changes nothing.
+
+In the clean-checkout run of commit 29abfd9 (``signoff.rst``) the stage added one buffer for one slew pin, stripped the two nets with a wire end on a cell line (``net655`` and ``net759``), stopped on no pin, and routed clean after two antenna rounds in 2,065 s::
+
+    Stripping net759, whose wire ends on u_sample_path.u_sample_config.active_lsb_rate_change\[20\]_reg/RESET_B at (1497.3, 28.05) on a cell line
+    eco kept
+
+Sign-off then found ten clock trunk nets open near the south edge and 16 minimum-area shapes on trunk nets. The routed database before the ECO passed the same routing check, so the router had rewired nets that it was not given, clock trunks with their non-default rule among them, and reported no violation. Commit b0dc888 notes the wire of every routed net before the route and rejects the ECO when any net whose pins neither the edits nor a diode changed has a different wire afterwards (``eco rejected: the route rewired N nets that the ECO did not change``). The stage of b0dc888 was run again on the routed database of that run (a copy of ``6_2_detail_route.odb`` and its SPEFs, 3 threads, scripts run directly, not a whole run). It made the same edit, routed clean after two antenna rounds, and rejected the ECO::
+
+    Rewired clk_samp_trunk_1, which the ECO did not change
+    Rewired clk_samp_trunk_3, which the ECO did not change
+    The route rewired 58 nets that the ECO did not change
+    eco rejected: the route rewired 58 nets that the ECO did not change
+
+The stage then copies the routed database from before the ECO into its place, which keeps the slew pin of 1.53 ns against 1.5 ns. Not checked: sign-off on that database other than its routing check, which passed.

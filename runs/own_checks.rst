@@ -31,7 +31,7 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
 Final layout
 ------------
 
-``make own-final`` ran after the whole sign-off of ``signoff_fae96df.rst`` in the same clean checkout of fae96df, on its final netlist and on its layout extracted with maximum RC at the slow corner. The floorplan check ran there on the final database and stopped in its chain trace, because repair after placement puts buffers on long chain links and the trace follows only scan pins. ``scripts/own_final.sh`` now runs that check on the stitched placement, where it passed on the same run's database.
+The own checks of the clean-checkout run of 29abfd9 all passed on its final layout, and ``signoff.rst`` gives their figures. This section gives those of the run before it. ``make own-final`` ran after the whole sign-off of ``signoff_fae96df.rst`` in the same clean checkout of fae96df, on its final netlist and on its layout extracted with maximum RC at the slow corner. The floorplan check ran there on the final database and stopped in its chain trace, because repair after placement puts buffers on long chain links and the trace follows only scan pins. ``scripts/own_final.sh`` now runs that check on the stitched placement, where it passed on the same run's database.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +167,17 @@ Each own check on the final layout has a ``[[fault]]`` entry in ``signoff/sumbaw
      - the settings put the south pins on met4, where the stitched placement has met2
      - caught: 226 failures, ``in_i_valid is on met2, not on the south edge on met4``
 
-The patches of ``build/flow/6_final.v`` and ``build/flow/reports/scan_chains.txt`` apply only while the lines around them are unchanged, so a new layout may need them made again. The faults on the final netlist's four-state simulation and on the clock report will stay errors until those checks pass on the design, and the ``faults`` check of a release fails until then.
+The patches of ``build/flow/6_final.v`` apply only while the lines around them are unchanged, so a new layout may need them made again. The chain list changes with every layout, so the scan fault is a script since commit c6726d8 (``tests/faults/move_chain_flop.py``, a ``build`` command in place of a patch) that moves the last flop of chain 0 to the start of chain 1 in whatever list the build holds. The rows above ran on the build of fae96df with the patch that came before it.
+
+On the final layout of the clean-checkout run of 29abfd9 (finished at fdff80a), where every own check passes, all seven entries were run again the same way, from a copy of the configuration without the ``release`` keys (``signoff run ... --only faults -v -j 4``), and every fault was caught::
+
+    PASS  faults       7 of 7 items passed, 1196 s
+            pass xcheck_rtl_unreset: the command exited with 1 and printed 'unknown control output'
+            pass xcheck_controller_unreset: the command exited with 2 and printed 'unknown control output'
+            pass occ_gate_open: the command exited with 2 and printed 'samp root capture pulses'
+            pass scan_chain_list_moved: the command exited with 2 and printed 'scan_sim: 6 passed, 2 failed'
+            pass floorplan_pin_layer: the command exited with 2 and printed 'not on the south edge on met4'
+            pass clock_capture_on_scan: the command exited with 2 and printed 'register clock pins have no clock'
+            pass occ_timed_gate_stretched: the command exited with 2 and printed 'samp root fast pulse cut short or stretched'
+
+Both netlist patches applied with an offset of 389 lines, one with fuzz 1. No release run has planted the faults, since a release must follow a committed record.
