@@ -8,7 +8,7 @@ The picture shows the routed layout of the clean-checkout run of commit 29abfd9 
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. `make signoff` ran from a clean clone of commit 29abfd9 beside the project's checkout and was finished from commit fdff80a in the same clone, after its first pass stopped on two faults of the build (`runs/signoff.rst`). Its verdict was SIGNOFF FAIL with 25 checks passed and routing, drc, lvs and parasitics failed. All four come from one cause: the ECO's detailed route, which added one buffer, rewired ten clock trunk nets near the south edge that it was not given and left them open, with 16 minimum-area shapes on them, while it reported no violation. The routed database before the ECO passes the same routing check. Commit b0dc888 makes the ECO stage reject such a route, and no whole run has checked it yet. Timing met in every mode at every corner (setup +0.463 ns, hold +0.026 ns in shift), and clocks, electrical, antenna, power and IR drop passed. Every own check passed on the final netlist and layout.
+The design is **not signed off**, and release 1.0 has not been made. `make signoff` ran from a clean clone of commit 29abfd9 beside the project's checkout and was finished from commit fdff80a in the same clone, after its first pass stopped on two faults of the build (`runs/signoff.rst`). Its verdict was SIGNOFF FAIL with 25 checks passed and routing, drc, lvs and parasitics failed. All four come from one cause: the ECO's detailed route, which added one buffer, rewired ten clock trunk nets near the south edge that it was not given and left them open, with 16 minimum-area shapes on them, while it reported no violation. The routed database before the ECO passes the same routing check. Commit b0dc888 makes the ECO stage reject such a route. Run again on this run's routed database it rejected the ECO (58 nets rewired, clock trunks among them), but no whole run has checked it yet. Timing met in every mode at every corner (setup +0.463 ns, hold +0.026 ns in shift), and clocks, electrical, antenna, power and IR drop passed. Every own check passed on the final netlist and layout.
 
 The misses of the previous clean-checkout run (`runs/signoff_fae96df.rst`) were each fixed at their cause (`runs/closure.rst`): the controllers' clock edges, slew and capacitance, npc.2, the ECO's stop on a pin without access point, clk_sub skew, the scan outputs unknown after reset and the hold margin in shift.
 
