@@ -17,13 +17,17 @@ COLOURS = {
     "core": 0x808080,
     "macro": 0x505050,
     "u_sample_path": 0x3070d0,
+    "u_sample_path.u_resampler": 0x70b0f0,
+    "u_sample_path.u_coef_bank": 0x102080,
     "u_sample_fifo": 0xe0a020,
     "u_subband_path": 0x30a050,
+    "u_subband_path.u_histogram": 0x106020,
+    "u_subband_path.u_buffer": 0x90d040,
     "u_axi_regs": 0xc04040,
     "occ_samp": 0x000000,
     "occ_sub": 0x000000,
     "aclk_select": 0x000000,
-    "other": 0xa060c0,
+    "other": 0xc0c0c0,
 }
 
 layout = db.Layout()

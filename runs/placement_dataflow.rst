@@ -1,0 +1,258 @@
+Placement and macro data flow of release 1.0
+============================================
+
+Release 1.0 (commit 9ea1d78) places its eight SRAM macros in two rows of five columns, all upright, with a soft blockage 60 um deep on every side of every macro, and places the cells for wire length alone (``flow/global_place.tcl``, density 0.50, no timing). This record measures how far each macro pin lies from the logic that drives or takes it, in the build of the clean-checkout run of 9ea1d78, before the placement of release 1.1 was changed. Every figure comes from that run's databases, read again with the scripts named below.
+
+Distances at the pins
+---------------------
+
+``scripts/macro_dataflow.tcl`` takes every connected signal pin of each macro. For an input it gives the Manhattan distance from the pin to the register or gate that drives it, followed back through buffers and inverters. For an output it gives the distance to the farthest register or gate that it reaches. Port 0 is the read-write port (``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``, ``dout0``) and port 1 the read port (``addr1``, ``csb1``, ``dout1``). The distances are those of the global placement (``4_1_global_place.odb``), before any repair buffer. The last column counts the inputs that the global-route stage buffered beside the pin (``6_1_global_route.odb``), because their driver lay more than 100 um away (``MACRO_INPUT_REACH``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 12 12 12
+
+   * - Macro
+     - Pins
+     - Count
+     - Median (um)
+     - Maximum (um)
+     - Over 100 um
+     - Buffered at the pin
+   * - coefficient bank 0, port 0 in
+     - 46
+     - 
+     - 1,599.6
+     - 1,795.3
+     - 46
+     - 46
+   * - coefficient bank 0, port 1 in
+     - 9
+     - 
+     - 598.6
+     - 633.5
+     - 6
+     - 6
+   * - coefficient bank 0, port 0 out
+     - 32
+     - 
+     - 348.9
+     - 620.4
+     - 32
+     - 
+   * - coefficient bank 1, port 0 in
+     - 46
+     - 
+     - 1,056.3
+     - 1,252.0
+     - 43
+     - 43
+   * - coefficient bank 1, port 1 in
+     - 9
+     - 
+     - 87.0
+     - 223.1
+     - 3
+     - 3
+   * - coefficient bank 1, port 0 out
+     - 32
+     - 
+     - 264.2
+     - 389.9
+     - 20
+     - 
+   * - histogram USB re, port 0 in
+     - 46
+     - 
+     - 352.5
+     - 630.7
+     - 25
+     - 25
+   * - histogram USB re, port 1 in
+     - 9
+     - 
+     - 746.4
+     - 1,132.7
+     - 9
+     - 9
+   * - histogram USB re, port 1 out
+     - 16
+     - 
+     - 304.7
+     - 473.8
+     - 15
+     - 
+   * - histogram USB im, port 0 in
+     - 46
+     - 
+     - 289.3
+     - 1,061.4
+     - 25
+     - 25
+   * - histogram USB im, port 1 in
+     - 9
+     - 
+     - 1,201.4
+     - 1,526.9
+     - 9
+     - 9
+   * - histogram USB im, port 1 out
+     - 16
+     - 
+     - 263.6
+     - 1,350.0
+     - 13
+     - 
+   * - histogram LSB re, port 0 in
+     - 46
+     - 
+     - 98.2
+     - 359.8
+     - 20
+     - 10
+   * - histogram LSB re, port 1 in
+     - 9
+     - 
+     - 289.3
+     - 555.5
+     - 9
+     - 9
+   * - histogram LSB re, port 1 out
+     - 16
+     - 
+     - 468.8
+     - 502.9
+     - 16
+     - 
+   * - histogram LSB im, port 0 in
+     - 46
+     - 
+     - 86.5
+     - 290.2
+     - 9
+     - 9
+   * - histogram LSB im, port 1 in
+     - 9
+     - 
+     - 597.8
+     - 979.4
+     - 9
+     - 9
+   * - histogram LSB im, port 1 out
+     - 16
+     - 
+     - 479.4
+     - 498.5
+     - 16
+     - 
+   * - output buffer USB, port 0 in
+     - 47
+     - 
+     - 369.4
+     - 1,514.0
+     - 36
+     - 33
+   * - output buffer USB, port 1 in
+     - 10
+     - 
+     - 280.4
+     - 666.4
+     - 9
+     - 8
+   * - output buffer USB, port 1 out
+     - 32
+     - 
+     - 228.1
+     - 264.3
+     - 31
+     - 
+   * - output buffer LSB, port 0 in
+     - 47
+     - 
+     - 81.8
+     - 1,012.8
+     - 16
+     - 16
+   * - output buffer LSB, port 1 in
+     - 10
+     - 
+     - 376.2
+     - 804.4
+     - 9
+     - 9
+   * - output buffer LSB, port 1 out
+     - 32
+     - 
+     - 950.3
+     - 1,020.4
+     - 32
+     - 
+
+Of the 444 macro inputs, 283 had their driver more than 100 um away after global placement and 269 were buffered at the pin. The coefficient banks' read port and the histograms' write port (``dout0``) are not connected, because the banks read on port 0 alone at ``TAPS`` = 2 and the histograms read on port 1 alone.
+
+Worst paths at placement
+------------------------
+
+With placement parasitics at the slow corner in functional mode (``4_3_detail_place.odb``, after the placement repairs), the worst path into and out of each macro keeps a wide margin, so the distances cost wire length, buffers and antenna diodes rather than timing. The worst path of the design at that stage runs inside the separator and the resampler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Macro
+     - Slack (ns)
+     - Worst path
+   * - bank 0 in, out
+     - 8.664, 3.432
+     - ``u_axi_regs.coef_toggle_reg`` to ``csb0``; ``dout0[28]`` to ``coefficient_even[28]_reg``
+   * - bank 1 in, out
+     - 9.121, 3.808
+     - ``u_sample_config.active_bank_reg`` to ``csb0``; ``dout0[10]`` to ``coefficient_even[10]_reg``
+   * - histogram USB re in, out
+     - 5.294, 5.525
+     - ``forward_written_reg`` to ``din0[14]``; ``dout1[9]`` to ``stored[9]_reg``
+   * - histogram USB im in, out
+     - 3.187, 3.739
+     - ``forward_update_reg`` to ``din0[15]``; ``dout1[13]`` to ``stored[13]_reg``
+   * - histogram LSB re in, out
+     - 7.644, 5.208
+     - ``forward_written_reg`` to ``din0[15]``; ``dout1[9]`` to ``stored[9]_reg``
+   * - histogram LSB im in, out
+     - 8.381, 5.215
+     - ``forward_written_reg`` to ``din0[14]``; ``dout1[9]`` to ``stored[9]_reg``
+   * - output buffer USB in, out
+     - 10.326, 5.118
+     - ``credits[5]_reg`` to ``csb1``; ``dout1[2]`` to ``fmt_data[2]_reg``
+   * - output buffer LSB in, out
+     - 10.744, 3.459
+     - ``credits[1]_reg`` to ``csb1``; ``dout1[1]`` to ``fmt_data[1]_reg``
+
+Placement and congestion
+------------------------
+
+``placement_dataflow_v10.png`` shows the detailed placement of the same build (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``). Registers carry their unit in their name, and a gate takes the unit of the registers and macros that it feeds where that is one unit. Light blue is the resampler, blue the rest of the sample path, dark blue the coefficient bank logic, orange the crossing FIFO, dark green the histograms, light green the output buffers and packers, other green the rest of the subband path, red ``axi_regs`` and grey a gate shared between units.
+
+``placement_dataflow_congestion_v10.png`` maps the routing demand of the global route (``6_1_global_route.odb``). ``scripts/congestion_map.tcl`` counts the route guides on met1 to met4 in each 6.9 um gcell and ``scripts/congestion_picture.py`` divides the count by the signal tracks of the gcell (about 20, 15, 10 and 7.5 on met1 to met4), from white at none through yellow to red at all of them. The global route had no overflow. Its demand sits in the south-west and south centre, where the sample path is packed at the placement density, while the channel between the macro rows, the east third of the core and the top of the core carry little.
+
+Why the logic sits where it does
+--------------------------------
+
+The 60 um soft blockage on every side of every macro keeps the placer out of every channel, the pin edges included. Between the rows it covers the whole 92 um channel, so no cell can sit in front of the north row's port 0 edge or the middle row's read data. The placer then packs the cells of each group into the nearest open area and joins them to their pins by long wires. It loses nothing in wire length by doing so for a register whose other nets pull as hard as its macro net does.
+
+* Coefficient banks. Their write port (``din0``, ``wmask0`` and part of ``addr0``) is driven by the coefficient registers of ``axi_regs``, which the write data bus holds beside the AXI pins in the south centre, 1.1 to 1.8 mm away. Both banks share these nets, and the banks stand side by side 543 um apart, so no single place is near both. The read data goes to the resampler, which fills the open middle row of columns 1 and 2 below the banks, 260 to 350 um from ``dout0``.
+* USB histograms (north row). Their write port faces the blocked channel between the rows, so their update pipeline sits in the south strip under the LSB histograms, 290 to 350 um away, and their read address (``addr1``, driven from the same pipeline) 750 to 1,200 um away.
+* LSB histograms (middle row). Their update pipeline sits right under them in the south strip (median 87 to 98 um), but their read data leaves on the north edge and comes 470 um back down to the ``stored`` registers.
+* Output buffers. The LSB buffer's packer sits under it, but its read data leaves on the north edge and travels 950 um to the formatter registers in the south strip. The USB buffer's write port faces the blocked channel, 370 um from its packer.
+* Scan chains. The serpentine of 50 um columns runs each column from the south strip to the north row, so the chains of release 1.0 measure 146.7 mm between flops, of which 61 hops over 300 um make 42.2 mm.
+
+Of the 59 routed nets over 600 um with ten or more antenna diodes (``6_final.odb`` of the same run), 21 fed a macro input buffer, 14 carried USB formatter words from the read registers to the output pin buffers, 13 were scan connections or ``scan_out`` nets, 3 carried AXI read data to its pins and 8 joined logic.
+
+Questions for the fix
+---------------------
+
+The trials that answer these questions, with their figures at global placement and global route beside those of release 1.0, are in section Trials below.
+
+* Macro orientation and rows. A mirrored middle row turns every port 0 edge of both rows towards the channel between them, so that each pair of macros in a column shares one channel for its write ports, and turns the middle row's read data towards the south strip. The histogram's read-increment-write loop always crosses the macro once, because ``dout1`` and ``din0`` stand on opposite edges in every orientation. Each pair of histograms needs about 18,000 um2 of cells in its channel, about 38% of a channel 150 um wide at the placement density, besides the two write buses and the read address pins.
+* Timing-driven global placement. Its reweighting runs a virtual ``repair_design`` over all 46,000 nets at each chosen overflow.
+* Guides per macro group. The placer's own regions, one per group and placed in front of each group's port 0 edge, were tried as an alternative to a fence for the whole domain.
+* Repair buffers. The routed layout of release 1.0 holds 1,359 ``wire`` and 548 ``load_slew`` buffers from the placement repair, 269 ``macro_input`` buffers and 30 ``max_cap`` buffers, all placed because of distance.
