@@ -242,13 +242,13 @@ $(eval $(call extract_rules,6_final))
 
 spef: $(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef
 
-# Hand-off views: the layout, netlist and parasitics, a timing model of each mode at each
-# corner, the abstract, the constraints and the pin table, read back at the end.
+# Hand-off views: the layout, netlist and parasitics, a timing model and the constraints of
+# each mode at each corner, the abstract and the pin table, read back at the end.
 VIEW_MODES = func shift capture
 VIEW_CORNERS = slow fast
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SDC_DIR = $(dir $(SDC_FILE))
-VIEW_SDCS = $(addprefix $(VIEWS)/,$(notdir $(SDC_INPUTS)))
+VIEW_SDCS = $(VIEW_MODELS:.lib=.sdc)
 VIEW_PINS = $(VIEWS)/$(DESIGN)_pins.csv
 
 export VIEW_MODES VIEW_CORNERS
@@ -277,10 +277,20 @@ $(FLOW_OUT)/views_abstract.hash: $(FLOW_OUT)/6_final.odb FORCE
 $(VIEWS)/$(DESIGN).lef: $(FLOW_OUT)/views_abstract.hash
 	$(call run,views_abstract,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
 
-# The mode SDCs source their neighbours from their own folder, so every one is copied.
-$(VIEWS)/%.sdc: $(VIEW_SDC_DIR)%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Constraints of one mode at one corner, with the port budgets counted from the mean clock
+# arrival that the sign-off helper measures on the final layout at that corner
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+
+define view_sdc
+$(FLOW_OUT)/views_sdc_$(1)_$(2).hash: $(FLOW_OUT)/6_final_$(2).spef FORCE
+	@scripts/stage_hash.sh $$@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_$(2).spef $(SDC_INPUTS) \
+		$(SIGNOFF_SDC) flow/common.tcl scripts/handoff_sdc.tcl
+
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(FLOW_OUT)/views_sdc_$(1)_$(2).hash
+	$$(call run,views_sdc_$(1)_$(2),HANDOFF_STEP=write HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+		$(OPENROAD) scripts/handoff_sdc.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 # pin table
 $(FLOW_OUT)/views_pins.hash: $(FLOW_OUT)/6_final.odb FORCE
