@@ -256,6 +256,7 @@ export VIEW_MODES VIEW_CORNERS
 views-handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final_slow.spef \
 		$(FLOW_OUT)/6_final_fast.spef $(VIEW_MODELS) $(VIEWS)/$(DESIGN).lef $(VIEW_SDCS) $(VIEW_PINS)
 	$(call run,views_check,VIEW_STEP=check $(OPENROAD) flow/views.tcl)
+	$(call run,views_sdc_check,scripts/check_handoff_sdc.py)
 
 # timing model of one mode at one corner, each in a session of its own
 VIEW_MODEL_ENV = VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC_FILE=$(VIEW_SDC_DIR)$(1).sdc

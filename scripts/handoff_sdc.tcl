@@ -21,6 +21,18 @@ proc written_sdc {} {
     return $text
 }
 
+# one command a line, without comments
+proc commands {text} {
+    set commands {}
+    foreach line [split [string map [list "\\\n" ""] $text] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend commands [regsub -all { {2,}} $line " "]
+        }
+    }
+    return $commands
+}
+
 # Split a port delay into its direction, delay, clock, reference pin, port and remaining
 # options.
 proc port_delay {command} {
@@ -93,6 +105,98 @@ if {$step eq "write"} {
     puts $channel [join $lines \n]
     close $channel
     puts "handoff_sdc: wrote $handoff with $replaced port delays from the mean arrival of [join [dict keys $means] {, }]"
+}
+
+# Record what the session holds for the check: the commands as written back, the port
+# delays, the mean arrivals and reference pins, and the worst slack of each port group.
+if {$step eq "measure"} {
+    set result [open $::env(HANDOFF_RESULT) w]
+    proc record {args} {
+        puts $::result [join $args \t]
+    }
+    record helper [llength [info commands at_mean_arrival]]
+    record signoff_reachable [file exists /opt/signoff/sdc.tcl]
+
+    set inputs {}
+    set outputs {}
+    foreach command [commands [written_sdc]] {
+        set parts [port_delay $command]
+        if {[llength $parts]} {
+            lassign $parts direction delay clock reference port options
+            record delay {*}$parts
+            dict lappend ${direction}s $clock $port
+            if {$reference ne "-"} {
+                dict set references $reference $clock
+            }
+        } else {
+            record command $command
+        }
+    }
+
+    # arrivals at each reference pin and the mean of its clock
+    if {[info exists references]} {
+        dict for {reference clock} $references {
+            set pin [get_pins $reference]
+            record reference $reference $clock [mean_clock_arrival $clock] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+        }
+    }
+
+    # Report the worst path of each path group and keep the least slack.
+    proc worst_slack {side args} {
+        set worst {}
+        foreach path_end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1] {
+            set slack [get_property $path_end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        return [expr {$worst eq "" ? "none" : [format %.6f $worst]}]
+    }
+
+    # ports with no delay, other than the clocks: the resets and the scan ports
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach direction {input output} {
+        set delayed [concat {*}[dict values [set ${direction}s]]]
+        foreach port [get_ports -filter "direction == $direction"] {
+            set name [get_full_name $port]
+            if {$name ni $delayed && $name ni $clock_ports} {
+                dict lappend ${direction}s none $name
+            }
+        }
+    }
+
+    foreach side {max min} {
+        dict for {clock ports} $inputs {
+            record slack input $clock $side [worst_slack $side -from [get_ports [lsort -unique $ports]]]
+        }
+        dict for {clock ports} $outputs {
+            record slack output $clock $side [worst_slack $side -to [get_ports [lsort -unique $ports]]]
+        }
+
+        # worst path between registers, by capture clock
+        set registers {}
+        foreach path_end [find_timing_paths -from [all_registers -clock_pins] \
+                -to [all_registers -data_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set clock [get_property $path_end endpoint_clock]
+            set name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+            set slack [get_property $path_end slack]
+            if {![dict exists $registers $name] || $slack < [dict get $registers $name]} {
+                dict set registers $name $slack
+            }
+        }
+        dict for {name slack} $registers {
+            record slack register $name $side [format %.6f $slack]
+        }
+    }
+    close $result
+    puts "handoff_sdc: wrote $::env(HANDOFF_RESULT)"
 }
 
 file delete -force $scratch
