@@ -68,8 +68,8 @@ def scan_text(path, problems):
         print(f"  text: {commands} SDC commands in {len(lines)} lines, none reads a file")
 
 
-def run_session(label, log, env, hidden):
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
+def run_session(label, log, env, tool, hidden):
+    command = [tool, "-no_init", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
                "scripts/handoff_sdc.tcl"]
     # Hide the sign-off installation in a mount namespace of the session's own.
     if hidden:
@@ -124,13 +124,13 @@ def read_result(path):
     return result
 
 
-def measure(label, mode, corner, sdc, work, hidden, problems):
+def measure(label, mode, corner, sdc, work, tool, hidden, problems):
     base = os.path.join(work, f"{mode}_{corner}_{label}")
     env = {"HANDOFF_STEP": "measure", "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner,
            "HANDOFF_SDC": sdc, "HANDOFF_RESULT": base + ".txt"}
     if os.path.exists(base + ".txt"):
         os.remove(base + ".txt")
-    error = run_session(f"{label} {sdc}", base + ".log", env, hidden)
+    error = run_session(f"{label}, {tool} on {sdc}", base + ".log", env, tool, hidden)
     if error or not os.path.exists(base + ".txt"):
         fail(problems, error or f"{label} session wrote no result")
         return None, []
@@ -268,19 +268,23 @@ def main():
             else:
                 scan_text(handoff, problems)
                 project, _ = measure("project", mode, corner, f"{constraints}/{mode}.sdc",
-                                     arguments.work, False, problems)
-                theirs, warnings = measure("handoff", mode, corner, handoff, arguments.work,
-                                           True, problems)
-                if theirs:
+                                     arguments.work, "openroad", False, problems)
+                # The hand-off is read in OpenROAD on the database and in OpenSTA on the netlist.
+                for tool in ("openroad", "sta"):
+                    theirs, warnings = measure(f"handoff_{tool}", mode, corner, handoff,
+                                               arguments.work, tool, True, problems)
+                    if not theirs:
+                        continue
                     if theirs["signoff_reachable"] or theirs["helper"]:
-                        fail(problems, "the hand-off session reached the sign-off helper")
+                        fail(problems, f"the {tool} session reached the sign-off helper")
                     else:
-                        print("  isolation: /opt/signoff hidden, no helper command defined "
-                              "after reading")
+                        print(f"  isolation: /opt/signoff hidden from {tool}, no helper command "
+                              "defined after reading")
                     for warning in warnings:
-                        fail(problems, f"reading the hand-off: {warning}")
-                if project and theirs:
-                    compare(project, theirs, problems)
+                        fail(problems, f"{tool} reading the hand-off: {warning}")
+                    if project:
+                        print(f"  compared: project in openroad, hand-off in {tool}")
+                        compare(project, theirs, problems)
             verdict = "pass" if not problems else f"FAIL ({len(problems)} problems)"
             print(f"check_handoff_sdc: {mode} {corner} {verdict}", flush=True)
             if problems:

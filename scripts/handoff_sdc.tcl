@@ -1,6 +1,5 @@
 # Hand-off constraints
-source [file dirname [info script]]/../flow/common.tcl
-
+set out $::env(FLOW_OUT)
 set design $::env(DESIGN)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -46,10 +45,21 @@ proc port_delay {command} {
     return [list $direction $delay $clock $reference $port [string trim $options]]
 }
 
-# Load the final layout at one corner. The SPEF comes after the constraints, because
-# OpenSTA times a load that is set after the SPEF wrongly until the SPEF is read again.
-read_timing_views [list $corner]
-read_db $out/6_final.odb
+# Load the final layout at one corner, from the database in OpenROAD and from the netlist
+# in OpenSTA, as a chip team would. The SPEF comes after the constraints, because OpenSTA
+# times a load that is set after the SPEF wrongly until the SPEF is read again.
+if {[info commands read_db] ne ""} {
+    source [file dirname [info script]]/../flow/common.tcl
+    read_timing_views [list $corner]
+    read_db $out/6_final.odb
+} else {
+    read_liberty [expr {$corner eq "slow" ? $::env(SLOW_LIB) : $::env(FAST_LIB)}]
+    foreach lib $::env(SRAM_RUN_LIBS) {
+        read_liberty $lib
+    }
+    read_verilog $out/6_final.v
+    link_design $design
+}
 set ::clock_tree_built 1
 set sdc [expr {$step eq "write" ? "$constraints_dir/$mode.sdc" : $::env(HANDOFF_SDC)}]
 puts "handoff_sdc: reading $sdc"
