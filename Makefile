@@ -293,6 +293,12 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(FLOW_OUT)/views_sdc_$(1)_$(2).hash
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
+# The check of the constraints must fail on an edited copy. It names no built file as a
+# prerequisite, so that it never starts the flow.
+.PHONY: views-sdc-faults
+views-sdc-faults:
+	tests/cases/handoff_sdc/run.sh $(VIEWS)/$(DESIGN)_func_fast.sdc
+
 # pin table
 $(FLOW_OUT)/views_pins.hash: $(FLOW_OUT)/6_final.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_final.odb $(SDC_INPUTS) flow/common.tcl \
