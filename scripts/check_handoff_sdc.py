@@ -63,7 +63,7 @@ def scan_text(path, problems):
     for text in unparsed[:10]:
         print(f"  unparsed {text}")
     if unparsed:
-        fail(problems, f"{len(unparsed)} lines are not plain SDC")
+        fail(problems, f"lines not plain SDC: {len(unparsed)}")
     else:
         print(f"  text: {commands} SDC commands in {len(lines)} lines, none reads a file")
 
@@ -285,7 +285,7 @@ def main():
                     if project:
                         print(f"  compared: project in openroad, hand-off in {tool}")
                         compare(project, theirs, problems)
-            verdict = "pass" if not problems else f"FAIL ({len(problems)} problems)"
+            verdict = "pass" if not problems else f"FAIL, problems found: {len(problems)}"
             print(f"check_handoff_sdc: {mode} {corner} {verdict}", flush=True)
             if problems:
                 failed.append(f"{mode} {corner}")

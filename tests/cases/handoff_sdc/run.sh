@@ -20,7 +20,7 @@ failures=0
 for name in port_delay source_line; do
     case $name in
         port_delay) reason='input delay -max -add_delay of in_i_re\[9\] is' ;;
-        source_line) reason='lines are not plain SDC' ;;
+        source_line) reason='lines not plain SDC' ;;
     esac
     awk -f "$cases/$name.awk" "$good" > "$work/$name.sdc"
     echo "handoff_faults: $name, against the view:"
