@@ -3,7 +3,7 @@ Sumbawa-DBE integration notes
 
 Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
 
-The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIGNOFF PASS and 29 checks passed, and the views and figures below come from that run. Each figure names the part of the run that produced it:
+The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIGNOFF PASS and 29 checks passed, and the views and figures below come from that run, except the SDCs of run H1. Each figure names the part of the run that produced it:
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +17,8 @@ The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIG
      - ``make own-final`` (``scripts/own_final.sh``), which the same ``make signoff`` ran beside the sign-off on the same layout, with its reports in ``build/flow/reports`` (the report of ``scripts/clock_report.tcl`` included)
    * - V3
      - ``make views-handoff`` in the same run, with the views that it wrote to ``build/flow/views``, and the worst transfers between ``aclk`` and ``clk_samp``, measured in an OpenSTA session on the final netlist and SPEF of the same run
+   * - H1
+     - ``make views-handoff THREADS=4`` with the scripts of commit bc045ae, on a build whose stage hashes match the flow inputs of commit 9ea1d78, so that no stage was rebuilt. It wrote the SDCs of each mode and corner and checked them (run record Hand-off constraints).
 
 The release of the block is named in the README.
 
@@ -412,7 +414,7 @@ Join every met5 strap at both the west and east edges. The block's grid relies o
 Hand-off views
 --------------
 
-``make views-handoff`` builds every view from a clean checkout, through the whole flow, and reads each timing model and the LEF back at the end. All files are under ``build/flow/``:
+``make views-handoff`` builds every view from a clean checkout, through the whole flow, reads each timing model and the LEF back at the end and checks each SDC against the block's own constraints. All files are under ``build/flow/``:
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +450,8 @@ Hand-off views
      - outline, pins and obstructions
    * - SDC
      - ``make views-handoff``
-     - ``views/func.sdc``, ``views/shift.sdc``, ``views/capture.sdc`` and the files that they read
-     - constraints of the three modes, copied from ``constraints/``
+     - ``views/sumbawa_dbe_<mode>_<corner>.sdc`` for ``func``, ``shift`` and ``capture`` at ``slow`` and ``fast``
+     - every constraint of one mode, with the port delays of one corner, written by ``scripts/handoff_sdc.tcl``. It reads no other file.
    * - pin table
      - ``make views-handoff``
      - ``views/sumbawa_dbe_pins.csv``
@@ -457,7 +459,34 @@ Hand-off views
 
 Each timing model is written in a session that loads only its corner and its mode. With both corners loaded, the fast model would take the slow clock-to-output delays and hide hold. The models are written with sharp input edges instead of the block's own driving cell, so your drivers set the input slew. The setup and hold figures at the input pins include the clock insertion delay, so they are relative to the clock pin at the block's edge. In run V3 the clock-to-output of ``fmt_usb_valid`` at the smallest load is 4.66 ns slow and 1.69 ns fast (falling output), every model reads back in OpenSTA with 262 pins, and the LEF reads back with 247 pins and 8 obstructions.
 
-The mode SDCs read ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which sets the port delays against the mean register arrival. Set ``::clock_tree_built`` to 1 before you read one, or the clocks stay ideal.
+Each SDC is self-contained. It holds the clocks with their uncertainties, the derates, case analysis and disabled arcs, the port delays, driving cells and loads, the exceptions and the transition limit of its mode, with every clock propagated. Read it with the final netlist and the SPEF of its corner, in OpenSTA or OpenROAD, and nothing else. The port budgets of section Port timing count from the mean clock arrival at the port registers, which the SDC holds as a number measured on the final layout at its corner. Each input delay is the budget plus the mean arrival of its clock, and each output delay is the budget minus it, because the outside register captures that much after the clock edge. At the slow corner, for example, ``in_*`` has an input delay of 8.2117 ns max and 2.7117 ns min (H1). Use the SDC of the corner that you time, since the arrivals differ by corner (ns, H1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock, mode
+     - Slow
+     - Fast
+   * - ``clk_samp``, func and capture
+     - 2.2117
+     - 0.8441
+   * - ``aclk``, func
+     - 2.2490
+     - 0.8436
+   * - ``clk_sub``, func and capture
+     - 2.4478
+     - 0.9173
+   * - ``scan_clk``, shift
+     - 2.3559
+     - 0.9383
+   * - ``scan_clk``, capture
+     - 2.3471
+     - 0.9252
+
+``scripts/handoff_sdc.tcl`` writes each SDC in a session that loads only one corner. It reads the mode's own SDC from ``constraints/`` with the final database and SPEF, takes the mean arrivals from the sign-off installation's helper and writes the constraints back with OpenSTA's ``write_sdc``, numbers in place of reference pins. ``constraints/`` keeps the block's own SDCs, which the flow and the sign-off read. They need ``/opt/signoff/sdc.tcl`` and ``::clock_tree_built`` set to 1, so you need neither of them.
+
+The block's own SDCs time each outside register at one reference register near the mean, with that register's late arrival for setup and its early arrival for hold. The hand-off SDCs take the mean for both. Their input slacks are therefore larger and their output slacks smaller than the block's own, by up to 0.177 ns at the slow corner and 0.075 ns at the fast corner (H1). ``make views-handoff`` reads every hand-off SDC back in OpenROAD and in OpenSTA with ``/opt/signoff`` hidden. Against the block's own SDC of the same mode and corner it found the same ports, delays, exceptions and other constraints, and the worst port and register slacks within 0.1 ps once that difference is allowed for (H1).
 
 Known limits
 ------------

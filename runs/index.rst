@@ -141,3 +141,12 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - deck clean; 7 of 7 faults caught; SIGNOFF PASS
      - 430,764 um\ :sup:`2` placed (sign-off figure)
+   * - ``handoff_sdc.rst``
+     - bc045ae, on a build of the flow inputs of 9ea1d78
+     - hand-off SDCs written and checked
+     - +0.419 ns (own extraction, register paths)
+     - not recorded
+     - +0.068 ns (shift, own SDC), +0.103 ns (func)
+     - not recorded
+     - not recorded
+     - not recorded

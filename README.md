@@ -106,7 +106,7 @@ Stage targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 | Parasitics, slow (max RC) and fast (min RC) | `6_final_slow.spef`, `6_final_fast.spef` |
 | Timing models, one per mode and corner | `views/sumbawa_dbe_{func,shift,capture}_{slow,fast}.lib` |
 | Abstract | `views/sumbawa_dbe.lef` |
-| Constraints of each mode | `views/func.sdc`, `views/shift.sdc`, `views/capture.sdc` and the files they read |
+| Constraints, one self-contained SDC per mode and corner | `views/sumbawa_dbe_{func,shift,capture}_{slow,fast}.sdc` |
 | Pin table | `views/sumbawa_dbe_pins.csv` |
 
 ## Folders
@@ -119,7 +119,7 @@ Stage targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/settings.mk` |
 | `scripts/` | own checks and small scripts that the flow calls |
-| `tests/` | inputs of the own checks; `tests/cases/` holds the model's vector set |
+| `tests/` | inputs of the own checks; `tests/cases/` holds the model's vector set and the bad hand-off SDCs |
 | `models/` | simulation models of the two SRAM macros |
 | `signoff/` | sign-off configuration and the locked limits (no pending list: nothing is open at sign-off) |
 | `doc/` | interface, plan, design review, integration notes |
