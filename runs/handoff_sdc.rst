@@ -1,7 +1,7 @@
 Hand-off constraints
 ====================
 
-``make views-handoff THREADS=4`` ran in the ``handoff`` branch with the scripts of commit bc045ae, on a build folder whose stage hashes match the flow inputs of commit 9ea1d78. No stage of the flow was rebuilt. The target wrote the six hand-off SDCs from ``6_final.odb`` with ``6_final_slow.spef`` (ss_100C_1v60, maximum RC) or ``6_final_fast.spef`` (ff_n40C_1v95, minimum RC), read the timing models and the LEF back as before and ran ``scripts/check_handoff_sdc.py``, which ended ``check_handoff_sdc: 6 passed, 0 failed`` (426 s). The integration notes call this run H1.
+``make views-handoff THREADS=4`` ran in the ``handoff`` branch with the scripts of commit bc045ae, on a build folder whose stage hashes match the flow inputs of commit 9ea1d78. No stage of the flow was rebuilt. The target wrote the six hand-off SDCs from ``6_final.odb`` with ``6_final_slow.spef`` (ss_100C_1v60, maximum RC) or ``6_final_fast.spef`` (ff_n40C_1v95, minimum RC), read the timing models and the LEF back as before and ran ``scripts/check_handoff_sdc.py``, which ended ``check_handoff_sdc: 6 passed, 0 failed`` (426 s). The integration notes call this run H1. A repeat of the target at commit 0ccc6e7, where only the wording of the check and the documents had changed, rewrote no SDC and gave the same figures in its check (403 s).
 
 Cause and fix
 -------------
