@@ -459,7 +459,7 @@ Hand-off views
 
 Each timing model is written in a session that loads only its corner and its mode. With both corners loaded, the fast model would take the slow clock-to-output delays and hide hold. The models are written with sharp input edges instead of the block's own driving cell, so your drivers set the input slew. The setup and hold figures at the input pins include the clock insertion delay, so they are relative to the clock pin at the block's edge. In run V3 the clock-to-output of ``fmt_usb_valid`` at the smallest load is 4.66 ns slow and 1.69 ns fast (falling output), every model reads back in OpenSTA with 262 pins, and the LEF reads back with 247 pins and 8 obstructions.
 
-Each SDC is self-contained. It holds the clocks with their uncertainties, the derates, case analysis and disabled arcs, the port delays, driving cells and loads, the exceptions and the transition limit of its mode, with every clock propagated. Read it with the final netlist and the SPEF of its corner, in OpenSTA or OpenROAD, and nothing else. The port budgets of section Port timing count from the mean clock arrival at the port registers, which the SDC holds as a number measured on the final layout at its corner. Each input delay is the budget plus the mean arrival of its clock, and each output delay is the budget minus it, because the outside register captures that much after the clock edge. At the slow corner, for example, ``in_*`` has an input delay of 8.2117 ns max and 2.7117 ns min (H1). Use the SDC of the corner that you time, since the arrivals differ by corner (ns, H1):
+Each SDC is self-contained. It holds the clocks with their uncertainties, the derates, case analysis and disabled arcs, the port delays, driving cells and loads, the exceptions and the transition limit of its mode, with every clock propagated. Read it with the final netlist and the SPEF of its corner, in OpenSTA or OpenROAD, and nothing else. The port budgets of section Port timing count from the mean clock arrival at the port registers, which the SDC holds as a number measured on the final layout at its corner. Each input delay is the budget plus the mean arrival of its clock, and each output delay is the budget minus it, because the outside registers are clocked that much after the edge at the clock pin, so they launch and capture that much later. At the slow corner, for example, ``in_*`` has an input delay of 8.2117 ns max and 2.7117 ns min (H1). Use the SDC of the corner that you time, since the arrivals differ by corner (ns, H1):
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ Each SDC is self-contained. It holds the clocks with their uncertainties, the de
      - 2.3471
      - 0.9252
 
-``scripts/handoff_sdc.tcl`` writes each SDC in a session that loads only one corner. It reads the mode's own SDC from ``constraints/`` with the final database and SPEF, takes the mean arrivals from the sign-off installation's helper and writes the constraints back with OpenSTA's ``write_sdc``, numbers in place of reference pins. ``constraints/`` keeps the block's own SDCs, which the flow and the sign-off read. They need ``/opt/signoff/sdc.tcl`` and ``::clock_tree_built`` set to 1, so you need neither of them.
+``scripts/handoff_sdc.tcl`` writes each SDC in a session that loads only one corner. It reads the mode's own SDC from ``constraints/`` with the final database and SPEF, takes the mean arrivals from the sign-off installation's helper and writes the constraints back with OpenSTA's ``write_sdc``, numbers in place of reference pins. ``constraints/`` keeps the block's own SDCs, which the flow and the sign-off read. They need ``/opt/signoff/sdc.tcl`` and ``::clock_tree_built`` set to 1, and the hand-off SDCs take their place for your use.
 
 The block's own SDCs time each outside register at one reference register near the mean, with that register's late arrival for setup and its early arrival for hold. The hand-off SDCs take the mean for both. Their input slacks are therefore larger and their output slacks smaller than the block's own, by up to 0.177 ns at the slow corner and 0.075 ns at the fast corner (H1). ``make views-handoff`` reads every hand-off SDC back in OpenROAD and in OpenSTA with ``/opt/signoff`` hidden. Against the block's own SDC of the same mode and corner it found the same ports, delays, exceptions and other constraints, and the worst port and register slacks within 0.1 ps once that difference is allowed for (H1).
 
