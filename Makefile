@@ -84,7 +84,7 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.hash
 FLOORPLAN_SETTINGS = DESIGN CORE_UTILIZATION CORE_ASPECT DIE_MARGIN MACRO_CHANNEL \
 	MACRO_TOP_PITCH MACRO_TOP_OFFSET MACRO_TOP_TOLERANCE MACRO_TOP_SEARCH_ROWS SOUTH_STRIP_MIN ROW_HALO TAP_CELL \
 	TAP_DISTANCE SOUTH_PIN_LAYER WEST_PIN_LAYER PIN_PITCH SOUTH_GROUP_CENTRES WEST_PIN_START \
-	DONT_TOUCH_CELLS DONT_USE_CELLS
+	DONT_TOUCH_CELLS DONT_USE_CELLS MACRO_PLAN MACRO_SPARE_COLUMNS MACRO_ROW_CHANNEL MIDDLE_ROW_ORIENT PIN_EDGE_BLOCKAGE
 
 $(FLOW_OUT)/2_1_floorplan.hash: $(FLOW_OUT)/1_synth.v $(SRAM_RUN_LEFS) $(SRAM_RUN_LIBS) FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/1_synth.v $(SRAM_RUN_LEFS) $(SRAM_RUN_LIBS) \
@@ -115,7 +115,7 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_pdn.hash
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # global placement
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_TIMING_OVERFLOWS GPL_TIMING_NETS_PERCENT PIN_REGISTERS PIN_REGISTER_OFFSET PIN_EDGE_BLOCKAGE \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 $(FLOW_OUT)/4_1_global_place.hash: $(FLOW_OUT)/3_pdn.odb FORCE
@@ -126,11 +126,11 @@ $(FLOW_OUT)/4_1_global_place.odb: $(FLOW_OUT)/4_1_global_place.hash
 	$(call run,4_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
 # scan chains stitched by location
-STITCH_SETTINGS = SCAN_CHAINS SCAN_DOMAINS SCAN_BAND SYNC_FIRST_STAGE LOCKUP_CELL SCAN_OUT_BUFFER
+STITCH_SETTINGS = SCAN_CHAINS SCAN_DOMAINS SCAN_BAND SCAN_ORDER SYNC_FIRST_STAGE LOCKUP_CELL SCAN_OUT_BUFFER
 
 $(FLOW_OUT)/4_2_scan_stitch.hash: $(FLOW_OUT)/4_1_global_place.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/4_1_global_place.odb flow/common.tcl \
-		flow/scan_stitch.tcl -- $(call settings,$(STITCH_SETTINGS))
+		flow/scan_stitch.tcl scripts/scan_order.py -- $(call settings,$(STITCH_SETTINGS))
 
 $(FLOW_OUT)/4_2_scan_stitch.odb: $(FLOW_OUT)/4_2_scan_stitch.hash
 	$(call run,4_2_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
@@ -160,16 +160,16 @@ cts: $(FLOW_OUT)/5_cts.odb
 
 $(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_3_detail_place.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/4_3_detail_place.odb $(SRAM_RUN_LIBS) $(SDC_INPUTS) \
-		flow/common.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl \
-		-- $(call settings,DONT_USE_CELLS HOLD_MARGIN)
+		flow/common.tcl flow/routing.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl \
+		-- $(call settings,DONT_USE_CELLS HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # the tree and functional repair, then hold in each test mode, one session a mode
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 	$(call run,5_2_hold_shift,HOLD_MODE=shift HOLD_INPUT=5_1_cts HOLD_OUTPUT=5_2_hold_shift \
-		SDC_FILE=$(dir $(SDC_FILE))shift.sdc $(OPENROAD) flow/hold_mode.tcl)
+		HOLD_PARASITICS=placement SDC_FILE=$(dir $(SDC_FILE))shift.sdc $(OPENROAD) flow/hold_mode.tcl)
 	$(call run,5_3_hold_capture,HOLD_MODE=capture HOLD_INPUT=5_2_hold_shift HOLD_OUTPUT=5_cts \
-		SDC_FILE=$(dir $(SDC_FILE))capture.sdc $(OPENROAD) flow/hold_mode.tcl)
+		HOLD_PARASITICS=placement SDC_FILE=$(dir $(SDC_FILE))capture.sdc $(OPENROAD) flow/hold_mode.tcl)
 
 # insertion delay, skew and capture against functional, in every mode
 clock-report: $(FLOW_OUT)/5_cts.odb
@@ -186,17 +186,24 @@ finish: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 
 # global route, timing repair and antennas
 GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS MACRO_INPUT_REACH \
-	MACRO_INPUT_BUFFER ROUTE_DESIGN_MARGIN ROUTE_SPLIT_LENGTH ROUTE_MAX_WIRE_LENGTH
+	MACRO_INPUT_BUFFER ROUTE_DESIGN_MARGIN ROUTE_SPLIT_LENGTH ROUTE_MAX_WIRE_LENGTH HOLD_MARGIN \
+	ROUTE_RECOVER_POWER ROUTE_RECOVER_MARGIN
 
 $(FLOW_OUT)/6_1_global_route.hash: $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/5_cts.odb $(SRAM_RUN_LEFS) $(SDC_INPUTS) \
 		flow/common.tcl flow/routing.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl \
-		flow/global_route.tcl $(RCX_RULES) -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
+		flow/global_route.tcl flow/hold_mode.tcl $(RCX_RULES) -- $(call settings,$(GLOBAL_ROUTE_SETTINGS))
 
-# the clock taps balanced on a first global route, then the repairs on a second
+# the clock taps balanced on a first global route, then the functional repairs on a second,
+# and hold in each test mode, one session a mode
 $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/6_1_global_route.hash
 	$(call run,6_0_clock_rebalance,$(OPENROAD) flow/clock_rebalance.tcl)
 	$(call run,6_1_global_route,$(OPENROAD) flow/global_route.tcl)
+	$(call run,6_1_hold_shift,HOLD_MODE=shift HOLD_INPUT=6_1_1_route_func HOLD_OUTPUT=6_1_2_route_shift \
+		HOLD_PARASITICS=global_routing SDC_FILE=$(dir $(SDC_FILE))shift.sdc $(OPENROAD) flow/hold_mode.tcl)
+	$(call run,6_1_hold_capture,HOLD_MODE=capture HOLD_INPUT=6_1_2_route_shift \
+		HOLD_OUTPUT=6_1_global_route HOLD_PARASITICS=global_routing \
+		SDC_FILE=$(dir $(SDC_FILE))capture.sdc $(OPENROAD) flow/hold_mode.tcl)
 
 # detailed route
 $(FLOW_OUT)/6_2_detail_route.hash: $(FLOW_OUT)/6_1_global_route.odb FORCE

@@ -123,3 +123,65 @@ The review also recomputed the following and found them to hold.
      - two stages for 10 x 14 bits
    * - static IR drop
      - within 3% at about 108 mW
+
+Floorplan of release 1.1
+------------------------
+
+The floorplan of release 1.1 (section Floorplan of the design plan) was given, with the statement of work and the plan, to one further independent pass that had no part in the change. It measured the development build of that floorplan (run P of ``runs/placement_dataflow.rst``) up to scan stitching, and reported the faults F1 to F9. The fixes are in the flow and the plan, and the last column names the run that shows each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Fault
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - ``flow/settings.mk`` still built the floorplan of release 1.0, and run P had the new one only from command-line settings, so a clean checkout would build and check the old one.
+     - The settings carry the new plan (``MACRO_PLAN``, ``MACRO_SPARE_COLUMNS``, ``MACRO_ROW_CHANNEL``, ``MIDDLE_ROW_ORIENT``, ``PIN_EDGE_BLOCKAGE``, ``PIN_REGISTERS``, ``SCAN_ORDER``).
+     - the clean-checkout run of release 1.1
+   * - F2
+     - high
+     - ``scripts/check_floorplan.tcl`` took every target from the same settings and floorplan report that built the layout, so it passed any orientation, any column or any blockage depth.
+     - The check holds the plan's macro table (row, column start and orientation of each macro), one top line for the north row and one bottom line for the middle row, at least 110 um between the rows, a free column 2, 60 um side blockages and 15 um pin-edge blockages. On the floorplan of release 1.0 (the build of the run of 9ea1d78) it reports nine failures.
+     - ``make own-floorplan``, and its fault ``floorplan_pin_layer``
+   * - F3
+     - medium
+     - Registers of the address and select pins on a west or east edge are fixed 20 um into the 63.5 um column gap, inside its soft blockage (72 of 215 in run P).
+     - Kept. Their pins stand 128 to 171 um along the edge from the nearest row channel, so a register outside the gap is over 100 um from them and the pin gets a buffer (73 far inputs in run Q, which tried it, against 18 in run P). The soft blockage keeps every other cell out, and global route of run P had no overflow.
+     - run Q2, global route
+   * - F4
+     - medium
+     - The plan registers every read within about 150 um of the data pins, but in run P 104 of 128 read bits of the banks and output buffers were farther (bank 0 median 437 um).
+     - ``PIN_REGISTERS = all`` also fixes the register that takes a read pin beside it during global placement, through one gate such as the bank multiplexer.
+     - run Q2, ``scripts/macro_dataflow.tcl``
+   * - F5
+     - low
+     - At ``TAPS`` = 2 port 1 of the banks is deselected, yet the ``read_phase`` registers were fixed beside its address pins, 461 to 666 um from their other loads.
+     - Ports whose chip select is tied off are left out. The Memories table of the plan now says that the banks read on port 0 alone.
+     - run Q2
+   * - F6
+     - low
+     - The mirrored row put its pin edge 0.7 um above a gcell line, in a gcell that lies 6.2 of 6.9 um inside the macro.
+     - A mirrored row's line is held 0.8 um below a gcell line, so the gcell of its pins lies mostly outside the macro, as in the north row.
+     - ``flow/floorplan.tcl``, floorplan report of run Q2
+   * - F7
+     - low
+     - The met5 ``VGND`` strap at 819.28 to 822.48 um straddles the middle row's 256x32 tops, and 12 met4 straps of the row channel lose their via to it (PDN-0110).
+     - Accepted. Each macro keeps 12 to 14 vias per net, and sign-off measures the drop.
+     - sign-off ``ir_drop``
+   * - F8
+     - low
+     - The USB output buffer reads out on the core top, so its 34 formatter nets run at least 1.4 mm to the south pins, as in release 1.0.
+     - Accepted. The 8.9 ns output budget holds, and the nets are buffered at ``ROUTE_MAX_WIRE_LENGTH``.
+     - sign-off ``timing``
+   * - F9
+     - low
+     - The scan path is cut into eight chains wherever a chain is full, so 14 of the 16 ``scan_in`` and ``scan_out`` wires to the west edge are over 1 mm (24.3 mm in all).
+     - Open. The global-route repair buffers them at ``ROUTE_MAX_WIRE_LENGTH``.
+     - ``scripts/layout_figures.tcl``
+
+The pass also found sound the macro geometry against the plan, the power connection of the mirrored macros (12 to 14 vias per net, as upright), the distance of the mirrored macros' clock pins from the roots, the scan chains (592 to 593 flops, two lockup latches, none ending on a synchronizer's first stage) and the routing capacity of the row channel (cell utilization 7% to 28%). It did not check the clock tree, hold in shift, detailed routing or the drop.

@@ -147,7 +147,7 @@ Modes
      - 0
      - exactly two pulses of ``clk_samp`` and of ``clk_sub`` after each shift, the ``aclk`` domain on ``scan_clk``
 
-The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched in placement order after global placement by the project's own script. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. A chain that would end on a flop without a reset pin ends instead on the nearest flop with one of the same domain, so that no scan output is unknown after reset. The ``aclk`` domain resets synchronously and keeps its last flop. The controller flops are on no chain.
+The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched after global placement by the project's own script. Within each clock domain the flops follow the shortest path that ``scripts/scan_order.py`` finds (a nearest-neighbour path from the end of the previous domain, improved by 2-opt moves on the eight nearest flops), and the path is then cut into the chains (``SCAN_ORDER``). Release 1.0 ordered the flops in a serpentine of 50 um columns, whose hops added up to 146.7 mm, because each column ran from the south strip to the north row. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. A chain that would end on a flop without a reset pin ends instead on the nearest flop with one of the same domain, so that no scan output is unknown after reset. The ``aclk`` domain resets synchronously and keeps its last flop. The controller flops are on no chain.
 
 Root controllers
 ~~~~~~~~~~~~~~~~
@@ -278,7 +278,7 @@ Memories
      - 2
      - coefficient banks
      - ``clk_samp``
-     - Each resampler output reads two words of the active bank, one on each port. Coefficient writes go to the inactive bank on port 0. Words 0 to 127 are used.
+     - Each resampler output reads the even word of its phase from the active bank on port 0 (at ``TAPS`` = 2 the odd word is not read, and port 1 is held deselected). Coefficient writes go to the inactive bank on port 0. Words 0 to 127 are used.
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 4
      - histograms
@@ -297,7 +297,7 @@ The histogram update is a three-stage pipeline: the bin address is presented on 
 Floorplan
 ---------
 
-Data enters at the south-west and leaves at the south-east, so the flow runs up the west part of the die and across and down the east part. A south strip holds the logic that touches pins: the input stage, separator and rotators in the west, ``axi_regs`` in the centre, and the requantizers, packers, output registers and credit logic in the east. The three root controllers are placed in this strip beside their clock pins, and the crossing FIFO at the domain boundary. The macros stand above the strip in two rows of five aligned columns, none rotated or mirrored. ``flow/floorplan.tcl`` finds each macro by its master and hierarchy and places it by this plan:
+Data enters at the south-west and leaves at the south-east. A south strip holds the logic that touches pins: the input stage, separator and rotators in the west, ``axi_regs`` in the centre, and the formatter registers and credit logic in the east. The three root controllers are placed in this strip beside their clock pins. The macros stand above the strip in two rows of five aligned columns, of which column 2 holds no macro and is kept for the resampler. ``flow/floorplan.tcl`` finds each macro by its master and hierarchy and places it by this plan (``MACRO_PLAN``):
 
 .. list-table::
    :header-rows: 1
@@ -309,23 +309,25 @@ Data enters at the south-west and leaves at the south-east, so the flow runs up 
      - Column 3
      - Column 4
      - Column 5
-     - Top
+     - Orientation
    * - north
      - coefficient bank 0
-     - coefficient bank 1
+     - resampler logic
      - histogram USB re
      - histogram USB im
      - output buffer USB
-     - 1,387.58 um
+     - R0
    * - middle
-     - resampler logic
+     - coefficient bank 1
      - resampler logic
      - histogram LSB re
      - histogram LSB im
      - output buffer LSB
-     - 897.98 um
+     - MX
 
-The columns start at x = 73.60, 616.86, 1,160.12, 1,703.38 and 2,246.64 um. The 256x32 macros of the north row have their bottom edge at 990.08 um and the 512x32 at 971.04 um, and those of the middle row at 500.48 and 481.44 um. The resampler sits under the south edge of the coefficient banks, where their port 0 pins are, and the update logic of each histogram is placed in the channels beside its macro. Every figure of this section is from the floorplan report of the clean-checkout run of commit fae96df.
+The middle row is mirrored about the x axis (``MIDDLE_ROW_ORIENT``), so in every column the port 0 edges of the two macros face each other across the channel between the rows, and the middle row's read data (``dout1``) faces the south strip. That channel holds the logic that writes the macros: the coefficient write registers of ``axi_regs`` and the read multiplexer of ``coef_bank`` between the banks, the update pipeline of each pair of histograms, and the packers of the output buffers. A register on pins of both banks, such as ``coef_data``, then sits within about 90 um of each. The read data of the LSB output buffer comes out on the south edge next to its formatter registers. Only the read data of the north row faces the core top: 16 bits of each USB histogram, which go back across the macro to its write port, and the 32 bits of the USB output buffer, which go to the formatter pins.
+
+The columns start at x = 73.60, 616.86, 1,160.12, 1,703.38 and 2,246.64 um, as in release 1.0, because the empty column 2 keeps its width (``MACRO_SPARE_COLUMNS``). The north row has its 256x32 bottom edges at 990.08 um and its 512x32 bottom edge at 971.04 um. The middle row has every bottom edge at 421.60 um, so its 256x32 tops are at 819.10 um and its 512x32 top at 838.14 um. The channel between the rows is 171.0 um wide in columns 1, 3 and 4 and 132.9 um in column 5. Every figure of this section is from the floorplan report of the development run P of the placement record.
 
 Macro area
 ~~~~~~~~~~
@@ -363,19 +365,19 @@ Each column is as wide as its widest macro, and the spare width is shared evenly
     columns: 4 x 479.78 + 683.1           = 2,602.22 um
     gap:     (2,983.56 - 2,602.22) / 6    = 63.56 um
 
-Each column start is then rounded down to the site, so no gap is under 63.1 um. A soft blockage covers the channel on each side of every macro (32 in all), because the placer otherwise packs the channel mouths, which global routing then cannot pass.
+Each column start is then rounded down to the site, so no gap is under 63.1 um. A soft blockage covers the channels beside every macro's west and east edges (``MACRO_CHANNEL``), because the placer otherwise packs the channel mouths, which global routing then cannot pass. Along the north and south edges, where the data pins are, the blockage is only 15 um deep (``PIN_EDGE_BLOCKAGE``). Release 1.0 covered those edges 60 um deep too, which kept every register and gate out of the channel between the rows and at least 60 um from every data pin.
+
+The placer leaves a register that drives a macro input where its other nets pull it, because moving it to the pin costs no wire length. ``flow/global_place.tcl`` therefore fixes each register that drives a macro input pin, directly or through buffers and inverters, 5 um outside the blockage in front of that pin for the duration of global placement (``PIN_REGISTERS``, ``PIN_REGISTER_OFFSET``). A register on pins of two macros goes to the mean of its positions. Legalization then moves it freely.
 
 Macro rows
 ~~~~~~~~~~
 
-The north row hangs at least one channel below the core top and the middle row at least one channel below the north row, so a taller or shorter core changes only the south strip. Every macro's bottom edge is on the row grid. The 512x32 is 19.04 um taller than the 256x32, exactly 7 rows, so both can share one top line. That line is also held within 0.3 um (``MACRO_TOP_TOLERANCE``) of 0.8 um above a multiple of 6.9 um (``MACRO_TOP_OFFSET``, ``MACRO_TOP_PITCH``). Row steps of 2.72 um meet that grid only every few rows, so the flow searches 40 rows (``MACRO_TOP_SEARCH_ROWS``) below each limit and keeps the pair of rows that loses the least height::
+The north row hangs at least one channel below the core top, and the middle row's tallest macro at least ``MACRO_ROW_CHANNEL`` (110 um) below the north row's lowest edge, so a taller or shorter core changes only the south strip. Every macro's bottom edge is on the row grid. In the north row the macros share one top line. In the mirrored middle row they share one bottom line, where their own top edges lie. Each of these lines is held within 0.3 um (``MACRO_TOP_TOLERANCE``) of 0.8 um above a multiple of 6.9 um (``MACRO_TOP_OFFSET``, ``MACRO_TOP_PITCH``). The 6.9 um is the pitch of the global router's gcells (GRT's gcell grid of the same runs starts at 0 and steps 6.9 um), so each macro's top edge lies 0.8 um into a gcell. Row steps of 2.72 um meet that grid only every few rows, so the flow searches 40 rows (``MACRO_TOP_SEARCH_ROWS``) below each limit and keeps the pair of rows that loses the least height::
 
-    north top:   1,501.44 - 60 = 1,441.44 allowed, 1,387.58 taken (residue -0.12 um)
-    middle top:  971.04 - 60   =   911.04 allowed,   897.98 taken (residue +0.18 um)
-    lost:        53.86 + 13.06 = 66.9 um
-    south strip: 481.44 - 60 - 10.88 = 410.6 um  (SOUTH_STRIP_MIN 350 um)
-
-The flow and its runs record no derivation of the 6.9 um grid, and in this build it costs 66.9 um of the south strip, which the plan had at 450 um.
+    north top:      1,501.44 - 60 = 1,441.44 allowed, 1,387.58 taken (residue -0.12 um)
+    middle top:     971.04 - 110  =   861.04 allowed,   838.14 taken
+    middle bottom:  421.60 (residue -0.10 um)
+    south strip:    421.60 - 60 - 10.88 = 350.7 um  (SOUTH_STRIP_MIN 350 um)
 
 Pins
 ~~~~
@@ -397,7 +399,7 @@ Well taps
 Domain split
 ~~~~~~~~~~~~
 
-``clk_samp`` takes the west part of the die and ``clk_sub`` the east. The boundary runs down the middle of the channel between columns 2 and 3, so that columns 1 and 2 (coefficient banks and resampler) are in ``clk_samp`` and columns 3 to 5 are in ``clk_sub``::
+``clk_samp`` takes the west part of the die and ``clk_sub`` the east. The boundary runs down the middle of the channel between columns 2 and 3, so that columns 1 and 2 (coefficient banks and resampler) are in ``clk_samp`` and columns 3 to 5 are in ``clk_sub``. The crossing FIFO sits at the boundary::
 
     boundary = 616.86 + 479.78 + 63.56 / 2 = 1,128 um
     1,128 / 3,003.80 = 38%

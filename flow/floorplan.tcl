@@ -75,15 +75,25 @@ if {[llength $banks] != 2 || [llength $histograms] != 4 || [llength $buffers] !=
 }
 
 # macro plan: row, column, instance
-set plan [list \
-    north 1 [lindex $banks 0] \
-    north 2 [lindex $banks 1] \
-    north 3 [pick_one $histograms {usb_re\M} "USB real histogram"] \
-    north 4 [pick_one $histograms {usb_im\M} "USB imaginary histogram"] \
-    north 5 [pick_one $buffers {usb} "USB output buffer"] \
-    middle 3 [pick_one $histograms {lsb_re\M} "LSB real histogram"] \
-    middle 4 [pick_one $histograms {lsb_im\M} "LSB imaginary histogram"] \
-    middle 5 [pick_one $buffers {lsb} "LSB output buffer"]]
+proc plan_instance {role} {
+    global banks histograms buffers
+    switch -regexp -matchvar match -- $role {
+        {^bank([01])$} {
+            return [lindex $banks [lindex $match 1]]
+        }
+        {^histogram_(\w+)$} {
+            return [pick_one $histograms "[lindex $match 1]\\M" "[lindex $match 1] histogram"]
+        }
+        {^buffer_(\w+)$} {
+            return [pick_one $buffers [lindex $match 1] "[lindex $match 1] output buffer"]
+        }
+    }
+    error "unknown macro role $role in MACRO_PLAN"
+}
+set plan {}
+foreach {row column role} $::env(MACRO_PLAN) {
+    lappend plan $row $column [plan_instance $role]
+}
 if {$macro_count != [llength $plan] / 3} {
     error "the design has $macro_count macros, the plan places [expr {[llength $plan] / 3}]"
 }
@@ -97,6 +107,9 @@ foreach {row column name} $plan {
     if {![dict exists $column_width $column] || [dict get $column_width $column] < $width} {
         dict set column_width $column $width
     }
+}
+foreach {column width} $::env(MACRO_SPARE_COLUMNS) {
+    dict set column_width $column $width
 }
 set used_width 0.0
 foreach column [dict keys $column_width] {
@@ -130,47 +143,74 @@ proc row_heights {row} {
     return [lsort -real $heights]
 }
 
-proc aligned_tops {core_y0 limit heights} {
+# Each row lines up the macros' top edges, or their bottom edges in a row mirrored about the
+# x axis, where the macros' own top edges come to lie. That line is held just inside a
+# 6.9 um gcell of the global router, 0.8 um above a gcell line for an upright row and 0.8 um
+# below one for a mirrored row, so that the gcell holding the pins there lies mostly
+# outside the macro. Every macro's bottom edge is on the row grid. The candidates are the
+# lines whose row tops stay under the limit, highest first.
+proc aligned_lines {core_y0 limit heights orient} {
     global row_height
     set pitch $::env(MACRO_TOP_PITCH)
     set offset $::env(MACRO_TOP_OFFSET)
-    set reference [lindex $heights 0]
-    set tops {}
-    set row [expr {int(floor(($limit - $reference - $core_y0) / $row_height + 1e-9))}]
+    set tallest [lindex $heights end]
+    set reference [expr {$orient eq "MX" ? 0.0 : [lindex $heights 0]}]
+    if {$orient eq "MX"} {
+        set offset [expr {$pitch - $offset}]
+    }
+    set lines {}
+    set row [expr {int(floor(($limit - $tallest - $core_y0) / $row_height + 1e-9))}]
+    if {$orient ne "MX"} {
+        set row [expr {int(floor(($limit - $reference - $core_y0) / $row_height + 1e-9))}]
+    }
     for {set step 0} {$step < $::env(MACRO_TOP_SEARCH_ROWS)} {incr step; incr row -1} {
-        set top [expr {$core_y0 + $row * $row_height + $reference}]
-        set residue [expr {$top - $offset - $pitch * round(($top - $offset) / $pitch)}]
+        set line [expr {$core_y0 + $row * $row_height + $reference}]
+        set residue [expr {$line - $offset - $pitch * round(($line - $offset) / $pitch)}]
         if {abs($residue) > $::env(MACRO_TOP_TOLERANCE)} {
             continue
         }
         set on_grid 1
-        foreach height $heights {
-            set rows [expr {($top - $height - $core_y0) / $row_height}]
-            if {abs($rows - round($rows)) > 1e-6} {
-                set on_grid 0
+        if {$orient ne "MX"} {
+            foreach height $heights {
+                set rows [expr {($line - $height - $core_y0) / $row_height}]
+                if {abs($rows - round($rows)) > 1e-6} {
+                    set on_grid 0
+                }
             }
         }
         if {$on_grid} {
-            lappend tops $top
+            lappend lines $line
         }
     }
-    return $tops
+    return $lines
+}
+
+# top and bottom of a row placed on a line
+proc row_span {line heights orient} {
+    if {$orient eq "MX"} {
+        return [list [expr {$line + [lindex $heights end]}] $line]
+    }
+    return [list $line [expr {$line - [lindex $heights end]}]]
 }
 
 set north_heights [row_heights north]
 set middle_heights [row_heights middle]
+set orient [dict create north R0 middle $::env(MIDDLE_ROW_ORIENT)]
+set row_channel $::env(MACRO_ROW_CHANNEL)
 set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
 set core_y1 [expr {$margin_y + $core_height}]
 set best_loss ""
-foreach north [aligned_tops $margin_y [expr {$core_y1 - $channel}] $north_heights] {
-    set north_bottom [expr {$north - [lindex $north_heights end]}]
-    set middle_limit [expr {$north_bottom - $channel}]
-    set middle [lindex [aligned_tops $margin_y $middle_limit $middle_heights] 0]
+foreach north [aligned_lines $margin_y [expr {$core_y1 - $channel}] $north_heights R0] {
+    lassign [row_span $north $north_heights R0] north_top north_bottom
+    set middle_limit [expr {$north_bottom - $row_channel}]
+    set middle [lindex [aligned_lines $margin_y $middle_limit $middle_heights \
+        [dict get $orient middle]] 0]
     if {$middle eq ""} {
         continue
     }
-    set loss [expr {($core_y1 - $channel - $north) + ($middle_limit - $middle)}]
+    lassign [row_span $middle $middle_heights [dict get $orient middle]] middle_top middle_bottom
+    set loss [expr {($core_y1 - $channel - $north_top) + ($middle_limit - $middle_top)}]
     if {$best_loss eq "" || $loss < $best_loss - 1e-6} {
         set best_loss $loss
         set best [list $north $middle]
@@ -179,7 +219,9 @@ foreach north [aligned_tops $margin_y [expr {$core_y1 - $channel}] $north_height
 if {$best_loss eq ""} {
     error "no aligned macro rows fit the core"
 }
-lassign $best north_top middle_top
+lassign $best north_line middle_line
+lassign [row_span $north_line $north_heights R0] north_top north_bottom
+lassign [row_span $middle_line $middle_heights [dict get $orient middle]] middle_top middle_bottom
 
 # Keep the core origin on the site and row grid, so that cell pins stay on the tracks.
 set core_x0 $margin_x
@@ -188,7 +230,6 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $margin_x}]
 set die_height [expr {$core_y1 + $margin_y}]
-set middle_bottom [expr {$middle_top - [lindex $middle_heights end]}]
 set south_strip [expr {$middle_bottom - $channel - $core_y0}]
 puts [format "Core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" \
     $core_width $core_height $core_x0 $core_y0 $die_width $die_height]
@@ -203,34 +244,42 @@ initialize_floorplan -site unithd \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_tracks
 
-# place the macros unrotated and fixed
-set row_top [dict create north $north_top middle $middle_top]
+# place the macros fixed, the middle row mirrored if so set
+set row_line [dict create north $north_line middle $middle_line]
 set macro_lines {}
 foreach {row column name} $plan {
     set inst [$block findInst $name]
     set height [um [[$inst getMaster] getHeight]]
     set x [expr {$core_x0 + [dict get $column_offset $column]}]
-    set y [expr {[dict get $row_top $row] - $height}]
-    $inst setOrient R0
+    set y [expr {[dict get $orient $row] eq "MX" ? [dict get $row_line $row] \
+        : [dict get $row_line $row] - $height}]
+    $inst setOrient [dict get $orient $row]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
-    lappend macro_lines [format "%-6s %d %9.2f %9.2f %s" $row $column $x $y $name]
+    lappend macro_lines [format "%-6s %d %9.2f %9.2f %-2s %s" $row $column $x $y \
+        [dict get $orient $row] $name]
 }
 
 # Cover the channel on each side of every macro with a soft blockage, to keep the placer
-# from packing the channel mouths, which global routing then cannot pass.
+# from packing the channel mouths, which global routing then cannot pass. Along the north and
+# south edges, where the pins are, the blockage is only as deep as PIN_EDGE_BLOCKAGE, so the
+# logic that drives the pins can sit beside them.
 set blockages 0
+set edge_depth $::env(PIN_EDGE_BLOCKAGE)
 foreach {row column name} $plan {
     set box [[$block findInst $name] getBBox]
     set x0 [um [$box xMin]]
     set y0 [um [$box yMin]]
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
-    foreach side [list \
-            [list [expr {$x0 - $channel}] [expr {$y0 - $channel}] $x0 [expr {$y1 + $channel}]] \
-            [list $x1 [expr {$y0 - $channel}] [expr {$x1 + $channel}] [expr {$y1 + $channel}]] \
-            [list $x0 [expr {$y0 - $channel}] $x1 $y0] \
-            [list $x0 $y1 $x1 [expr {$y1 + $channel}]]] {
+    set sides [list \
+        [list [expr {$x0 - $channel}] [expr {$y0 - $edge_depth}] $x0 [expr {$y1 + $edge_depth}]] \
+        [list $x1 [expr {$y0 - $edge_depth}] [expr {$x1 + $channel}] [expr {$y1 + $edge_depth}]]]
+    if {$edge_depth > 0} {
+        lappend sides [list $x0 [expr {$y0 - $edge_depth}] $x1 $y0] \
+            [list $x0 $y1 $x1 [expr {$y1 + $edge_depth}]]
+    }
+    foreach side $sides {
         lassign $side bx0 by0 bx1 by1
         set bx0 [expr {max($bx0, $core_x0)}]
         set by0 [expr {max($by0, $core_y0)}]
@@ -277,6 +326,8 @@ puts $record [format "starting_utilization_pct %.2f" $start_utilization]
 puts $record [format "column_gap_um %.2f" $gap]
 puts $record [format "north_top_um %.2f" $north_top]
 puts $record [format "middle_top_um %.2f" $middle_top]
+puts $record [format "row_channel_um %.2f" [expr {$north_bottom - $middle_top}]]
+puts $record [format "middle_row_orient %s" [dict get $orient middle]]
 puts $record [format "south_strip_um %.1f" $south_strip]
 puts $record "macros"
 foreach line $macro_lines {

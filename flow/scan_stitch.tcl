@@ -133,6 +133,32 @@ foreach element $order {
 }
 puts "Ordered [llength $units] units, [dict size $second_of] of them synchronizer pairs"
 
+# Take the shortest path found through each domain's units in place of the serpentine, from
+# the first scan input on the west edge, each domain starting where the last one ended.
+if {$::env(SCAN_ORDER) eq "tour"} {
+    set unit_file $reports/scan_units.txt
+    set order_file $reports/scan_order.txt
+    set stream [open $unit_file w]
+    set index 0
+    foreach unit $units {
+        set head [lindex $unit 0]
+        lassign [[lindex $head 4] getLocation] x y
+        puts $stream [format "%d %d %.3f %.3f" $index [lindex $head 0] [um $x] [um $y]]
+        incr index
+    }
+    close $stream
+    set first_input [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+    puts [exec python3 [file dirname [info script]]/../scripts/scan_order.py $unit_file $order_file \
+        --start-x [um [$first_input xMin]] --start-y [um [$first_input yMin]] --cell $::env(SCAN_BAND)]
+    set stream [open $order_file]
+    set picked [split [string trim [read $stream]] \n]
+    close $stream
+    if {[lsort -integer $picked] ne [lsort -integer [lsearch -all $units *]]} {
+        error "scan order from $order_file does not list every unit once"
+    }
+    set units [lmap index $picked {lindex $units $index}]
+}
+
 # Cut the order into chains whose lengths differ by one flop at most. Where a pair would
 # straddle the cut, the next single flop of the same domain takes its place.
 set chain_lists {}

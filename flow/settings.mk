@@ -41,6 +41,16 @@ MACRO_TOP_OFFSET = 0.8
 MACRO_TOP_TOLERANCE = 0.3
 MACRO_TOP_SEARCH_ROWS = 40
 SOUTH_STRIP_MIN = 350
+# macro plan: row, column and role of each macro
+MACRO_PLAN = north 1 bank0 middle 1 bank1 north 3 histogram_usb_re north 4 histogram_usb_im \
+    north 5 buffer_usb middle 3 histogram_lsb_re middle 4 histogram_lsb_im middle 5 buffer_lsb
+# columns kept free of macros for logic: column and width (um)
+MACRO_SPARE_COLUMNS = 2 479.78
+# gap between the macro rows, orientation of the middle row, and depth (um) of the soft
+# blockage along the pin edges of every macro
+MACRO_ROW_CHANNEL = 110
+MIDDLE_ROW_ORIENT = MX
+PIN_EDGE_BLOCKAGE = 15
 ROW_HALO = 2
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE = 14
@@ -62,19 +72,31 @@ PDN_MET5_PITCH = 60
 SCAN_CHAINS = 8
 SCAN_EXCLUDE = occ_samp occ_sub aclk_select
 SCAN_DOMAINS = occ_samp aclk_select occ_sub
-SCAN_BAND = 50
+# flop order within a domain: serpentine (of SCAN_BAND wide columns) or tour (the shortest
+# path found, searched on a grid of SCAN_BAND squares)
+SCAN_ORDER = tour
+SCAN_BAND = 20
 SYNC_FIRST_STAGE = *.stage1_reg
 LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_2
 
 # placement
 PLACE_DENSITY = 0.50
+# registers placed beside the macro pins that they drive (inputs), also beside those that
+# they take (all), or left to the placer (none), and their distance (um) from the soft
+# blockage along the pin edge
+PIN_REGISTERS = all
+PIN_REGISTER_OFFSET = 5
 GPL_ROUTABILITY_DRIVEN = 0
 PORT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # Place for wirelength only. The repairs inside timing-driven placement had not finished the
 # first of their two rounds after 18 minutes at 46,000 nets, which no CI run can afford.
 GPL_TIMING_DRIVEN = 0
+# overflows at which timing-driven placement weights the nets again, and the share (%) of
+# nets that it weights
+GPL_TIMING_OVERFLOWS = 0.3
+GPL_TIMING_NETS_PERCENT = 10
 
 # clock tree: hold margin (ns) of the repair in each test mode. Twice the functional margin,
 # because no later stage repairs hold in these modes.
@@ -92,15 +114,25 @@ ROUTE_DESIGN_MARGIN = 25
 # longest run (um) of a net that is still over the slew target after that repair; 600 um of
 # met1 at the slow corner's 1.66 ohm/um adds about 0.1 ns of slew
 ROUTE_SPLIT_LENGTH = 600
-# longest net (um) that the first repair at global route leaves unbuffered. A run of met2 or
-# met3 beside a 0.159 um2 scan-data gate reaches the antenna ratio that ten diodes allow
-# (about 4,300) at about 950 um, and the detailed route of f0d8b1f left a 1.4 mm net with
-# 33 diodes over its ratio
-ROUTE_MAX_WIRE_LENGTH = 1000
+# longest net (um) that the first repair at global route leaves unbuffered, as long as the
+# split length above. Every one of the 59 routed nets of release 1.0 that carried ten or more
+# antenna diodes was longer than 637 um, and the detailed route of f0d8b1f left a 1.4 mm net
+# with 33 diodes over its ratio
+ROUTE_MAX_WIRE_LENGTH = 600
+
+# share (%) of the paths with slack on which the first repair at global route takes back
+# power, and the setup slack (ns) that it leaves them
+ROUTE_RECOVER_POWER = 100
+ROUTE_RECOVER_MARGIN = 0.5
 
 # detailed route: antenna repair rounds and router restarts while violations remain
 ANTENNA_ROUNDS = 5
 EXTRA_ROUTE_PASSES = 2
+
+# final layout: most macro inputs buffered beside the pin, and most signal nets over 600 um
+# with ten or more antenna diodes, that the own check allows
+MAX_MACRO_INPUT_BUFFERS = 60
+MAX_DIODE_NETS = 20
 
 # ECO on the routed database: margins (ns) on the extracted slack
 ECO_SETUP_MARGIN = 0.05

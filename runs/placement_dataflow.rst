@@ -256,3 +256,131 @@ The trials that answer these questions, with their figures at global placement a
 * Timing-driven global placement. Its reweighting runs a virtual ``repair_design`` over all 46,000 nets at each chosen overflow.
 * Guides per macro group. The placer's own regions, one per group and placed in front of each group's port 0 edge, were tried as an alternative to a fence for the whole domain.
 * Repair buffers. The routed layout of release 1.0 holds 1,359 ``wire`` and 548 ``load_slew`` buffers from the placement repair, 269 ``macro_input`` buffers and 30 ``max_cap`` buffers, all placed because of distance.
+
+Global-route estimate against sign-off
+--------------------------------------
+
+The global route of release 1.0 closed at -0.054 ns, and sign-off measured +0.418 ns on the routed layout. The same two endpoints, timed again in OpenROAD on that run's databases at the slow corner in functional mode, show where the gap comes from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Parasitics
+     - Worst setup (ns)
+     - ``usb_re_sum_high[17]``
+     - ``product_high[2][20]``
+   * - route guides with the platform's layer RC (``setRC.tcl``), global route database
+     - -0.038
+     - 
+     - 
+   * - the same with the resistance of the extraction rules (``set_corner_resistance``)
+     - -0.054
+     - -0.054
+     - +0.149
+   * - OpenRCX extraction of the routed layout (``6_final_slow.spef``)
+     - +0.419
+     - +0.505
+     - +0.419
+
+The flow's own extraction of the routed wires agrees with sign-off within 1 ps, and the corners' resistance moves the estimate by only 16 ps. The gap is therefore the global-route estimate itself, which times each net along its route guides with the platform's resistance and capacitance per layer. The separator endpoint gains 0.56 ns from it and the resampler endpoint 0.27 ns. Every fix of release 1.1 was judged on that estimate, so its setup figures at global route are pessimistic by about that much.
+
+Trials
+------
+
+Every trial ran the flow from synthesis in a build folder of its own, with the settings named below given on make's command line, on 2 to 5 threads. The figures at global placement are the half-perimeter wire length of all signal nets after scan stitching (``4_2_scan_stitch.odb``, release 1.0: 1,391,693 um), the length of the scan chains between flops (146,666 um), and the macro inputs whose driver lies more than 100 um away (283). Those at global route are the macro inputs buffered at the pin, the wire length of the route guides (``scripts/congestion_map.tcl`` counts the same guides) and the worst slack at the slow corner after the repairs (release 1.0: 269, 1,895,651 um, -0.054 ns). The trials ran on working copies of the flow scripts, and only what the last row names was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 12 10 18
+
+   * - Run
+     - Change against release 1.0
+     - Wire (um)
+     - Scan (um)
+     - Far inputs
+     - Global route
+   * - B
+     - scan order along a Hilbert curve over 20 um squares
+     - 1,374,318
+     - 117,345
+     - 283
+     - 
+   * - E
+     - B, and soft blockages 15 um deep on the pin edges
+     - 1,232,687
+     - 108,320
+     - 190
+     - 
+   * - F
+     - E with the scan order of the shortest path found (``scripts/scan_order.py``)
+     - 1,205,638
+     - 70,163
+     - 190
+     - 194 buffered, -0.430 ns
+   * - C
+     - B, E and the middle row mirrored, 200 um between the rows
+     - 1,199,604
+     - 105,257
+     - 200
+     - 
+   * - G
+     - F, bank 1 under bank 0 in column 1, middle row mirrored, no free column
+     - 1,233,306
+     - 72,340
+     - 198
+     - 
+   * - I, J
+     - F and G with a placer region for each macro group in front of its port 0 edge
+     - diverged (GPL-0305, GPL-0304)
+     - 
+     - 
+     - 
+   * - I2
+     - F, each group's cells moved into its region after placement, scaled to it (the placer's incremental mode then placed nothing, GPL-0156)
+     - 1,300,832
+     - 65,831
+     - 295
+     - 
+   * - M
+     - F, macro input nets weighted 8 (``dbNet`` weight)
+     - 1,205,638
+     - 70,163
+     - 190
+     - no effect: the placer ignores the weight
+   * - L2, L3
+     - F, timing-driven placement at the default overflows, and at 30% only
+     - L2 stopped, L3 1,203,395
+     - 69,762
+     - 191
+     - L3 took 681 s against 111 s
+   * - N2
+     - F, registers on macro input pins fixed beside them during placement
+     - 1,251,979
+     - 81,123
+     - 95
+     - 
+   * - O3
+     - G with 110 um between the rows and N2's fixed registers
+     - 1,368,294
+     - 83,030
+     - 35
+     - 
+   * - P0
+     - O3 with column 2 kept free, no fixed registers
+     - 1,208,186
+     - 71,892
+     - 192
+     - 
+   * - P
+     - O3 with column 2 kept free
+     - 1,238,490
+     - 76,940
+     - 18
+     - 21 buffered, 1,753,297 um, -0.063 ns
+   * - A1
+     - final settings with the south pin groups at 14%, 38% and 84% of the width
+     - 1,230,545
+     - 76,969
+     - 15
+     - 

@@ -68,12 +68,95 @@ if {$::env(MACRO_CHANNEL) < $channel} {
 if {[llength $macros] != 8} {
     fail "[llength $macros] macros, expected 8"
 }
+# the plan's macro table: row, column start (um) and orientation of each macro
+set planned {
+    u_sample_path.u_coef_bank.u_bank0.u_macro          north   73.60 R0
+    u_sample_path.u_coef_bank.u_bank1.u_macro          middle  73.60 MX
+    u_subband_path.u_histogram_usb_re.u_sram.u_macro   north 1160.12 R0
+    u_subband_path.u_histogram_usb_im.u_sram.u_macro   north 1703.38 R0
+    u_subband_path.u_buffer_usb.u_sram.u_macro         north 2246.64 R0
+    u_subband_path.u_histogram_lsb_re.u_sram.u_macro   middle 1160.12 MX
+    u_subband_path.u_histogram_lsb_im.u_sram.u_macro   middle 1703.38 MX
+    u_subband_path.u_buffer_lsb.u_sram.u_macro         middle 2246.64 MX
+}
+set planned_orient [dict create]
+set plan_errors 0
+foreach {name row column orient} $planned {
+    dict set planned_orient $name $orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "planned macro $name is missing"
+        incr plan_errors
+        continue
+    }
+    dict set planned_row $name $row
+    if {abs([um [[$inst getBBox] xMin]] - $column) > 0.01} {
+        fail [format "%s starts at x = %.2f um, planned %.2f um" $name [um [[$inst getBBox] xMin]] $column]
+        incr plan_errors
+    }
+}
+
+# rows: the north row shares one top line, the mirrored middle row one bottom line, and
+# the rows stand at least 110 um apart; column 2 holds no macro
+set north_tops {}
+set middle_bottoms {}
+foreach {name row column orient} $planned {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {$row eq "north"} {
+        lappend north_tops [[$inst getBBox] yMax]
+    } else {
+        lappend middle_bottoms [[$inst getBBox] yMin]
+    }
+}
+if {[llength [lsort -unique $north_tops]] > 1 || [llength [lsort -unique $middle_bottoms]] > 1} {
+    fail "the north row's tops or the middle row's bottoms are not on one line"
+    incr plan_errors
+}
+set row_gap ""
+foreach {name row column orient} $planned {
+    set upper [$block findInst $name]
+    if {$row ne "north" || $upper eq "NULL"} {
+        continue
+    }
+    foreach {other other_row other_column other_orient} $planned {
+        set lower [$block findInst $other]
+        if {$other_row ne "middle" || $other_column != $column || $lower eq "NULL"} {
+            continue
+        }
+        set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+        set row_gap [expr {$row_gap eq "" ? $gap : min($row_gap, $gap)}]
+    }
+}
+if {$row_gap eq "" || $row_gap < 110.0 - 1e-3} {
+    fail "the rows stand $row_gap um apart, planned at least 110 um"
+    incr plan_errors
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > 616.86 && [um [$box xMin]] < 616.86 + 479.78} {
+        fail "[$inst getName] stands in column 2, which the plan keeps free"
+        incr plan_errors
+    }
+    if {![dict exists $planned_orient [$inst getName]]} {
+        fail "[$inst getName] is not in the plan's macro table"
+        incr plan_errors
+        dict set planned_orient [$inst getName] R0
+    }
+}
+if {$plan_errors == 0} {
+    pass [format "macros in the planned rows and columns, rows %.1f um apart, column 2 free" $row_gap]
+}
+
 set orientation_errors 0
 set channel_errors 0
 foreach inst $macros {
     set name [$inst getName]
-    if {[$inst getOrient] ne "R0" || ![$inst isFixed]} {
-        fail "$name is [$inst getOrient], [$inst getPlacementStatus], expected R0 and fixed"
+    set expected [dict get $planned_orient $name]
+    if {[$inst getOrient] ne $expected || ![$inst isFixed]} {
+        fail "$name is [$inst getOrient], [$inst getPlacementStatus], expected $expected and fixed"
         incr orientation_errors
     }
     set box [$inst getBBox]
@@ -99,7 +182,7 @@ foreach inst $macros {
     }
 }
 if {$orientation_errors == 0} {
-    pass "[llength $macros] macros R0 and fixed"
+    pass "[llength $macros] macros fixed, the north row R0 and the middle row MX"
 }
 if {$channel_errors == 0} {
     pass "$channel um channels around every macro"
@@ -124,10 +207,11 @@ proc covered {x y} {
 set uncovered 0
 set step [dbu 10]
 set reach [dbu [expr {$channel - 1}]]
+set edge_reach [dbu 14]
 foreach inst $macros {
     set box [$inst getBBox]
     for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
-        foreach y [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]] {
+        foreach y [list [expr {[$box yMin] - $edge_reach}] [expr {[$box yMax] + $edge_reach}]] {
             if {![covered $x $y]} {
                 incr uncovered
             }
@@ -141,10 +225,25 @@ foreach inst $macros {
         }
     }
 }
+# The pin edges keep only a 15 um strip, so the logic that drives the pins can reach them.
+set blocked_front 0
+set front [dbu 16]
+foreach inst $macros {
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+        foreach y [list [expr {[$box yMin] - $front}] [expr {[$box yMax] + $front}]] {
+            if {[covered $x $y]} {
+                incr blocked_front
+            }
+        }
+    }
+}
 if {[llength $soft] == 0 || $uncovered > 0} {
     fail "[llength $soft] soft blockages leave $uncovered channel points uncovered"
+} elseif {$blocked_front > 0} {
+    fail "soft blockages reach $blocked_front points 16 um in front of the pin edges"
 } else {
-    pass "[llength $soft] soft blockages cover every macro channel"
+    pass "[llength $soft] soft blockages cover every side channel, and the pin edges 15 um deep"
 }
 
 # pin sides and order
