@@ -55,8 +55,15 @@ repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 
-# repair setup, then hold at both corners, and route the changed nets again
+# Repair setup, take back power where paths keep more than ROUTE_RECOVER_MARGIN of slack,
+# then repair hold at both corners, and route the changed nets again. The margin covers the
+# gap to sign-off, where the worst path of release 1.0 came out 0.27 to 0.56 ns better than
+# this estimate.
 repair_timing -setup -verbose -repair_tns 100
+if {$::env(ROUTE_RECOVER_POWER) > 0} {
+    repair_timing -recover_power $::env(ROUTE_RECOVER_POWER) \
+        -setup_margin $::env(ROUTE_RECOVER_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -94,4 +101,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/global_route_design_rules.txt
 report_design_area
 
-save_stage $out/6_1_global_route.odb
+save_stage $out/6_1_1_route_func.odb
