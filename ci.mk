@@ -1,7 +1,8 @@
 # Continuous integration and sign-off targets
 
 .PHONY: ci ci-model ci-function ci-early ci-own signoff signoff-run own-final model sdf own-occ-sim \
-	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan
+	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan \
+	own-layout-figures
 
 SIGNOFF_CONFIG = signoff/sumbawa_dbe.toml
 CI_OUT = build/ci
@@ -72,6 +73,10 @@ own-clock-report:
 
 own-floorplan:
 	CHECK_DB=$(FLOW_OUT)/4_2_scan_stitch.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+
+own-layout-figures:
+	FIGURES_DB=$(FLOW_OUT)/6_final.odb FIGURES_OUT=$(REPORTS)/layout_figures.txt \
+		$(OWN_OPENROAD) scripts/layout_figures.tcl
 
 # delay files of the final layout, one corner a session
 define sdf_rules

@@ -21,6 +21,12 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
    * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
      - Detailed placement: all 11 items pass.
      - One histogram macro turned to R180: 6 failures (orientation, four channels at 0 um, blockage coverage).
+   * - ``scripts/check_floorplan.tcl`` with the plan of release 1.1
+     - Stitched placement of the development run P of ``placement_dataflow.rst``: all 12 items pass.
+     - The stitched placement of release 1.0 (clean-checkout run of 9ea1d78): 9 failures (bank 1 in column 2 and the north row, four macros R0 where the plan has MX, blockages reaching 852 points 16 um in front of the pin edges).
+   * - ``scripts/layout_figures.tcl`` (``make own-layout-figures``)
+     - Final layout of release 1.1: see its run record.
+     - The final layout of release 1.0 (clean-checkout run of 9ea1d78): ``FAIL 269 macro input buffers, limit 60`` and ``FAIL 59 long nets with ten diodes or more, limit 20``, exit code 1.
    * - ``tests/cases/mutant109/prove.sh``
      - Proves that mutant 109 changes no output of ``sumbawa_dbe`` once ``sub_rst_n`` has been asserted: ``PASS`` in about 2 minutes.
      - Without the input rule of its first step (an epoch first after each reset), the unit-level proof gives an 8-step counterexample. Its second step fails without the initial reset and without the term for the epoch seen. Each was a harness edit in a scratch copy.

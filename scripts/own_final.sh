@@ -28,7 +28,8 @@ check() {
 
 # Each check is the make target of the same name, which the faults of the sign-off
 # configuration run too.
-for name in occ-sim occ-timed-slow occ-timed-fast xcheck-sim scan-sim clock-report floorplan; do
+for name in occ-sim occ-timed-slow occ-timed-fast xcheck-sim scan-sim clock-report floorplan \
+        layout-figures; do
     check "${name//-/_}" make --no-print-directory "own-$name" FLOW_OUT="$flow"
 done
 

@@ -184,8 +184,27 @@ reason = "scan chains are stitched after placement; the functional comparison ho
 # Own checks, each made to fail by a bad netlist, chain list, delay file, setting or
 # constraint. A patch of a built file applies only while the lines around it are unchanged,
 # so a new layout may need the patch made again.
+# Release 1.1 goals on the sign-off figures, against release 1.0 (run of 9ea1d78): power
+# 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns, hold +0.094 ns.
+[[goal]]
+figure = "power_mw"
+max = 135.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 1745000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 [[fault]]
-patch = "tests/faults/occ_gate_open.patch"
+name = "occ_gate_open"
+build = "python3 tests/faults/netlist_fault.py gate_open build/flow/6_final.v"
 command = "make own-occ-sim"
 says = "samp root capture pulses"
 needs = ["build/flow/6_final.v"]
@@ -199,7 +218,8 @@ needs = ["build/flow/6_final.v", "build/flow/6_final.odb", "build/flow/6_final_s
 release = true
 
 [[fault]]
-patch = "tests/faults/xcheck_controller_unreset.patch"
+name = "xcheck_controller_unreset"
+build = "python3 tests/faults/netlist_fault.py controller_unreset build/flow/6_final.v"
 command = "make own-xcheck-sim"
 says = "unknown control output"
 needs = ["build/flow/6_final.v"]
