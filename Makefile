@@ -161,7 +161,7 @@ cts: $(FLOW_OUT)/5_cts.odb
 $(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_3_detail_place.odb FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/4_3_detail_place.odb $(SRAM_RUN_LIBS) $(SDC_INPUTS) \
 		flow/common.tcl flow/routing.tcl flow/cts.tcl flow/clock_balance.tcl flow/hold_mode.tcl \
-		-- $(call settings,DONT_USE_CELLS HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+		-- $(call settings,DONT_USE_CELLS HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS)
 
 # the tree and functional repair, then hold in each test mode, one session a mode
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash

@@ -81,7 +81,9 @@ LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_2
 
 # placement
-PLACE_DENSITY = 0.50
+# Target density of global placement. At 0.60 the cells of each group pack closer than at
+# 0.50, which cut the wire of the route guides by 3% with no overflow.
+PLACE_DENSITY = 0.60
 # registers placed beside the macro pins that they drive (inputs), also beside those that
 # they take (all), or left to the placer (none), and their distance (um) from the soft
 # blockage along the pin edge
@@ -97,6 +99,11 @@ GPL_TIMING_DRIVEN = 0
 # nets that it weights
 GPL_TIMING_OVERFLOWS = 0.3
 GPL_TIMING_NETS_PERCENT = 10
+
+# clock tree: buffers of the leaf trees under the taps. The tree builder's own choice,
+# clkbuf_16 throughout, drew 9.7 mW of the 15.1 mW clock power of release 1.0, and clkbuf_8
+# with split leaves took 18% off the clock power estimate at global route.
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8
 
 # clock tree: hold margin (ns) of the repair in each test mode. Twice the functional margin,
 # because no later stage repairs hold in these modes.
@@ -134,9 +141,11 @@ EXTRA_ROUTE_PASSES = 2
 MAX_MACRO_INPUT_BUFFERS = 60
 MAX_DIODE_NETS = 20
 
-# ECO on the routed database: margins (ns) on the extracted slack
-ECO_SETUP_MARGIN = 0.05
-ECO_HOLD_MARGIN = 0.02
+# ECO on the routed database: margins (ns) on the extracted slack, the setup and hold goals
+# of release 1.1 (0.2 and 0.05 ns) plus 0.05 and 0.02 ns. The flow's extraction of the routed
+# layout of release 1.0 timed within 1 ps of sign-off.
+ECO_SETUP_MARGIN = 0.25
+ECO_HOLD_MARGIN = 0.07
 # margin (%) on slew and capacitance limits, for the gap between own and sign-off extraction
 ECO_DESIGN_MARGIN = 10
 # half width (um) of the fill cleared around each new or resized cell
