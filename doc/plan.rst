@@ -327,7 +327,7 @@ Data enters at the south-west and leaves at the south-east. A south strip holds 
 
 The middle row is mirrored about the x axis (``MIDDLE_ROW_ORIENT``), so in every column the port 0 edges of the two macros face each other across the channel between the rows, and the middle row's read data (``dout1``) faces the south strip. That channel holds the logic that writes the macros: the coefficient write registers of ``axi_regs`` and the read multiplexer of ``coef_bank`` between the banks, the update pipeline of each pair of histograms, and the packers of the output buffers. A register on pins of both banks, such as ``coef_data``, then sits within about 90 um of each. The read data of the LSB output buffer comes out on the south edge next to its formatter registers. Only the read data of the north row faces the core top: 16 bits of each USB histogram, which go back across the macro to its write port, and the 32 bits of the USB output buffer, which go to the formatter pins.
 
-The columns start at x = 73.60, 616.86, 1,160.12, 1,703.38 and 2,246.64 um, as in release 1.0, because the empty column 2 keeps its width (``MACRO_SPARE_COLUMNS``). The north row has its 256x32 bottom edges at 990.08 um and its 512x32 bottom edge at 971.04 um. The middle row has every bottom edge at 421.60 um, so its 256x32 tops are at 819.10 um and its 512x32 top at 838.14 um. The channel between the rows is 171.0 um wide in columns 1, 3 and 4 and 132.9 um in column 5. Every figure of this section is from the floorplan report of the development run P of the placement record.
+The columns start at x = 73.60, 616.86, 1,160.12, 1,703.38 and 2,246.64 um, as in release 1.0, because the empty column 2 keeps its width (``MACRO_SPARE_COLUMNS``). The north row has its 256x32 bottom edges at 990.08 um and its 512x32 bottom edge at 971.04 um. The middle row has every bottom edge at 440.64 um, so its 256x32 tops are at 838.14 um and its 512x32 top at 857.18 um. The channel between the rows is 151.9 um wide in columns 1, 3 and 4 and 113.9 um in column 5. Every figure of this section is from the floorplan report of the clean-checkout run of release 1.1.
 
 Macro area
 ~~~~~~~~~~
@@ -372,12 +372,12 @@ The placer leaves a register that drives a macro input where its other nets pull
 Macro rows
 ~~~~~~~~~~
 
-The north row hangs at least one channel below the core top, and the middle row's tallest macro at least ``MACRO_ROW_CHANNEL`` (110 um) below the north row's lowest edge, so a taller or shorter core changes only the south strip. Every macro's bottom edge is on the row grid. In the north row the macros share one top line. In the mirrored middle row they share one bottom line, where their own top edges lie. Each of these lines is held within 0.3 um (``MACRO_TOP_TOLERANCE``) of 0.8 um above a multiple of 6.9 um (``MACRO_TOP_OFFSET``, ``MACRO_TOP_PITCH``). The 6.9 um is the pitch of the global router's gcells (GRT's gcell grid of the same runs starts at 0 and steps 6.9 um), so each macro's top edge lies 0.8 um into a gcell. Row steps of 2.72 um meet that grid only every few rows, so the flow searches 40 rows (``MACRO_TOP_SEARCH_ROWS``) below each limit and keeps the pair of rows that loses the least height::
+The north row hangs at least one channel below the core top, and the middle row's tallest macro at least ``MACRO_ROW_CHANNEL`` (110 um) below the north row's lowest edge, so a taller or shorter core changes only the south strip. Every macro's bottom edge is on the row grid. In the north row the macros share one top line. In the mirrored middle row they share one bottom line, where their own top edges lie. The 6.9 um (``MACRO_TOP_PITCH``) is the pitch of the global router's gcells, whose grid starts at 0. The north row's line is held within 0.3 um (``MACRO_TOP_TOLERANCE``) of 0.8 um above a gcell line (``MACRO_TOP_OFFSET``), and the mirrored row's line within 0.3 um of 0.8 um below one, so that the gcell holding the pins along a macro's own top edge lies mostly outside the macro. Row steps of 2.72 um meet that grid only every few rows, so the flow searches 40 rows (``MACRO_TOP_SEARCH_ROWS``) below each limit and keeps the pair of rows that loses the least height::
 
     north top:      1,501.44 - 60 = 1,441.44 allowed, 1,387.58 taken (residue -0.12 um)
-    middle top:     971.04 - 110  =   861.04 allowed,   838.14 taken
-    middle bottom:  421.60 (residue -0.10 um)
-    south strip:    421.60 - 60 - 10.88 = 350.7 um  (SOUTH_STRIP_MIN 350 um)
+    middle top:     971.04 - 110  =   861.04 allowed,   857.18 taken
+    middle bottom:  440.64 (0.96 um below the gcell line at 441.60, residue -0.16 um)
+    south strip:    440.64 - 60 - 10.88 = 369.8 um  (SOUTH_STRIP_MIN 350 um)
 
 Pins
 ~~~~

@@ -384,3 +384,30 @@ Every trial ran the flow from synthesis in a build folder of its own, with the s
      - 76,969
      - 15
      - 
+   * - S
+     - the settings of commit 1a3c58a: P with the fixes of the floorplan review (section Floorplan of release 1.1 of the design review), registers on read pins fixed too, nets over 600 um buffered at global route, power recovery and hold repair in every mode at global route
+     - 1,242,468
+     - 77,575
+     - 15
+     - 19 buffered, 1,738,303 um, -0.119 ns, hold +0.099 ns
+   * - S8
+     - S with leaf clock trees of ``clkbuf_8`` (``CTS_BUFFERS``)
+     - 
+     - 
+     - 
+     - 19 buffered, 1,735,895 um, -0.059 ns, hold +0.061 ns, clock power estimate -18%
+   * - R6
+     - S at placement density 0.60
+     - 1,185,890
+     - 73,185
+     - 14
+     - 17 buffered, 1,670,883 um, -0.184 ns, hold +0.104 ns, no overflow
+
+Run Q fixed the side-pin registers at the ends of the column gaps instead of inside them, as the floorplan review suggested, and left 73 far inputs, so that rule was dropped again (fault F3 of the design review). Commit 4d36e20 takes R6's density and S8's clock buffers together. No trial ran the two together before the clean-checkout run of release 1.1.
+
+What the trials answer:
+
+* Orientation and rows. Mirroring the middle row alone (C) changed little, because the logic still sat where its other nets pulled it. With the registers on the pins fixed beside them, stacking bank 1 under bank 0 and mirroring the middle row (O3, P) brought every write port's drivers into the channel between the rows, but only once column 2 stayed free for the resampler (P against O3: 1,238,490 against 1,368,294 um). A channel of about 150 um between the rows holds the update pipelines of two histograms at 7% to 28% cell utilization.
+* Timing-driven placement. One reweighting at 30% overflow took 570 s more than the whole wire-length placement and changed neither the wire length nor the far inputs (L3). At the default overflows (L2) the first reweighting had not ended after 10 minutes. It does not fit the 20 minutes that CI aims at, and the macro distances are not a timing problem (section Worst paths at placement).
+* Guides per macro group. The placer's own regions diverged on channels 30 to 80 um deep (I, J), moving each group into its channel afterwards lengthened everything else (I2), and net weights are ignored by this placer (M). Fixing only the registers on the macro pins beside them did the job (N2, P).
+* Repair buffers. The global-route stage buffers 19 macro inputs in S against 269. The placement repair of S adds 456 ``wire`` and 485 ``load_slew`` buffers against 1,086 and 509, and after global route S holds 949 and 552 against 1,359 and 548, the buffering of nets over 600 um included. Power recovery at global route resized 1,951 cells of release 1.0's database with no loss of the worst slack and took 0.7% off the flow's own power estimate (default activities), so most of the power saved comes from the wires and the clock tree.
