@@ -12,7 +12,7 @@ The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIG
    * - Run
      - Source
    * - S3
-     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 9ea1d78 with an empty build folder. The flow built every stage from synthesis to the GDS and no step was run outside it (``runs/signoff.rst``). The sign-off results are in ``build/signoff/full``.
+     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 9ea1d78 with an empty build folder. The flow built every stage from synthesis to the GDS and no step was run outside it (``runs/signoff_9ea1d78.rst``). The sign-off results are in ``build/signoff/full``.
    * - O3
      - ``make own-final`` (``scripts/own_final.sh``), which the same ``make signoff`` ran beside the sign-off on the same layout, with its reports in ``build/flow/reports`` (the report of ``scripts/clock_report.tcl`` included)
    * - V3

@@ -55,8 +55,22 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 read_sdc $::env(SDC_FILE)
-repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# The repair estimates a changed net along its global route, and stops with RSZ-0074 on a
+# net whose guides miss the diodes that the routed antenna rounds added. The stage then
+# keeps the routed database unchanged and says why.
+if {[catch {
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+} message]} {
+    puts "ECO repair stopped: $message"
+    set edits [open $reports/eco_edits.txt w]
+    puts $edits "changed_cells 0"
+    puts $edits "repair_stopped [string map {\n { }} $message]"
+    close $edits
+    close $summary
+    exit 0
+}
 
 # Free the new and resized cells, which may overlap their neighbours, and clear the fill
 # in a window around each, so that they legalize nearby and the rest of the fill stays.

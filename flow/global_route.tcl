@@ -64,7 +64,7 @@ if {$::env(ROUTE_RECOVER_POWER) > 0} {
     repair_timing -recover_power $::env(ROUTE_RECOVER_POWER) \
         -setup_margin $::env(ROUTE_RECOVER_MARGIN) -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
@@ -87,6 +87,13 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_DESIGN_MARGIN)
 split_slow_nets [expr {1.5 * (100 - $::env(ROUTE_DESIGN_MARGIN)) / 100.0}] $::env(ROUTE_SPLIT_LENGTH)
 read_sdc $::env(SDC_FILE)
+
+# Repair setup and hold again on these values. In the clean-checkout run of 4d36e20 the
+# repair above had left one endpoint at -0.165 ns, and this round's slew repair took the
+# worst path to -0.248 ns with 2.9 ns of negative slack in all.
+estimate_parasitics -global_routing
+repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_diodes.rpt
 hold_clock_nets 0

@@ -127,6 +127,11 @@ ROUTE_SPLIT_LENGTH = 600
 # with 33 diodes over its ratio
 ROUTE_MAX_WIRE_LENGTH = 600
 
+# Setup and hold margins (ns) of the repairs at global route in functional mode. The
+# clean-checkout run of 4d36e20 ended +0.106 ns setup and +0.045 ns hold on its extracted
+# layout after -0.248 and +0.059 ns at global route, against goals of 0.2 and 0.05 ns.
+ROUTE_SETUP_MARGIN = 0.1
+ROUTE_HOLD_MARGIN = 0.1
 # share (%) of the paths with slack on which the first repair at global route takes back
 # power, and the setup slack (ns) that it leaves them
 ROUTE_RECOVER_POWER = 100
@@ -143,7 +148,9 @@ MAX_DIODE_NETS = 20
 
 # ECO on the routed database: margins (ns) on the extracted slack, the setup and hold goals
 # of release 1.1 (0.2 and 0.05 ns) plus 0.05 and 0.02 ns. The flow's extraction of the routed
-# layout of release 1.0 timed within 1 ps of sign-off.
+# layout of release 1.0 timed within 1 ps of sign-off. In the clean-checkout run of 4d36e20
+# the repair stopped with RSZ-0074 on a net whose diodes its guides missed, and the stage
+# now keeps the routed database when that happens.
 ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN = 0.07
 # margin (%) on slew and capacitance limits, for the gap between own and sign-off extraction

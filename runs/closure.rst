@@ -1,7 +1,7 @@
 Closure of the clean-checkout misses
 ====================================
 
-The clean-checkout run of commit fae96df (``signoff_fae96df.rst``) ended SIGNOFF FAIL with clocks and electrical failed and drc open, two own checks missed, and its ECO interrupted. Each class below was fixed at its cause and judged at the earliest stage that shows it. The first figures after the fixes come from the clean-checkout run of commit 29abfd9, finished from commit fdff80a in the same clone (``signoff_29abfd9.rst``), whose ECO rewired clock trunks. Two more classes followed from it and from the run of 32d9b61 (``signoff_32d9b61.rst``): a slew pin that the repair at global route missed, and a net that diodes could not cure. The last column of each table is the clean-checkout run of 9ea1d78 (``signoff.rst``), which gave SIGNOFF PASS with every own check passing.
+The clean-checkout run of commit fae96df (``signoff_fae96df.rst``) ended SIGNOFF FAIL with clocks and electrical failed and drc open, two own checks missed, and its ECO interrupted. Each class below was fixed at its cause and judged at the earliest stage that shows it. The first figures after the fixes come from the clean-checkout run of commit 29abfd9, finished from commit fdff80a in the same clone (``signoff_29abfd9.rst``), whose ECO rewired clock trunks. Two more classes followed from it and from the run of 32d9b61 (``signoff_32d9b61.rst``): a slew pin that the repair at global route missed, and a net that diodes could not cure. The last column of each table is the clean-checkout run of 9ea1d78 (``signoff_9ea1d78.rst``), which gave SIGNOFF PASS with every own check passing and became release 1.0.
 
 Clock edges at the controllers' registers
 -----------------------------------------

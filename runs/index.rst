@@ -123,7 +123,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, deck clean; 1 antenna net (``net115``, 33 diodes); SIGNOFF FAIL on it and on four stale pending rows
      - 428,711 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``
+   * - ``signoff_9ea1d78.rst``
      - 9ea1d78 (clean checkout)
      - GDS, whole sign-off, own checks
      - +0.418 ns (sign-off)
@@ -132,7 +132,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, deck clean, no antenna net; SIGNOFF PASS
      - 430,764 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``, section Release run
+   * - ``signoff_9ea1d78.rst``, section Release run
      - d0118cf, tagged v1.0, on the build of 9ea1d78
      - whole sign-off with ``--release``, faults, own checks
      - +0.418 ns (sign-off)

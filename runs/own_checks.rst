@@ -186,4 +186,4 @@ On the final layout of the clean-checkout run of 29abfd9 (finished at fdff80a), 
             pass clock_capture_on_scan: the command exited with 2 and printed 'register clock pins have no clock'
             pass occ_timed_gate_stretched: the command exited with 2 and printed 'samp root fast pulse cut short or stretched'
 
-Both netlist patches applied with an offset of 389 lines, one with fuzz 1. The release run of d0118cf, on the layout of the clean-checkout run of 9ea1d78, planted all seven with ``signoff run --release`` and every one was caught (``signoff.rst``, section Release run).
+Both netlist patches applied with an offset of 389 lines, one with fuzz 1. The release run of d0118cf, on the layout of the clean-checkout run of 9ea1d78, planted all seven with ``signoff run --release`` and every one was caught (``signoff_9ea1d78.rst``, section Release run).

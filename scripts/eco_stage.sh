@@ -23,8 +23,14 @@ if [ -z "$edits" ]; then
     exit 1
 elif [ "$edits" -eq 0 ]; then
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
-    echo "eco made no edits" > "$reports/eco_result.txt"
-    echo "eco made no edits"
+    stopped=$(awk '$1 == "repair_stopped" {$1 = ""; print substr($0, 2)}' "$reports/eco_edits.txt")
+    if [ -n "$stopped" ]; then
+        result="eco made no edits: its repair stopped ($stopped)"
+    else
+        result="eco made no edits"
+    fi
+    echo "$result" > "$reports/eco_result.txt"
+    echo "$result"
     exit 0
 fi
 
