@@ -88,9 +88,11 @@ repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_
 split_slow_nets [expr {1.5 * (100 - $::env(ROUTE_DESIGN_MARGIN)) / 100.0}] $::env(ROUTE_SPLIT_LENGTH)
 read_sdc $::env(SDC_FILE)
 
-# Repair setup and hold again on these values. In the clean-checkout run of 4d36e20 the
-# repair above had left one endpoint at -0.165 ns, and this round's slew repair took the
-# worst path to -0.248 ns with 2.9 ns of negative slack in all.
+# Repair setup and hold again. In the clean-checkout run of 4d36e20 the repair above had
+# left one endpoint at -0.165 ns, and this round's slew repair took the worst path to
+# -0.248 ns with 2.9 ns of negative slack in all. repair_timing stops with RSZ-2011 on the
+# extraction rules' resistance, so the platform's values come back first.
+source $::env(WIRE_RC_TCL)
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
