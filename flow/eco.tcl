@@ -56,20 +56,25 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 read_sdc $::env(SDC_FILE)
 
-# The repair estimates a changed net along its global route, and stops with RSZ-0074 on a
-# net whose guides miss the diodes that the routed antenna rounds added. The stage then
-# keeps the routed database unchanged and says why.
-if {[catch {
-    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
-} message]} {
-    puts "ECO repair stopped: $message"
+# Keep the routed database unchanged, and say why, when a step of the ECO stops: the repair
+# estimates a changed net along its global route and stops with RSZ-0074 on a net whose
+# guides miss the diodes of the routed antenna rounds, and legalization can find no room
+# for a new buffer among the locked cells (DPL-0036).
+proc keep_routed {message} {
+    global reports summary
+    puts "ECO stopped: $message"
     set edits [open $reports/eco_edits.txt w]
     puts $edits "changed_cells 0"
     puts $edits "repair_stopped [string map {\n { }} $message]"
     close $edits
     close $summary
     exit 0
+}
+if {[catch {
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+} message]} {
+    keep_routed $message
 }
 
 # Free the new and resized cells, which may overlap their neighbours, and clear the fill
@@ -115,7 +120,9 @@ foreach inst [$block getInsts] {
 }
 puts "Legalizing $moving new and resized cells in windows cleared of $cleared fill cells"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    keep_routed $message
+}
 foreach inst [$block getInsts] {
     if {[dict exists $locked [$inst getName]]} {
         $inst setPlacementStatus PLACED

@@ -25,7 +25,7 @@ elif [ "$edits" -eq 0 ]; then
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
     stopped=$(awk '$1 == "repair_stopped" {$1 = ""; print substr($0, 2)}' "$reports/eco_edits.txt")
     if [ -n "$stopped" ]; then
-        result="eco made no edits: its repair stopped ($stopped)"
+        result="eco made no edits: it stopped ($stopped)"
     else
         result="eco made no edits"
     fi
