@@ -151,23 +151,23 @@ The floorplan of release 1.1 (section Floorplan of the design plan) was given, w
    * - F3
      - medium
      - Registers of the address and select pins on a west or east edge are fixed 20 um into the 63.5 um column gap, inside its soft blockage (72 of 215 in run P).
-     - Kept. Their pins stand 128 to 171 um along the edge from the nearest row channel, so a register outside the gap is over 100 um from them and the pin gets a buffer (73 far inputs in run Q, which tried it, against 18 in run P). The soft blockage keeps every other cell out, and global route of run P had no overflow.
-     - run Q2, global route
+     - Kept. Their pins stand 128 to 171 um along the edge from the nearest row channel, so a register outside the gap is over 100 um from them and the pin gets a buffer (73 far inputs in run Q, which tried it, against 18 in run P). The soft blockage keeps every other cell out.
+     - clean-checkout run of 602ecd0: no overflow at global route, 17 macro inputs buffered
    * - F4
      - medium
      - The plan registers every read within about 150 um of the data pins, but in run P 104 of 128 read bits of the banks and output buffers were farther (bank 0 median 437 um).
      - ``PIN_REGISTERS = all`` also fixes the register that takes a read pin beside it during global placement, through one gate such as the bank multiplexer.
-     - run Q2, ``scripts/macro_dataflow.tcl``
+     - stitched placement of run S (15 far inputs, read registers at most 88 um from the bank pins and 27 um from the others), ``scripts/macro_dataflow.tcl``
    * - F5
      - low
      - At ``TAPS`` = 2 port 1 of the banks is deselected, yet the ``read_phase`` registers were fixed beside its address pins, 461 to 666 um from their other loads.
      - Ports whose chip select is tied off are left out. The Memories table of the plan now says that the banks read on port 0 alone.
-     - run Q2
+     - run S, ``flow/global_place.tcl`` log
    * - F6
      - low
      - The mirrored row put its pin edge 0.7 um above a gcell line, in a gcell that lies 6.2 of 6.9 um inside the macro.
      - A mirrored row's line is held 0.8 um below a gcell line, so the gcell of its pins lies mostly outside the macro, as in the north row.
-     - ``flow/floorplan.tcl``, floorplan report of run Q2
+     - floorplan report of the clean-checkout run of 602ecd0 (middle row at 440.64 um, 0.96 um below a gcell line)
    * - F7
      - low
      - The met5 ``VGND`` strap at 819.28 to 822.48 um straddles the middle row's 256x32 tops, and 12 met4 straps of the row channel lose their via to it (PDN-0110).

@@ -3,7 +3,7 @@ Sumbawa-DBE integration notes
 
 Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
 
-The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIGNOFF PASS and 29 checks passed, and the views and figures below come from that run, except the SDCs of run H1. Each figure names the part of the run that produced it:
+Release 1.1 changes only the placement and the flow, not the RTL, the outline or the pin plan. The figures below come from its clean-checkout run of commit 602ecd0, except the ``aclk`` phase window and the hand-off SDC comparison, which are kept from release 1.0 (runs V3 and H1). The sign-off of that run ended with SIGNOFF FAIL, with 28 checks passed and one failed. The failed check is the goals check, on power alone (136.35 mW against the release 1.1 goal of at most 135 mW). Every timing, physical and electrical check passed, and frozen, rebuilt, levels, faults and record were not applicable. Each figure names the part of a run that produced it:
 
 .. list-table::
    :header-rows: 1
@@ -11,14 +11,18 @@ The block is signed off. The clean-checkout run of commit 9ea1d78 ended with SIG
 
    * - Run
      - Source
-   * - S3
-     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 9ea1d78 with an empty build folder. The flow built every stage from synthesis to the GDS and no step was run outside it (``runs/signoff_9ea1d78.rst``). The sign-off results are in ``build/signoff/full``.
-   * - O3
+   * - S4
+     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 895d6f5 with an empty build folder. The flow built every stage from synthesis to detailed route, and its ECO stage stopped. Commit 602ecd0, which changes only the ECO stage, was then pulled into the same clone and the same ``make signoff`` was run again. It rebuilt only the ECO stage and the stages after it. The ECO made no edits (it stopped on DPL-0036 and kept the routed database). No step was run outside make (run record Whole sign-off from a clean checkout, release 1.1). The sign-off results are in ``build/signoff/full``.
+   * - O4
      - ``make own-final`` (``scripts/own_final.sh``), which the same ``make signoff`` ran beside the sign-off on the same layout, with its reports in ``build/flow/reports`` (the report of ``scripts/clock_report.tcl`` included)
+   * - V4
+     - ``make views-handoff`` in the same run, with the views that it wrote to ``build/flow/views``
+   * - H2
+     - the SDCs of each mode and corner that ``scripts/handoff_sdc.tcl`` wrote to ``build/flow/views`` in the same run
    * - V3
-     - ``make views-handoff`` in the same run, with the views that it wrote to ``build/flow/views``, and the worst transfers between ``aclk`` and ``clk_samp``, measured in an OpenSTA session on the final netlist and SPEF of the same run
+     - release 1.0: the worst transfers between ``aclk`` and ``clk_samp``, measured in an OpenSTA session on the final netlist and SPEF of the clean-checkout run of commit 9ea1d78
    * - H1
-     - ``make views-handoff THREADS=4`` with the scripts of commit bc045ae, on a build whose stage hashes match the flow inputs of commit 9ea1d78, so that no stage was rebuilt. It wrote the SDCs of each mode and corner and checked them (run record Hand-off constraints).
+     - release 1.0: ``make views-handoff THREADS=4`` with the scripts of commit bc045ae, on a build whose stage hashes match the flow inputs of commit 9ea1d78, so that no stage was rebuilt. It wrote the SDCs of each mode and corner and checked them (run record Hand-off constraints).
 
 The release of the block is named in the README.
 
@@ -32,17 +36,19 @@ Outline and placement
    * - Item
      - Value
    * - die (LEF ``SIZE``)
-     - 3,003.80 x 1,512.32 um (S3)
+     - 3,003.80 x 1,512.32 um (S4, V4)
    * - core
-     - 2,983.56 x 1,490.56 um at (10.12, 10.88) um (S3)
+     - 2,983.56 x 1,490.56 um at (10.12, 10.88) um (S4)
    * - orientation
      - R0, with the pins on the south edge. The views were made and checked only in R0.
    * - origin
      - on a multiple of 0.46 um in x and 0.68 um in y, so that the south pins stay on the chip's met2 tracks and the west pins on its met3 tracks
    * - routing over the block
-     - none. The abstract obstructs li1 to met5 from y = 0 to 1,501.68 um across the whole width (V3).
+     - none. The abstract obstructs li1 to met5 from y = 0 to 1,501.68 um across the whole width (V4).
+   * - SRAM macros
+     - eight, in a north row (R0) and a middle row mirrored about the x axis (MX), in columns 1 and 3 to 5 (O4). Since release 1.1, coefficient bank 1 is placed under bank 0 in column 1 and column 2 is kept free. The abstract does not show the macros.
    * - layers used inside
-     - signals on met1 to met4, supply grid on met4 and met5, met5 for supply only (S3)
+     - signals on met1 to met4, supply grid on met4 and met5, met5 for supply only (S4)
    * - chip cells and wires inside the outline
      - none. The block needs no halo of its own, because its die margin holds no cell.
 
@@ -53,7 +59,7 @@ Pins
 
 The LEF abstract and the pin table ``build/flow/views/sumbawa_dbe_pins.csv`` give the exact position of every pin. The table has one row per pin shape (name, direction, edge, order along the edge, layer, centre x and y in um) and the clock that each mode's SDC relates it to. A reset pin shows ``none``, because it is bounded by a maximum delay and not by a clock, and a pin that a mode holds by case analysis shows its constant.
 
-South edge pins are on met2, 0.14 x 1.0 um, at a pitch of 9.2 um, in three groups centred at 20%, 50% and 84% of the die width. Every bus is placed LSB first, bit 0 furthest west. The x values are the centres of the first and last pin of each row (V3):
+South edge pins are on met2, 0.14 x 1.0 um, at a pitch of 9.2 um, in three groups centred at 20%, 50% and 84% of the die width. Every bus is placed LSB first, bit 0 furthest west. The x values are the centres of the first and last pin of each row (V4):
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +138,7 @@ South edge pins are on met2, 0.14 x 1.0 um, at a pitch of 9.2 um, in three group
      - 2,854.53
      - ``clk_sub``, ``scan_clk``, ``clk_sub``
 
-West edge pins are on met3, 1.0 x 0.3 um, from y = 39.78 um upwards at a pitch of 9.2 um, each snapped to the nearest met3 track (V3):
+West edge pins are on met3, 1.0 x 0.3 um, from y = 39.78 um upwards at a pitch of 9.2 um, each snapped to the nearest met3 track (V4):
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +171,7 @@ West edge pins are on met3, 1.0 x 0.3 um, from y = 39.78 um upwards at a pitch o
 
 The functional constraints hold ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` at 0, so you must hold them there in functional mode.
 
-``VPWR`` and ``VGND`` are met5 straps 3.2 um wide that run the full width of the die and end on both the west and east edges. ``VGND`` straps are centred at y = 40.88 + 60 k um (k = 0 to 24) and ``VPWR`` straps at y = 70.88 + 60 k um (k = 0 to 23), so the nets alternate every 30 um (V3). Each strap end is a pin shape 1.6 um deep, and the table lists every one.
+``VPWR`` and ``VGND`` are met5 straps 3.2 um wide that run the full width of the die and end on both the west and east edges. ``VGND`` straps are centred at y = 40.88 + 60 k um (k = 0 to 24) and ``VPWR`` straps at y = 70.88 + 60 k um (k = 0 to 23), so the nets alternate every 30 um (V4). Each strap end is a pin shape 1.6 um deep, and the table lists every one.
 
 Clocks
 ------
@@ -190,7 +196,7 @@ Clocks
      - 25 MHz
      - the test controller's clock, every register in shift and the ``aclk`` domain in capture
 
-The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers leaves a window of 0.16 ns early to 0.14 ns late for ``aclk`` against ``clk_samp`` (V3, fast corner, from the worst paths between the two clocks in ``func``). The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
+The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers left a window of 0.16 ns early to 0.14 ns late for ``aclk`` against ``clk_samp`` in release 1.0 (V3, fast corner, from the worst paths between the two clocks in ``func``). The window was not measured on release 1.1, whose layout and clock trees differ, so it is not known for release 1.1. The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +230,7 @@ The timing models contain no internal path, so your chip timing will not check t
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Each clock pin drives a port buffer, the root controller and a designed trunk to the registers. The insertion delay from the pin at the slow corner is (O3):
+Each clock pin drives a port buffer, the root controller and a designed trunk to the registers. The insertion delay from the pin at the slow corner is (O4):
 
 .. list-table::
    :header-rows: 1
@@ -238,38 +244,38 @@ Each clock pin drives a port buffer, the root controller and a designed trunk to
      - Skew (ns)
    * - ``clk_samp``, func and capture
      - 2,913
-     - 2.215
-     - 2.332
-     - 2.430
-     - 0.215
+     - 2.202
+     - 2.365
+     - 2.468
+     - 0.266
    * - ``aclk``, func
      - 662
-     - 2.311
-     - 2.382
-     - 2.511
-     - 0.200
+     - 2.263
+     - 2.378
+     - 2.483
+     - 0.220
    * - ``clk_sub``, func and capture
      - 1,182
-     - 2.430
-     - 2.593
-     - 2.719
-     - 0.289
+     - 2.351
+     - 2.500
+     - 2.631
+     - 0.280
    * - ``scan_clk``, shift
      - 4,757
-     - 2.268
-     - 2.478
-     - 2.841
-     - 0.573
+     - 2.262
+     - 2.470
+     - 2.734
+     - 0.473
    * - ``scan_clk``, capture (``aclk`` domain)
      - 662
-     - 2.397
-     - 2.468
-     - 2.598
-     - 0.200
+     - 2.315
+     - 2.430
+     - 2.535
+     - 0.220
 
-The controllers' own registers sit beside the pins at 0.52 ns (``aclk``), 0.59 ns (``clk_samp``) and 0.55 ns (``clk_sub``). Capture insertion equals functional insertion at every sink of both fast domains (0.000 ns, O3). The skews of ``clk_samp`` and ``clk_sub`` are within their 0.6 ns limit.
+The controllers' own registers sit beside the pins at 0.56 ns (``aclk``), 0.57 ns (``clk_samp``) and 0.58 ns (``clk_sub``). Capture insertion equals functional insertion at every sink of both fast domains (0.000 ns, O4). The skews of ``clk_samp`` and ``clk_sub`` are within their 0.6 ns limit.
 
-The port budgets count from the mean arrival at the port registers, 2.213 ns for ``clk_samp``, 2.250 ns for ``aclk`` and 2.450 ns for ``clk_sub`` at the slow corner (S3). Balance the chip registers that talk to the block against those arrivals, not against the clock pins. The timing models carry the insertion delay as ``max_clock_tree_path`` on each clock pin, rising edge (V3). At the slow corner it is 0.10 to 0.14 ns later than the mean arrivals above:
+The port budgets count from the mean arrival at the port registers, 2.245 ns for ``clk_samp``, 2.247 ns for ``aclk`` and 2.362 ns for ``clk_sub`` at the slow corner (S4). Balance the chip registers that talk to the block against those arrivals, not against the clock pins. The timing models carry the insertion delay as ``max_clock_tree_path`` on each clock pin, rising edge (V4). At the slow corner it is 0.11 to 0.14 ns later than the mean arrivals above:
 
 .. list-table::
    :header-rows: 1
@@ -279,27 +285,27 @@ The port budgets count from the mean arrival at the port registers, 2.213 ns for
      - Slow (ns)
      - Fast (ns)
    * - ``clk_samp``, func and capture
-     - 2.31
-     - 0.90
+     - 2.35
+     - 0.89
    * - ``aclk``, func
-     - 2.39
-     - 0.88
+     - 2.36
+     - 0.87
    * - ``clk_sub``, func and capture
-     - 2.59
-     - 0.99
+     - 2.51
+     - 0.97
    * - ``scan_clk``, shift
-     - 2.71
-     - 1.08
+     - 2.60
+     - 1.05
    * - ``scan_clk``, capture
-     - 2.47
-     - 0.96
+     - 2.41
+     - 0.94
 
-For the three functional clocks, ``min_clock_tree_path`` is the path to the controllers' own registers (0.50 to 0.56 ns slow, 0.18 to 0.21 ns fast), not to the data registers, so a chip clock tool must balance against the maximum.
+For the three functional clocks, ``min_clock_tree_path`` is the path to the controllers' own registers (0.53 to 0.55 ns slow, 0.19 to 0.21 ns fast, V4), not to the data registers, so a chip clock tool must balance against the maximum.
 
 Port timing
 -----------
 
-The block is closed against these external delays, counted from the mean clock arrival at the port registers, with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Every port meets its budget (S3).
+The block is closed against these external delays, counted from the mean clock arrival at the port registers, with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Every port meets its budget (S4).
 
 .. list-table::
    :header-rows: 1
@@ -398,16 +404,16 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
      - back on ``clk_sub``
      - back on ``aclk``
 
-The netlist simulation of the controllers runs this protocol with random phases of ``clk_sub`` and random entry and exit points. On the final netlist it gave two full-width pulses per trigger in each fast domain and none while shifting, over 8 seeds of 39 triggers (O3). ``scripts/occ_sim.sh`` also runs it with the delays of the final layout, from one SDF per corner written on the extracted SPEF, at the slow and the fast corner. Both passed on the same 8 seeds. Every root pulse trailed its source by at most 0.942 ns and kept its width within 0.06 ns of the source pulse. The fast corner figures are from O3. At the slow corner the log of O3 kept only the ``aclk`` root figures, so those of the ``clk_samp`` and ``clk_sub`` roots come from a repeat of the same simulation on the netlist and slow SDF of run S3, which gave the same ``aclk`` figures. Only the cells in the fan-in of the three roots are annotated, and the simulator ignores the timing checks of the cell models, which are left to sign-off timing. The capture constraints bound the transfers between the ``clk_samp`` and ``aclk`` domains to one ``clk_samp`` period, which the order of steps 3 and 4 provides.
+The netlist simulation of the controllers runs this protocol with random phases of ``clk_sub`` and random entry and exit points. On the final netlist it gave two full-width pulses per trigger in each fast domain and none while shifting, over 8 seeds of 39 triggers (O4). ``scripts/occ_sim.sh`` also runs it with the delays of the final layout, from one SDF per corner written on the extracted SPEF, at the slow and the fast corner. Both passed on the same 8 seeds. Every root pulse trailed its source by at most 0.922 ns and kept its width within 0.06 ns of the source pulse (O4, both corners). Only the cells in the fan-in of the three roots are annotated, and the simulator ignores the timing checks of the cell models, which are left to sign-off timing. The capture constraints bound the transfers between the ``clk_samp`` and ``aclk`` domains to one ``clk_samp`` period, which the order of steps 3 and 4 provides.
 
-In a four-state simulation of the final netlist, the control outputs, the clock roots and ``scan_out`` are known while the resets are asserted and after their release (15,580 checks without an error, O3), so chip-level simulations of functional mode can compare them.
+In a four-state simulation of the final netlist, the control outputs, the clock roots and ``scan_out`` are known while the resets are asserted and after their release (15,580 checks without an error, O4), so chip-level simulations of functional mode can compare them.
 
 Power
 -----
 
-Each copy draws 140.1 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 90.8 mW and the clock network 15.1 mW (S3). That is 77.8 mA at 1.8 V per copy, and 1.12 W or 622 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate.
+Each copy draws 136.4 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 90.8 mW and the clock network 12.1 mW (S4). That is 75.8 mA at 1.8 V per copy, and 1.09 W or 606 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate.
 
-The static drop within the block, from its met5 pins with every strap fed at both ends, is 0.103% on ``VPWR`` and 0.075% on ``VGND`` of 1.8 V (1.85 mV and 1.36 mV, S3). The 3% limit holds for each rail from the chip's pads to every cell, and the drop of the chip grid up to the block's pins adds to the block's own. The block therefore takes 3.4% of the budget on ``VPWR`` and 2.5% on ``VGND``, which leaves 2.90% and 2.92% to the chip grid. The sign-off figure is much lower than the estimate in the design plan, section Power grid (about 15 mV with each met5 strap loaded evenly and fed at its ends), and the difference has not been examined.
+The static drop within the block, from its met5 pins with every strap fed at both ends, is 0.103% on ``VPWR`` and 0.065% on ``VGND`` of 1.8 V (1.85 mV and 1.18 mV, S4). The 3% limit holds for each rail from the chip's pads to every cell, and the drop of the chip grid up to the block's pins adds to the block's own. The block therefore takes 3.4% of the budget on ``VPWR`` and 2.2% on ``VGND``, which leaves 2.90% and 2.93% to the chip grid. The sign-off figure is much lower than the estimate in the design plan, section Power grid (about 15 mV with each met5 strap loaded evenly and fed at its ends), and the difference has not been examined.
 
 Join every met5 strap at both the west and east edges. The block's grid relies on feeding at both ends, and fed from one edge only its drop along met5 would be about four times larger.
 
@@ -457,9 +463,9 @@ Hand-off views
      - ``views/sumbawa_dbe_pins.csv``
      - every pin shape with its edge, order, layer, position and clock in each mode, written by ``scripts/pin_table.tcl``
 
-Each timing model is written in a session that loads only its corner and its mode. With both corners loaded, the fast model would take the slow clock-to-output delays and hide hold. The models are written with sharp input edges instead of the block's own driving cell, so your drivers set the input slew. The setup and hold figures at the input pins include the clock insertion delay, so they are relative to the clock pin at the block's edge. In run V3 the clock-to-output of ``fmt_usb_valid`` at the smallest load is 4.66 ns slow and 1.69 ns fast (falling output), every model reads back in OpenSTA with 262 pins, and the LEF reads back with 247 pins and 8 obstructions.
+Each timing model is written in a session that loads only its corner and its mode. With both corners loaded, the fast model would take the slow clock-to-output delays and hide hold. The models are written with sharp input edges instead of the block's own driving cell, so your drivers set the input slew. The setup and hold figures at the input pins include the clock insertion delay, so they are relative to the clock pin at the block's edge. In run V4 the clock-to-output of ``fmt_usb_valid`` at the smallest load is 5.29 ns slow and 1.86 ns fast (falling output). Every model has 247 pins, the two supply pins and 15 buses included, and the LEF has 247 pins and 8 obstructions.
 
-Each SDC is self-contained. It holds the clocks with their uncertainties, the derates, case analysis and disabled arcs, the port delays, driving cells and loads, the exceptions and the transition limit of its mode, with every clock propagated. Read it with the final netlist and the SPEF of its corner, in OpenSTA or OpenROAD, and nothing else. The port budgets of section Port timing count from the mean clock arrival at the port registers, which the SDC holds as a number measured on the final layout at its corner. Each input delay is the budget plus the mean arrival of its clock, and each output delay is the budget minus it, because the outside registers are clocked that much after the edge at the clock pin, so they launch and capture that much later. At the slow corner, for example, ``in_*`` has an input delay of 8.2117 ns max and 2.7117 ns min (H1). Use the SDC of the corner that you time, since the arrivals differ by corner (ns, H1):
+Each SDC is self-contained. It holds the clocks with their uncertainties, the derates, case analysis and disabled arcs, the port delays, driving cells and loads, the exceptions and the transition limit of its mode, with every clock propagated. Read it with the final netlist and the SPEF of its corner, in OpenSTA or OpenROAD, and nothing else. The port budgets of section Port timing count from the mean clock arrival at the port registers, which the SDC holds as a number measured on the final layout at its corner. Each input delay is the budget plus the mean arrival of its clock, and each output delay is the budget minus it, because the outside registers are clocked that much after the edge at the clock pin, so they launch and capture that much later. At the slow corner, for example, ``in_*`` has an input delay of 8.2429 ns max and 2.7429 ns min (H2). Use the SDC of the corner that you time, since the arrivals differ by corner (ns, H2):
 
 .. list-table::
    :header-rows: 1
@@ -469,30 +475,31 @@ Each SDC is self-contained. It holds the clocks with their uncertainties, the de
      - Slow
      - Fast
    * - ``clk_samp``, func and capture
-     - 2.2117
-     - 0.8441
+     - 2.2429
+     - 0.8481
    * - ``aclk``, func
-     - 2.2490
-     - 0.8436
+     - 2.2455
+     - 0.8317
    * - ``clk_sub``, func and capture
-     - 2.4478
-     - 0.9173
+     - 2.3604
+     - 0.8963
    * - ``scan_clk``, shift
-     - 2.3559
-     - 0.9383
+     - 2.3480
+     - 0.9303
    * - ``scan_clk``, capture
-     - 2.3471
-     - 0.9252
+     - 2.3089
+     - 0.9025
 
 ``scripts/handoff_sdc.tcl`` writes each SDC in a session that loads only one corner. It reads the mode's own SDC from ``constraints/`` with the final database and SPEF, takes the mean arrivals from the sign-off installation's helper and writes the constraints back with OpenSTA's ``write_sdc``, numbers in place of reference pins. ``constraints/`` keeps the block's own SDCs, which the flow and the sign-off read. They need ``/opt/signoff/sdc.tcl`` and ``::clock_tree_built`` set to 1, and the hand-off SDCs take their place for your use.
 
-The block's own SDCs time each outside register at one reference register near the mean, with that register's late arrival for setup and its early arrival for hold. The hand-off SDCs take the mean for both. Their input slacks are therefore larger and their output slacks smaller than the block's own, by up to 0.177 ns at the slow corner and 0.075 ns at the fast corner (H1). ``make views-handoff`` reads every hand-off SDC back in OpenROAD and in OpenSTA with ``/opt/signoff`` hidden. Against the block's own SDC of the same mode and corner it found the same ports, delays, exceptions and other constraints, and the worst port and register slacks within 0.1 ps once that difference is allowed for (H1).
+The block's own SDCs time each outside register at one reference register near the mean, with that register's late arrival for setup and its early arrival for hold. The hand-off SDCs take the mean for both. Their input slacks are therefore larger and their output slacks smaller than the block's own, in release 1.0 by up to 0.177 ns at the slow corner and 0.075 ns at the fast corner (H1). ``make views-handoff`` reads every hand-off SDC back in OpenROAD and in OpenSTA with ``/opt/signoff`` hidden. Against the block's own SDC of the same mode and corner it found the same ports, delays, exceptions and other constraints, and the worst port and register slacks within 0.1 ps once that difference is allowed for (H1). The same check ran in run S4, but its log was overwritten by a later run in the same build folder, so its figures for release 1.1 are not given here.
 
 Known limits
 ------------
 
 * The SRAM macros have typical-only Liberty views, which both corners use. Every figure through a macro is an estimate, and so is the macro power.
 * The timing models contain only boundary paths. The ``aclk`` phase window, the crossings of ``clk_sub`` and the test protocol are not checked by chip timing.
-* Hold slack is +0.094 ns in shift at the fast corner (S3), from ``scan_in[0]`` into the first register of its chain, and +0.103 ns in func and capture.
-* The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored (V3).
-* The window for the ``aclk`` phase was measured in an OpenSTA session on the block's own extraction and has no committed script.
+* Power is 136.35 mW per copy (S4), above the release 1.1 goal of 135 mW, and the sign-off of run S4 fails on that goal alone.
+* Hold slack is +0.097 ns at the fast corner in func, shift and capture (S4), on an internal path of ``u_subband_path.u_histogram_usb_re`` from ``written_count[9]_reg`` to ``older_count[9]_reg``.
+* The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored (V4).
+* The window for the ``aclk`` phase was measured only on release 1.0, in an OpenSTA session on the block's own extraction, and has no committed script.

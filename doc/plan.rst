@@ -485,7 +485,7 @@ Clock trees
 #. Each SRAM clock pin hangs on the nearest hub of the last level through inverters of its own and a repeater at the pin, which keeps its edge sharp.
 #. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
 #. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
-#. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
+#. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only, of ``clkbuf_8`` (``CTS_BUFFERS``). Left to itself it used ``clkbuf_16`` throughout, and in release 1.0 those leaf buffers drew 9.7 of the 15.1 mW of clock power. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
 #. Every tap is padded to the latest tap of its clock, within 0.05 ns and with at most 0.03 ns of overshoot, by a delay cell or an inverter pair before its driver or by a weaker driver. ``aclk`` takes the target of ``clk_samp``, so that their transfers meet hold without padding of the data paths.
 #. After a first global route (``flow/clock_rebalance.tcl``), the taps are balanced again on the parasitics of the routed lengths. Delay is taken out of the latest taps of each clock while the latest has any, and the other taps are padded to the new latest as above. Placement parasitics see straight wires, and in run fae96df the branches to the SRAM clock pins came out up to 0.8 ns later than the register taps once extracted, which put ``clk_sub`` skew at 0.815 ns.
 

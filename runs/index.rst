@@ -150,3 +150,30 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - not recorded
      - not recorded
      - not recorded
+   * - ``placement_dataflow.rst``
+     - 9ea1d78 (diagnosis); trials B to S8 and R6 on working copies of the flow of dea17b3 to 1a3c58a
+     - global placement and global route (trials)
+     - -0.059 to -0.430 ns (global route)
+     - not recorded
+     - +0.061 to +0.104 ns (global route)
+     - 0
+     - not routed
+     - wire of the route guides 1,670,883 to 1,753,297 um
+   * - ``signoff_4d36e20.rst``
+     - 4d36e20 (clean checkout)
+     - detailed route; stopped in the ECO stage (RSZ-0074)
+     - +0.106 ns (own extraction)
+     - 0 ns
+     - +0.045 ns (own extraction, func)
+     - 0
+     - 0 router violations, no antenna net; no sign-off
+     - routed wire 1,712,159 um
+   * - ``signoff.rst``
+     - 895d6f5, resumed at 602ecd0 (clean checkout)
+     - GDS, whole sign-off, own checks
+     - +0.388 ns (sign-off)
+     - 0 ns
+     - +0.097 ns (every mode)
+     - 0
+     - 0 router violations, deck clean, no antenna net; SIGNOFF FAIL on the power goal (136.35 mW), listed as pending
+     - 414,335 um\ :sup:`2` placed (sign-off figure)

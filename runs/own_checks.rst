@@ -25,7 +25,7 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - Stitched placement of the development run P of ``placement_dataflow.rst``: all 12 items pass.
      - The stitched placement of release 1.0 (clean-checkout run of 9ea1d78): 9 failures (bank 1 in column 2 and the north row, four macros R0 where the plan has MX, blockages reaching 852 points 16 um in front of the pin edges).
    * - ``scripts/layout_figures.tcl`` (``make own-layout-figures``)
-     - Final layout of release 1.1: see its run record.
+     - Final layout of the clean-checkout run of 602ecd0: 17 of 444 macro inputs buffered beside the pin, 8 of 58 nets over 600 um with ten or more diodes, pass.
      - The final layout of release 1.0 (clean-checkout run of 9ea1d78): ``FAIL 269 macro input buffers, limit 60`` and ``FAIL 59 long nets with ten diodes or more, limit 20``, exit code 1.
    * - ``tests/cases/mutant109/prove.sh``
      - Proves that mutant 109 changes no output of ``sumbawa_dbe`` once ``sub_rst_n`` has been asserted: ``PASS`` in about 2 minutes.
@@ -36,6 +36,8 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
 
 Final layout
 ------------
+
+Every own check passed on the final layout of release 1.1, in the clean-checkout run of 602ecd0, and ``signoff.rst`` gives their figures. The rest of this section is the history of release 1.0.
 
 The own checks of the clean-checkout run of 29abfd9 all passed on its final layout, and ``signoff_29abfd9.rst`` gives their figures. This section gives those of the run before it. ``make own-final`` ran after the whole sign-off of ``signoff_fae96df.rst`` in the same clean checkout of fae96df, on its final netlist and on its layout extracted with maximum RC at the slow corner. The floorplan check ran there on the final database and stopped in its chain trace, because repair after placement puts buffers on long chain links and the trace follows only scan pins. ``scripts/own_final.sh`` now runs that check on the stitched placement, where it passed on the same run's database.
 
