@@ -177,3 +177,12 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, deck clean, no antenna net; SIGNOFF FAIL on the power goal (136.35 mW), listed as pending
      - 414,335 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``, section Release run
+     - 3e34a5e, on the build of 602ecd0
+     - whole sign-off with ``--release``, faults, own checks
+     - +0.388 ns (sign-off)
+     - 0 ns
+     - +0.097 ns (every mode)
+     - 0
+     - 7 of 7 faults caught, record compared; SIGNOFF FAIL on the pending power goal
+     - 414,335 um\ :sup:`2` placed (sign-off figure)

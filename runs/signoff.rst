@@ -148,6 +148,19 @@ Own checks
    * - layout figures
      - 17 macro inputs buffered beside the pin (at most 60), 8 nets over 600 um with ten or more diodes (at most 20)
 
+Release run
+-----------
+
+With the record and the pending row committed (3e34a5e) and pulled into the same clone, ``make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`` ran from 22:54 to 23:29. It rebuilt no stage of the flow. The hand-off SDCs were checked again and ``make own-final`` ended ``own_final: 0 failed``::
+
+    PASS  faults       7 of 7 items passed, 548 s
+    PASS  record       16 of 16 items passed, 0 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 136.35 (at most 135) [open: ...]
+    SIGNOFF FAIL sumbawa_dbe (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
+Each of the seven faults was planted in a copy of the project and caught, the two netlist faults by ``tests/faults/netlist_fault.py`` on the release 1.1 netlist. A release allows nothing open, so the pending power goal fails it, and release 1.1 was not tagged.
+
 Run time
 --------
 
