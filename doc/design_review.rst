@@ -185,3 +185,58 @@ The floorplan of release 1.1 (section Floorplan of the design plan) was given, w
      - ``scripts/layout_figures.tcl``
 
 The pass also found sound the macro geometry against the plan, the power connection of the mirrored macros (12 to 14 vias per net, as upright), the distance of the mirrored macros' clock pins from the roots, the scan chains (592 to 593 flops, two lockup latches, none ending on a synchronizer's first stage) and the routing capacity of the row channel (cell utilization 7% to 28%). It did not check the clock tree, hold in shift, detailed routing or the drop.
+
+Macro clock gates of release 1.1
+--------------------------------
+
+The plan for the macro clock gates (Clocking, Macro clock gates, in the design plan) was given, with the statement of work, the interface specification and the RTL before the change, to one independent pass that had no part in the change. It worked the cases that the change puts at risk through the RTL, the kit's Liberty, LEF, Verilog and SPICE views of both macros, and small simulations with the project's SRAM models, and reported G1 to G8. It did not run the flow, timing, power, sign-off or a SPICE simulation. Both high faults changed the design, and the last column names the run that shows each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Fault
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The kit's control logic drives a port's wordline from the inverted clock and the chip select registered at the last edge, with precharge off while the clock is low. A gate that follows the port enable stops the clock low after each access, so the row stays selected until the port's next access. In a simulation of an output buffer streaming at once, 692 of 1,389 writes landed in the row that port 1 still held, and 510 of 4,756 histogram writes did with gaps of three cycles, against none with free clocks. Whether a cell flips was not established.
+     - A release flop per port, set in reset and loaded with the port enable, holds the gate open for the edge after each access, which registers the deselect. The SRAM models stop the simulation on a write into a row that port 1 may still select.
+     - every bench run, the gate-level runs and ``scripts/xcheck_sim.sh`` through the models' check; fault ``tests/faults/sram_release_removed.patch``
+   * - G2
+     - high
+     - A port that never gets an edge keeps its power-up chip select. Port 1 of the coefficient banks at ``TAPS`` = 2, gated with a constant enable or tied, could then hold a random row for good, and an output buffer's port 1 holds its last row after a reset of ``clk_sub`` alone until the first send.
+     - The release flop is set by reset, so every port is clocked and deselected throughout reset. Port 1 of the banks keeps its gate, with the release flop as its only enable.
+     - every bench run: the models also stop on a write while port 1 has had no edge, which the run with port 1's gate left without its release flop showed in all twelve runs
+   * - G3
+     - medium
+     - The power claims hold only if the power run takes the workload's activity on the gated clock pins rather than the clock's rate. The plan's figure of 22.6 mW did not match its source (22.76 mW), and with the deselect edges the saving is about 10 mW rather than 11.3 mW. The histograms' idle share comes from the gaps of the workload, not from the specified stream.
+     - The plan gives the saving with the deselect edges and says that a stream without gaps leaves the histogram gates saving nothing. The placement estimate and the sign-off power run read the gated pins' activity from the workload simulation of the same netlist.
+     - placement estimate and sign-off ``power`` in the run record
+   * - G4
+     - medium
+     - At the slow corner a gate is about 0.19 ns slower than the repeater that it replaces, which moves every register tap 0.19 ns later when the trees are balanced, and its enable needs about 0.55 ns more than the chip select did. Hold at the macro inputs at the fast corner changes with it.
+     - Accepted, with the insertion budget of 3.5 ns. The gates' enables and the macro inputs are timed in every mode at both corners.
+     - sign-off ``slack`` and ``clocks``, ``scripts/clock_report.tcl``
+   * - G5
+     - low
+     - ``DONT_TOUCH_CELLS`` matched the controllers' gates only, so repair and power recovery could resize a macro gate after the trees were balanced.
+     - The pattern now names ``u_gate0`` and ``u_gate1``.
+     - floorplan log (``Marked N clock cells dont_touch``)
+   * - G6
+     - low
+     - No port-level test sees the gating. With the gates in, the chip selects are redundant in the project's models, and a gate enable forced high is equivalent at the ports.
+     - With G1 the chip selects matter again on the deselect edge, and the models' check fails a run whose release edges are missing. A forced-high enable stays equivalent at the ports.
+     - mutants of sign-off, with each survivor listed in the run record
+   * - G7
+     - note
+     - Coefficient loads one after another, a bank switch at an epoch with a load pending, a credit on the cycle that an output buffer empties, reset with a gate closed, and the scan flops' enables in shift and capture.
+     - Found to hold in the project's models. No scan flop is clocked by a macro gate, and every port enable is 0 in reset.
+     - bench runs ``epochs``, ``coef_bank``, ``credit_hold``, ``samp_reset`` and ``sub_reset``; ``scripts/xcheck_sim.sh``
+   * - G8
+     - note
+     - The circuit-level result of G1 and G2 needs a SPICE simulation of the kit's netlist, the power check's handling of activity was not read, and the hand-off timing views were not looked at.
+     - Open. The fix removes the condition whether or not a cell would flip.
+     - none

@@ -162,6 +162,50 @@ The controllers work as follows:
 * The controller flops are reset by the domain's reset pin only while ``test_mode`` is 0, through the controller's own reset synchronizer on the incoming clock, which has no test bypass. A reset pin driven by a scan pattern can thus never open a gate in capture. The reset state has the gate open and the select on the incoming clock, so the domain clock runs while the domain is in reset.
 * The ``aclk`` controller has no counter. Its select follows the synchronized ``test_mode``, so the ``aclk`` domain runs on ``scan_clk`` in both test modes.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The SRAM view gives each clock pin the same internal energy on every edge whether its port is selected or not: 9.59 pJ an edge on each pin of ``sky130_sram_1kbyte_1rw1r_32x256_8`` and 13.81 pJ on each pin of ``sky130_sram_2kbyte_1rw1r_32x512_8``. A free-running pin therefore costs about 1.44 mW at 75 MHz and 1.23 mW at 64 MHz on a 256x32, and 1.77 mW at 64 MHz on a 512x32, used or not. In the power report of the clean-checkout run of commit 602ecd0 the eight macros took 22.76 mW of the 136.35 mW, almost all of it on their clock pins (22.64 mW by the rates above).
+
+Each SRAM wrapper (``sram_256x32``, ``sram_512x32``) therefore clocks each port of its macro through a ``clock_gate`` of its own (one ``sky130_fd_sc_hd__dlclkp_4``, instances ``u_gate0`` and ``u_gate1``). The gate's latch is open while the clock is low, so it takes its enable in the cycle whose rising edge the macro registers, and the gated clock then makes the full high pulse. The macro registers the address and controls at that rising edge and reads or writes at the falling edge as before.
+
+A gate may not simply follow the port enable. The macro drives the wordline of a selected port while its clock is low, and turns it off only when a later rising edge registers a deselect. A clock stopped low after an access would leave that row selected, with its precharge off and one bitline of each pair discharged, and a write from the other port into the row would drive against it. The models of the macros stop the simulation on such a write (Verification). Each port therefore has a flop, ``port0_release`` or ``port1_release``, which is set by the wrapper's reset and takes the port enable at every edge, and the gate's enable is the port enable or that flop:
+
+* a port is clocked in every cycle in which it is enabled and in the cycle after, whose edge registers the deselect;
+* both ports are clocked throughout reset, so every macro starts with both ports deselected, whatever it held at power-up, and every gated clock is known from the first low phase of the clock in reset.
+
+Nothing at the ports or in the registers changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Macro, port
+     - Port enable
+     - Share of the workload's cycles with the port enabled
+   * - coefficient bank, port 0
+     - ``read_enable`` on the active bank, ``write_issue`` on the other
+     - 53.5% (bank 0) and 32.2% (bank 1), from reads of the active bank and the loads of the standby bank
+   * - coefficient bank, port 1
+     - 0 at ``TAPS`` = 2
+     - none. The gate is kept on this port rather than a tie, so that the port is deselected in reset and its inputs stay timed against a clock. It passes edges only in reset and in the cycle after.
+   * - output buffer, port 0
+     - ``write``
+     - 11.4%, one word in eight subband samples
+   * - output buffer, port 1
+     - ``send``
+     - 11.4%, one word per credit
+   * - histogram, port 1
+     - ``address_valid``
+     - 91.5%, idle in the gaps of the workload's input stream
+   * - histogram, port 0
+     - ``update_valid``
+     - as port 1, two cycles later
+
+The shares come from the workload activity of the clean-checkout run of 602ecd0 (the chip selects of the sixteen ports). The histogram ports are gated because that workload leaves them idle for 8.5% of its cycles. A stream without gaps, as the interface specification allows, keeps them enabled on every cycle, and their gates then save nothing. No gate has an enable that is high on every cycle of the workload.
+
+In ``shift`` the release flops are on the scan chains and the port enables are functions of scan flops, so both take whatever the chains hold and the gates open at random, as the chip selects did before. The macros are on no chain and hold nothing that a test reads, so the gates need no test enable. In ``capture`` a gate passes a pulse only if its enable is set in that cycle. Each gate's enable is timed against the gate's clock pin by the setup and hold arcs of its Liberty view, in every mode and at both corners. The gates are dont_touch from the floorplan on (``DONT_TOUCH_CELLS``), so that no repair or power recovery resizes them after the tree is balanced.
+
 Test protocol
 ~~~~~~~~~~~~~
 
@@ -290,7 +334,7 @@ Memories
      - ``clk_sub``
      - Port 0 writes one packed word every 8 cycles, and port 1 reads the next word to send while a credit is held.
 
-Every macro sits behind ``sram_256x32`` or ``sram_512x32``, and both of its ports run on one clock. The macro registers address and controls at the rising edge, writes at the falling edge and drives read data after the falling edge (3 ns after it in the simulation model). Every read is therefore registered at the next rising edge before any arithmetic, and that register is placed within about 150 um of the macro's data pins.
+Every macro sits behind ``sram_256x32`` or ``sram_512x32``, and both of its ports run on one clock, each through a gate of its own that passes only the cycles in which the port is enabled (Clocking, Macro clock gates). The macro registers address and controls at the rising edge, writes at the falling edge and drives read data after the falling edge (3 ns after it in the simulation model). Every read is therefore registered at the next rising edge before any arithmetic, and that register is placed within about 150 um of the macro's data pins.
 
 The histogram update is a three-stage pipeline: the bin address is presented on port 1 at one edge, the read data is registered at the next edge and incremented in that cycle, and the sum is written on port 0 at the following edge. Hits on the bins of the two writes in flight are forwarded from them. Both ports are then busy in every counting cycle, so each integration starts with a read-out window of 258 cycles (two to drain the pipeline and 256 to read and clear the bins).
 
@@ -482,7 +526,7 @@ Clock trees
 #. The registers behind each root select are split into taps of about 100 (``tap_size``) by k-means on their locations, and any tap over 150 is halved. At 100 registers the leaf tree under a tap has two levels, which is what the insertion budget gives it. The build of run fae96df made 31 taps for 2,909 ``clk_samp`` registers, 15 for 1,170 ``clk_sub`` registers and 7 for 662 ``aclk`` registers.
 #. The taps are grouped under hubs with at most six children (``node_fanout``), split across the longer side of each set, in the fewest levels. At each hub one ``clkinv_16`` takes the input for every three children and one ``clkinv_16`` drives the wire to each child, so every stage is an inverter pair.
 #. Each wire runs vertical first and gets a repeater (two ``clkinv_16`` side by side) wherever it would exceed 1.7 mm (``segment_length``). A ``clkinv_16`` drives 1.7 mm of met3 with an edge of about 0.45 ns at the slow corner, and the trunk allows itself no slower edge.
-#. Each SRAM clock pin hangs on the nearest hub of the last level through inverters of its own and a repeater at the pin, which keeps its edge sharp.
+#. Each SRAM clock pin is driven by its gate, which stands beside the pin: the gate is placed there and fixed before global placement, like the registers on the macro pins. The gate's clock pin hangs on the nearest hub of the last level through inverters of its own, and the gate takes the place of the repeater that kept the pin's edge sharp before the gates (two ``clkinv_16``), so the branch keeps its number of stages. Tap balancing measures such a tap at the macro pin, through the gate.
 #. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
 #. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
 #. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only, of ``clkbuf_8`` (``CTS_BUFFERS``). Left to itself it used ``clkbuf_16`` throughout, and in release 1.0 those leaf buffers drew 9.7 of the 15.1 mW of clock power. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
@@ -553,6 +597,8 @@ The worst path is 2.86 ns in the derated budget and 2.841 ns built, in ``shift``
 
 Power grid
 ----------
+
+The macro clock gates (Clocking, Macro clock gates) stop the SRAM clock pins in the cycles in which their ports idle. By the shares of the workload, and counting the edge after each run of accesses, they remove about 10 mW of the 22.76 mW that the macros drew in the clean-checkout run of 602ecd0: 2.9 mW from the two unused ports 1 of the coefficient banks, about 1.2 mW from the ports 0 of the banks, about 5.4 mW from the output buffers and less than 0.8 mW from the histograms. A gate and its release flop take a few microwatts each. The measured figures are in the run record.
 
 The grid has met4 vertical and met5 horizontal straps over the whole core, met1 rails along the rows, and a macro grid that joins each SRAM's met4 supply pins to met5. Signals route on met1 to met4, so met5 carries only supply. The block is fed through its met5 pins, at both ends of every met5 strap on the west and east edges. ``flow/pdn.tcl`` builds it with these settings:
 
