@@ -80,6 +80,7 @@ module coef_bank #(
 
     sram_256x32 u_bank0 (
         .clk              (clk),
+        .rst_n            (rst_n),
         .port0_enable     (reading[0] ? read_enable : write_issue),
         .port0_write      (!reading[0]),
         .port0_mask       (coef_mask),
@@ -93,6 +94,7 @@ module coef_bank #(
 
     sram_256x32 u_bank1 (
         .clk              (clk),
+        .rst_n            (rst_n),
         .port0_enable     (reading[1] ? read_enable : write_issue),
         .port0_write      (!reading[1]),
         .port0_mask       (coef_mask),

@@ -128,6 +128,7 @@ module magnitude_histogram (
 
     sram_256x32 u_sram (
         .clk              (clk),
+        .rst_n            (rst_n),
         .port0_enable     (update_valid),
         .port0_write      (1'b1),
         .port0_mask       (4'hf),

@@ -59,6 +59,7 @@ module output_buffer (
 
     sram_512x32 u_sram (
         .clk              (clk),
+        .rst_n            (rst_n),
         .port0_enable     (write),
         .port0_write      (1'b1),
         .port0_mask       (4'hf),

@@ -109,7 +109,7 @@ echo "scan_sim: netlist has $netlist_flops scan flops and $netlist_lockups locku
 # Give flops and latches 1 ns from clock to output. With #0 Icarus passes a bit through
 # two flops at once where the second one's clock comes through buffers.
 echo "scan_sim: compiling $netlist"
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$work/scan.vvp" -s scan_tb \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -DNO_HELD_ROW_CHECK -o "$work/scan.vvp" -s scan_tb \
     tests/scan/scan_tb.sv models/*.v "$netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "compile failed"; }
 

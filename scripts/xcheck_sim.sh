@@ -20,6 +20,7 @@ else
         "-DSAMP_ROOT=dut.\\occ_samp.u_select.u_nand_out .Y"
         "-DSUB_ROOT=dut.\\occ_sub.u_select.u_nand_out .Y"
         "-DCTRL_ROOT=dut.\\aclk_select.u_select.u_nand_out .Y"
+        "-DMACRO_CLOCKS=dut.\\u_sample_path.u_coef_bank.u_bank0.u_macro .clk0, dut.\\u_sample_path.u_coef_bank.u_bank0.u_macro .clk1, dut.\\u_sample_path.u_coef_bank.u_bank1.u_macro .clk0, dut.\\u_sample_path.u_coef_bank.u_bank1.u_macro .clk1, dut.\\u_subband_path.u_histogram_usb_re.u_sram.u_macro .clk0, dut.\\u_subband_path.u_histogram_usb_re.u_sram.u_macro .clk1, dut.\\u_subband_path.u_histogram_usb_im.u_sram.u_macro .clk0, dut.\\u_subband_path.u_histogram_usb_im.u_sram.u_macro .clk1, dut.\\u_subband_path.u_histogram_lsb_re.u_sram.u_macro .clk0, dut.\\u_subband_path.u_histogram_lsb_re.u_sram.u_macro .clk1, dut.\\u_subband_path.u_histogram_lsb_im.u_sram.u_macro .clk0, dut.\\u_subband_path.u_histogram_lsb_im.u_sram.u_macro .clk1, dut.\\u_subband_path.u_buffer_usb.u_sram.u_macro .clk0, dut.\\u_subband_path.u_buffer_usb.u_sram.u_macro .clk1, dut.\\u_subband_path.u_buffer_lsb.u_sram.u_macro .clk0, dut.\\u_subband_path.u_buffer_lsb.u_sram.u_macro .clk1"
     )
 fi
 
@@ -32,7 +33,7 @@ iverilog -g2012 -gno-assertions -DFUNCTIONAL -DUNIT_DELAY=#0 "${probes[@]}" \
 
 echo "xcheck_sim: running"
 vvp -n "$work/xcheck.vvp" > "$work/run.log" 2>&1 || true
-grep "^xcheck" "$work/run.log"
+grep -E "^(xcheck|ERROR)" "$work/run.log"
 if grep -q "^XCHECK PASS" "$work/run.log"; then
     echo "xcheck_sim: 1 passed, 0 failed"
 else

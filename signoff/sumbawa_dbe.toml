@@ -232,6 +232,18 @@ says = "unknown control output"
 release = true
 
 [[fault]]
+patch = "tests/faults/xcheck_macro_clock_unreset.patch"
+command = "scripts/xcheck_sim.sh rtl"
+says = "unknown macro clock"
+release = true
+
+[[fault]]
+patch = "tests/faults/sram_release_removed.patch"
+command = "scripts/xcheck_sim.sh rtl"
+says = "which port 1 still selects"
+release = true
+
+[[fault]]
 name = "scan_chain_list_moved"
 build = "python3 tests/faults/move_chain_flop.py build/flow/reports/scan_chains.txt"
 command = "make own-scan-sim"

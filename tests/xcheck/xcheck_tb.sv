@@ -8,6 +8,10 @@
 `define CTRL_ROOT dut.aclk_select.u_select.u_nand_out.Y
 `endif
 
+`ifndef MACRO_CLOCKS
+`define MACRO_CLOCKS dut.u_sample_path.u_coef_bank.u_bank0.u_macro.clk0, dut.u_sample_path.u_coef_bank.u_bank0.u_macro.clk1, dut.u_sample_path.u_coef_bank.u_bank1.u_macro.clk0, dut.u_sample_path.u_coef_bank.u_bank1.u_macro.clk1, dut.u_subband_path.u_histogram_usb_re.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_usb_re.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_usb_im.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_usb_im.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_lsb_re.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_lsb_re.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_lsb_im.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_lsb_im.u_sram.u_macro.clk1, dut.u_subband_path.u_buffer_usb.u_sram.u_macro.clk0, dut.u_subband_path.u_buffer_usb.u_sram.u_macro.clk1, dut.u_subband_path.u_buffer_lsb.u_sram.u_macro.clk0, dut.u_subband_path.u_buffer_lsb.u_sram.u_macro.clk1
+`endif
+
 module xcheck_tb;
 
     logic        clk_samp = 1'b0;
@@ -110,8 +114,9 @@ module xcheck_tb;
         `SAMP_ROOT, `SUB_ROOT
     };
     wire        control_root = `CTRL_ROOT;
+    wire [15:0] macro_clocks = {`MACRO_CLOCKS};
 
-    // check every control output and clock root on every edge once the resets have acted
+    // check every control output, clock root and macro clock on every edge once the resets have acted
     logic checking = 1'b0;
     always @(clk_samp or clk_sub or aclk) begin
         #0.5;
@@ -120,6 +125,10 @@ module xcheck_tb;
             if ($isunknown(controls) || $isunknown(control_root) || $isunknown(scan_out)) begin
                 errors++;
                 if (errors <= 10) $display("xcheck: FAIL at %0.3f ns: unknown control output %b %b %b", $realtime, controls, control_root, scan_out);
+            end
+            if ($isunknown(macro_clocks)) begin
+                errors++;
+                if (errors <= 10) $display("xcheck: FAIL at %0.3f ns: unknown macro clock %b", $realtime, macro_clocks);
             end
         end
     end
