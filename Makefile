@@ -175,6 +175,12 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash
 clock-report: $(FLOW_OUT)/5_cts.odb
 	CLOCK_DB=$(FLOW_OUT)/5_cts.odb $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS)/clock_report.txt
 
+# Estimate the workload power of a placed database, with the activity that a workload
+# simulation of the same netlist gave.
+.PHONY: placement-power
+placement-power:
+	ODB=$(ODB) ACTIVITY=$(ACTIVITY) POWER_OUT=$(POWER_OUT) $(OPENROAD) scripts/placement_power.tcl
+
 # routing and finishing targets
 .PHONY: global_route detail_route route eco finish spef views-handoff
 

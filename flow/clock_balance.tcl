@@ -55,7 +55,9 @@ proc tap_latency {net} {
                 continue
             }
             set output [[$iterm getInst] findITerm X]
-            if {[is_clock_pin $iterm]} {
+            if {[is_macro_gate [$iterm getInst]]} {
+                lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+            } elseif {[is_clock_pin $iterm]} {
                 set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
                 incr count
             } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {

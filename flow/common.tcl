@@ -123,3 +123,20 @@ proc summarize_hold {title} {
         puts [format "  %-5s worst slack %8.3f ns  total negative %9.3f ns" $name $worst $total]
     }
 }
+
+# a clock gate beside a macro clock pin, which the trunk treats as the pin
+proc is_macro_gate {inst} {
+    if {![string match *__dlclkp_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -394,14 +394,18 @@ foreach {controller port} $controllers {
             continue
         }
         set sink [list {*}[pin_location $iterm] $iterm]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[[[$iterm getInst] getMaster] isBlock] || [is_macro_gate [$iterm getInst]]} {
             lappend macro_taps [list {*}[lrange $sink 0 1] [list $sink]]
         } else {
             lappend registers $sink
         }
     }
     foreach sink [concat $registers [lmap tap $macro_taps {lindex $tap 2 0}]] {
+        set inst [[lindex $sink 2] getInst]
+        set untouched [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         [lindex $sink 2] disconnect
+        $inst setDoNotTouch $untouched
     }
     set count [expr {max(1, round([llength $registers] / double($tap_size)))}]
     set taps {}
@@ -423,7 +427,8 @@ foreach {controller port} $controllers {
 
     # Hang each macro clock pin on the nearest hub of the last level, through an inverter of
     # its own beside the hub's, so that the macros add one load to the hub's input. A
-    # repeater at the pin keeps the edge there sharp.
+    # repeater at the pin keeps the edge there sharp, and a clock gate beside the pin takes
+    # the repeater's place.
     set macro_hubs [dict create]
     foreach tap $macro_taps {
         lassign $tap pin_x pin_y members
@@ -441,8 +446,17 @@ foreach {controller port} $controllers {
         add_inverter ${port}_trunk_inverter_[incr serial] [dict get $macro_hubs $hub_net] $output \
             [expr {$hub_x + 6}] [expr {$hub_y + 3}]
         set net [run_wire ${port}_trunk $output [list $hub_x $hub_y] [list $pin_x $pin_y]]
-        set tap_net [add_repeater ${port}_trunk $net $pin_x $pin_y]
-        [lindex $members 0 2] connect $tap_net
+        set sink_pin [lindex $members 0 2]
+        set inst [$sink_pin getInst]
+        if {[is_macro_gate $inst]} {
+            set tap_net $net
+        } else {
+            set tap_net [add_repeater ${port}_trunk $net $pin_x $pin_y]
+        }
+        set untouched [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $sink_pin connect $tap_net
+        $inst setDoNotTouch $untouched
         lappend balance_taps $balance_group $tap_net
     }
 }

@@ -68,6 +68,19 @@ proc loading_registers {net} {
 # read data is registered next to the macro. A register on pins of two macros sits between
 # them. Without this the placer leaves such a register wherever its other nets pull it, which
 # costs it nothing in wire length, and the global-route stage buffers the pin.
+proc beside_pin {box iterm offset} {
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $offset}] }
+        1 { set x [expr {[$box xMax] + $offset}] }
+        2 { set y [expr {[$box yMin] - $offset}] }
+        3 { set y [expr {[$box yMax] + $offset}] }
+    }
+    return [list $x $y]
+}
+
 set anchors [dict create]
 set offset [dbu [expr {$::env(PIN_EDGE_BLOCKAGE) + $::env(PIN_REGISTER_OFFSET)}]]
 if {$::env(PIN_REGISTERS) ne "none"} {
@@ -113,21 +126,37 @@ if {$::env(PIN_REGISTERS) ne "none"} {
             # Step out of the nearest macro edge. On a west or east edge that puts the
             # register inside the soft blockage of the column gap, which keeps other cells
             # out, since no place outside the gap is within reach of the address pins there.
-            lassign [$iterm getAvgXY] found x y
-            set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-            switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-                0 { set x [expr {[$box xMin] - $offset}] }
-                1 { set x [expr {[$box xMax] + $offset}] }
-                2 { set y [expr {[$box yMin] - $offset}] }
-                3 { set y [expr {[$box yMax] + $offset}] }
-            }
+            set point [beside_pin $box $iterm $offset]
             foreach register $registers {
-                dict lappend anchors $register [list $x $y]
+                dict lappend anchors $register $point
             }
         }
     }
 }
+
+# Put each macro clock gate beside the clock pin that it drives.
+set clock_gates 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach pin_name {clk0 clk1} {
+        set iterm [$macro findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach source [$net getITerms] {
+            set gate [$source getInst]
+            if {[$source isOutputSignal] && [string match *__dlclkp_* [[$gate getMaster] getName]]} {
+                $net setSigType CLOCK
+                dict lappend anchors $gate [beside_pin [$macro getBBox] $iterm $offset]
+                incr clock_gates
+            }
+        }
+    }
+}
+puts "Placed $clock_gates macro clock gates beside their pins"
 set core [$block getCoreArea]
 dict for {register points} $anchors {
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]

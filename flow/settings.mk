@@ -59,7 +59,7 @@ WEST_PIN_LAYER = met3
 PIN_PITCH = 9.2
 SOUTH_GROUP_CENTRES = 0.20 0.50 0.84
 WEST_PIN_START = 40
-DONT_TOUCH_CELLS = *.u_gate.u_cell *.u_select.u_*
+DONT_TOUCH_CELLS = *.u_gate.u_cell *.u_gate0.u_cell *.u_gate1.u_cell *.u_select.u_*
 
 # power grid
 PDN_RAIL_WIDTH = 0.48
