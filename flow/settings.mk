@@ -145,6 +145,9 @@ EXTRA_ROUTE_PASSES = 2
 # with ten or more antenna diodes, that the own check allows
 MAX_MACRO_INPUT_BUFFERS = 60
 MAX_DIODE_NETS = 20
+# final layout: longest Manhattan distance (um) from a macro read data pin to the register
+# that takes the read
+MAX_READ_REGISTER_DISTANCE = 150
 
 # ECO on the routed database: margins (ns) on the extracted slack, the setup and hold goals
 # of release 1.1 (0.2 and 0.05 ns) plus 0.05 and 0.02 ns. The flow's extraction of the routed

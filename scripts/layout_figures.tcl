@@ -1,8 +1,9 @@
 # Layout figures of the final database
 
 # usage: FIGURES_DB=... FIGURES_OUT=... openroad -exit scripts/layout_figures.tcl
-# Fails when a figure is over its limit in flow/settings.mk, or when the database holds no
-# macro or no routed net.
+# Fails when a figure is over its limit in flow/settings.mk, when the database holds no
+# macro or no routed net, or when a macro read data pin with a load reaches no register.
+read_liberty $::env(SLOW_LIB)
 read_db $::env(FIGURES_DB)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -93,7 +94,124 @@ if {$routed == 0} {
 }
 puts "layout_figures: $diode_cells diodes, [llength $diode_nets] of $long_nets signal nets over 600 um carry ten or more"
 
+# Registers that take the macro read data. A read reaches its register through buffers,
+# inverters and at most one gate (the bank multiplexer of the coefficients, or the enable of
+# the formatter words). Only the D pin of a register counts, so a scan input never does.
+set register_inputs [dict create]
+foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+        dict set register_inputs [string map {\\ ""} [get_full_name $pin]] 1
+    }
+}
+set registers [dict create]
+foreach inst [all_registers -cells] {
+    dict set registers [string map {\\ ""} [get_full_name $inst]] 1
+}
+if {[dict size $register_inputs] == 0} {
+    error "no register D pin in $::env(FIGURES_DB)"
+}
+
+proc read_registers {net} {
+    set found {}
+    set visited [dict create]
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net gates]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set inst_name [string map {\\ ""} [$inst getName]]
+            if {[dict exists $::register_inputs $inst_name/[[$iterm getMTerm] getName]]} {
+                lappend found $iterm
+                continue
+            }
+            set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+            if {$cell eq "NULL" || [dict exists $::registers $inst_name]} {
+                continue
+            }
+            set next [expr {[$cell is_buffer] || [$cell is_inverter] ? $gates : $gates + 1}]
+            if {$next > 1} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet] $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A read data pin is used when its net reaches anything else. Port 1 of the coefficient
+# banks and the unused bits of the other read words have nets with the macro pin alone. A
+# net with antenna diodes alone still counts as used, because only a routed load gets them.
+proc has_load {net} {
+    return [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+}
+
+# Manhattan distance from each used read data pin to each register that it reaches
+set read_limit $::env(MAX_READ_REGISTER_DISTANCE)
+set read_pins 0
+set unloaded_pins 0
+set lost_pins {}
+set far_pins {}
+set worst_read [list 0.0 - -]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin_name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![has_load $net]} {
+            incr unloaded_pins
+            continue
+        }
+        incr read_pins
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "read data pin $pin_name has no shape"
+        }
+        set targets [read_registers $net]
+        if {[llength $targets] == 0} {
+            lappend lost_pins $pin_name
+            continue
+        }
+        set farthest 0.0
+        foreach target $targets {
+            lassign [$target getAvgXY] found x y
+            if {!$found} {
+                error "register pin [[$target getInst] getName]/D has no shape"
+            }
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > [lindex $worst_read 0]} {
+                set worst_read [list $distance $pin_name [string map {\\ ""} [[$target getInst] getName]]]
+            }
+        }
+        if {$farthest > $read_limit} {
+            lappend far_pins [list $pin_name $farthest]
+        }
+    }
+}
+if {$read_pins == 0} {
+    error "no macro read data pin with a load in $::env(FIGURES_DB)"
+}
+puts [format "layout_figures: %d read data pins measured, %d unloaded, %d over %s um, farthest register %.1f um (%s to %s)" \
+    $read_pins $unloaded_pins [llength $far_pins] $read_limit {*}$worst_read]
+
 # report and limits
+file mkdir [file dirname $::env(FIGURES_OUT)]
 set report [open $::env(FIGURES_OUT) w]
 puts $report "macro_inputs $macro_inputs"
 puts $report "macro_input_buffers $pin_buffers"
@@ -102,6 +220,14 @@ puts $report "nets_over_600um $long_nets"
 puts $report "nets_over_600um_with_10_diodes [llength $diode_nets]"
 foreach entry [lsort -integer -decreasing -index 1 $diode_nets] {
     puts $report [format "  %-40s %3d diodes %6.0f um" {*}$entry]
+}
+puts $report "read_data_pins $read_pins"
+puts $report "read_data_pins_unloaded $unloaded_pins"
+puts $report "read_data_pins_without_register [llength $lost_pins]"
+puts $report "read_registers_over_${read_limit}um [llength $far_pins]"
+puts $report [format "read_register_worst_um %.1f %s %s" {*}$worst_read]
+foreach entry [lsort -real -decreasing -index 1 $far_pins] {
+    puts $report [format "  %-60s %6.1f um" {*}$entry]
 }
 close $report
 
@@ -112,6 +238,15 @@ if {$pin_buffers > $::env(MAX_MACRO_INPUT_BUFFERS)} {
 }
 if {[llength $diode_nets] > $::env(MAX_DIODE_NETS)} {
     puts "layout_figures: FAIL [llength $diode_nets] long nets with ten diodes or more, limit $::env(MAX_DIODE_NETS)"
+    incr failures
+}
+if {[llength $lost_pins] > 0} {
+    puts "layout_figures: FAIL [llength $lost_pins] read data pins reach no register, first [lindex $lost_pins 0]"
+    incr failures
+}
+if {[llength $far_pins] > 0} {
+    puts [format "layout_figures: FAIL %d read data pins with a register over %s um, worst %.1f um (%s to %s)" \
+        [llength $far_pins] $read_limit {*}$worst_read]
     incr failures
 }
 if {$failures > 0} {

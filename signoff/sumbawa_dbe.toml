@@ -252,3 +252,11 @@ command = "make own-floorplan"
 says = "not on the south edge on met4"
 needs = ["build/flow/4_2_scan_stitch.odb"]
 release = true
+
+[[fault]]
+name = "read_register_moved"
+build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/move_read_register.tcl"
+command = "make own-layout-figures"
+says = "read data pins with a register over"
+needs = ["build/flow/6_final.odb"]
+release = true
