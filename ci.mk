@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-model ci-function ci-early ci-own signoff signoff-run own-final model sdf own-occ-sim \
 	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan \
-	own-layout-figures
+	own-layout-figures own-aclk-window
 
 SIGNOFF_CONFIG = signoff/sumbawa_dbe.toml
 CI_OUT = build/ci
@@ -77,6 +77,13 @@ own-floorplan:
 own-layout-figures:
 	FIGURES_DB=$(FLOW_OUT)/6_final.odb FIGURES_OUT=$(REPORTS)/layout_figures.txt \
 		$(OWN_OPENROAD) scripts/layout_figures.tcl
+
+# phase window of aclk against clk_samp in func, one corner a session
+WINDOW_SDC ?= $(SDC_FILE)
+
+own-aclk-window:
+	WINDOW_SDC=$(WINDOW_SDC) WINDOW_OUT=$(REPORTS)/aclk_window.txt WINDOW_THREADS=$(OWN_THREADS) \
+		$(OWN_OPENROAD) scripts/aclk_window.tcl
 
 # delay files of the final layout, one corner a session
 define sdf_rules

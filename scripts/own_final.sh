@@ -29,7 +29,7 @@ check() {
 # Each check is the make target of the same name, which the faults of the sign-off
 # configuration run too.
 for name in occ-sim occ-timed-slow occ-timed-fast xcheck-sim scan-sim clock-report floorplan \
-        layout-figures; do
+        layout-figures aclk-window; do
     check "${name//-/_}" make --no-print-directory "own-$name" FLOW_OUT="$flow"
 done
 
