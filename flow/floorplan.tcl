@@ -35,11 +35,18 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core so that cells and macros fill the target share of it, width twice the height.
+# The outline fixed at the RTL freeze overrides it, because a later netlist may not move the
+# die edges.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_target * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+if {$::env(CORE_SIZE) ne ""} {
+    puts [format "Core held at %s um, where %s%% utilization gives %.2f x %.2f um" \
+        $::env(CORE_SIZE) $::env(CORE_UTILIZATION) $core_width $core_height]
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set core_area [expr {$core_width * $core_height}]
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 

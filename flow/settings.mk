@@ -34,6 +34,8 @@ SYNTH_LCU_MAP = +/choices/kogge-stone.v
 # floorplan
 CORE_UTILIZATION = 46
 CORE_ASPECT = 2
+# core of the RTL freeze (release 1.0), in um
+CORE_SIZE = 2983.56 1490.56
 DIE_MARGIN = 10
 MACRO_CHANNEL = 60
 MACRO_TOP_PITCH = 6.9
