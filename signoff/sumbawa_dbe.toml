@@ -185,10 +185,11 @@ reason = "scan chains are stitched after placement; the functional comparison ho
 # constraint. A patch of a built file applies only while the lines around it are unchanged,
 # so a new layout may need the patch made again.
 # Release 1.1 goals on the sign-off figures, against release 1.0 (run of 9ea1d78): power
-# 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns, hold +0.094 ns.
+# 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns, hold +0.094 ns. The power goal
+# was 135.0 mW until the SRAM ports were gated.
 [[goal]]
 figure = "power_mw"
-max = 135.0
+max = 130.0
 
 [[goal]]
 figure = "wire_length_um"
@@ -241,6 +242,12 @@ release = true
 patch = "tests/faults/sram_release_removed.patch"
 command = "scripts/xcheck_sim.sh rtl"
 says = "which port 1 still selects"
+release = true
+
+[[fault]]
+patch = "tests/faults/reset_sync_stage2_unreset.patch"
+command = "scripts/reset_sync_sim.sh"
+says = "assertion waited for a clock edge"
 release = true
 
 [[fault]]
