@@ -181,6 +181,12 @@ clock-report: $(FLOW_OUT)/5_cts.odb
 placement-power:
 	ODB=$(ODB) ACTIVITY=$(ACTIVITY) POWER_OUT=$(POWER_OUT) $(OPENROAD) scripts/placement_power.tcl
 
+# Setup slack of the SRAM reads and of the macro clock gates' enables on the final layout
+.PHONY: macro-read-slack
+macro-read-slack:
+	READ_DB=$(FLOW_OUT)/6_final.odb READ_SPEF=$(FLOW_OUT)/6_final_slow.spef $(OPENROAD) \
+		scripts/macro_read_slack.tcl | tee $(REPORTS)/macro_read_slack.txt
+
 # routing and finishing targets
 .PHONY: global_route detail_route route eco finish spef views-handoff
 

@@ -684,7 +684,13 @@ Sign-off is the ``signoff`` command with ``signoff/sumbawa_dbe.toml``. It runs t
    * - scan shift simulation
      - a pattern flushed through every chain on the netlist with scan inserted
    * - four-state reset simulation
-     - Icarus from an all-X start. No clock or control output is unknown after reset.
+     - Icarus from an all-X start. No clock, macro clock pin or control output is unknown after reset.
+   * - SRAM models
+     - every simulation that uses the project's models of the macros stops on a write into a row that port 1 may still select, from an earlier edge or because it has had no edge since power-up (Clocking, Macro clock gates). The scan shift simulation leaves this check out.
+   * - layout figures
+     - macro inputs buffered beside their pins, long nets with ten diodes or more, and the distance from each used macro read data pin to its register (150 um at most), on the final layout
+   * - ``aclk`` phase window
+     - how early and how late the ``aclk`` pin edge may come against ``clk_samp`` with every transfer between them met, at each corner of the final layout
    * - insertion delay and skew
      - insertion delay to every flop and macro clock pin in every mode, skew within each fast domain, capture against functional insertion, on the routed design
    * - floorplan check
