@@ -13,7 +13,10 @@ reserve_router_tracks
 
 # Move both cells of a two-pin net that spans a macro into the nearer side channel. Repair
 # before the tree buffered such wires in a straight line, with one buffer on each side of
-# the macro, and the router finds no track over the macro nor the detour around it.
+# the macro, and the router finds no track over the macro nor the detour around it. A net
+# with a register at either end stays, because the register's leaf clock net was built
+# around its place: in the development run of 6ba4302 such a move took u_buffer_usb's
+# credit_reg 349 um from its leaf buffer, and ten clock pins saw 185 ps at typical.
 set channel_offset [dbu 30]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -28,7 +31,9 @@ foreach net [$block getNets] {
         continue
     }
     set insts [lmap iterm $iterms {$iterm getInst}]
-    if {[[[lindex $insts 0] getMaster] isBlock] || [[[lindex $insts 1] getMaster] isBlock]} {
+    set masters [lmap inst $insts {$inst getMaster}]
+    if {[[lindex $masters 0] isBlock] || [[lindex $masters 1] isBlock]
+            || [[lindex $masters 0] isSequential] || [[lindex $masters 1] isSequential]} {
         continue
     }
     lassign [lmap inst $insts {$inst getBBox}] first second
