@@ -149,13 +149,16 @@ MAX_DIODE_NETS = 20
 # ECO on the routed database: margins (ns) on the extracted slack, the setup and hold goals
 # of release 1.1 (0.2 and 0.05 ns) plus 0.05 and 0.02 ns. The flow's extraction of the routed
 # layout of release 1.0 timed within 1 ps of sign-off. In the clean-checkout run of 4d36e20
-# the repair stopped with RSZ-0074 on a net whose diodes its guides missed, and the stage
-# now keeps the routed database when that happens.
+# the repair stopped with RSZ-0074 because the stage had loaded no global routes into the
+# router; it now loads routes made from the routed wires, and a repair that stops fails the
+# stage.
 ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN = 0.07
 # margin (%) on slew and capacitance limits, for the gap between own and sign-off extraction
 ECO_DESIGN_MARGIN = 10
-# half width (um) of the fill cleared around each new or resized cell
-ECO_FILL_WINDOW = 10
+# distance (um) from where the repair put it within which a new or resized cell takes the
+# place of fill, clear of the wires that the ECO keeps; the repair of run 8 put a buffer over
+# an SRAM, 54 um from the nearest such place
+ECO_FILL_WINDOW = 100
 # router iterations of the ECO, after which a route with violations is rejected
 ECO_ROUTE_ITERATIONS = 20

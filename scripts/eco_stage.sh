@@ -2,9 +2,10 @@
 # ECO stage
 
 # Run the edits, then route them in a new process each time the router stops on a pin
-# without access point, and keep the routed database only if the router left no violation,
-# no antenna net and every other net's wire as it was. Any other failure of either step
-# stops the stage.
+# without access point, check the routed layout in another, and keep the routed database
+# only if the router left no violation, no antenna net, every other net's wire as it was and
+# no design-rule violation that the routed database did not have. A repair or a placement
+# that stops, and any other failure of a step, fails the stage.
 set -euo pipefail
 out=$FLOW_OUT
 reports=$out/reports
@@ -12,23 +13,29 @@ openroad=${OPENROAD:-openroad -no_init -no_splash -exit -threads $THREADS}
 route_processes=4
 
 # start from no result
-rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$out/6_3_eco_routed.odb"
+rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$reports/eco_design_rules_after.txt" \
+    "$reports/eco_drc_before.rpt" "$reports/eco_drc_moved.rpt" "$reports/eco_drc_after.rpt" \
+    "$out/6_3_eco.odb" "$out/6_3_eco_routed.odb" "$out/6_3_eco_routed_slow.spef" \
+    "$out/6_3_eco_routed_fast.spef"
 
 echo "ECO edits"
 rm -f "$reports/eco_edits.txt"
-$openroad flow/eco.tcl
+status=0
+$openroad flow/eco.tcl || status=$?
+if [ "$status" -ne 0 ]; then
+    failed=$(awk '$1 == "failed" {$1 = ""; print substr($0, 2)}' "$reports/eco_edits.txt" 2>/dev/null || true)
+    result="eco failed: the edits stopped with exit code $status${failed:+ in $failed}"
+    echo "$result" > "$reports/eco_result.txt"
+    echo "$result" >&2
+    exit "$status"
+fi
 edits=$(awk '$1 == "changed_cells" {print $2}' "$reports/eco_edits.txt")
 if [ -z "$edits" ]; then
     echo "ECO edits wrote no count of changed cells" >&2
     exit 1
 elif [ "$edits" -eq 0 ]; then
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
-    stopped=$(awk '$1 == "repair_stopped" {$1 = ""; print substr($0, 2)}' "$reports/eco_edits.txt")
-    if [ -n "$stopped" ]; then
-        result="eco made no edits: it stopped ($stopped)"
-    else
-        result="eco made no edits"
-    fi
+    result="eco made no edits"
     echo "$result" > "$reports/eco_result.txt"
     echo "$result"
     exit 0
@@ -46,6 +53,17 @@ while true; do
     process=$((process + 1))
 done
 
+# Check the routed layout in a process of its own: antennas, design rules against the routed
+# database before the ECO, and timing on parasitics extracted from it.
+if [ "$status" -eq 0 ]; then
+    echo "ECO check"
+    ECO_ROUTE_STEP=check $openroad flow/eco_route.tcl || status=$?
+    if [ "$status" -ne 0 ]; then
+        echo "ECO check failed with exit code $status" >&2
+        exit "$status"
+    fi
+fi
+
 # keep the route only if it is clean
 if [ "$status" -eq 3 ]; then
     result="eco rejected: the route stopped on a pin without access point in each of $process processes"
@@ -56,7 +74,8 @@ else
     violations=$(awk '$1 == "router_violations" {print $2}' "$reports/eco_violations.txt")
     antenna_nets=$(awk '$1 == "antenna_nets" {print $2}' "$reports/eco_violations.txt")
     rewired_nets=$(awk '$1 == "rewired_nets" {print $2}' "$reports/eco_violations.txt")
-    if [ -z "$violations" ] || [ -z "$antenna_nets" ] || [ -z "$rewired_nets" ]; then
+    new_drc=$(awk '$1 == "new_drc_violations" {print $2}' "$reports/eco_violations.txt")
+    if [ -z "$violations" ] || [ -z "$antenna_nets" ] || [ -z "$rewired_nets" ] || [ -z "$new_drc" ]; then
         echo "ECO route wrote no violation count" >&2
         exit 1
     elif [ "$violations" -ne 0 ]; then
@@ -65,14 +84,22 @@ else
         result="eco rejected: $antenna_nets antenna nets left"
     elif [ "$rewired_nets" -ne 0 ]; then
         result="eco rejected: the route rewired $rewired_nets nets that the ECO did not change"
+    elif [ "$new_drc" -ne 0 ]; then
+        result="eco rejected: $new_drc design-rule violations that the routed database did not have"
     else
-        result="eco kept"
+        count() {
+            awk -v key="$1" '$1 == key {print $2}' "$reports/eco_edits.txt"
+        }
+        result="eco kept: $edits cells changed ($(count new_cells) new, $(count resized_cells) resized,"
+        result="$result $(count removed_cells) removed; placed at most $(count max_placement_move_um) um"
+        result="$result from where the repair put them), $(count rerouted_nets) nets rerouted,"
+        result="$result 0 router violations, no new design-rule violation"
     fi
 fi
 
 # Fall back to the routed database from before the ECO, since shorts and opens cost more
 # than the misses that the ECO repairs.
-if [ "$result" = "eco kept" ]; then
+if [[ "$result" == "eco kept"* ]]; then
     mv "$out/6_3_eco_routed.odb" "$out/6_3_eco.odb"
 else
     cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
