@@ -12,7 +12,7 @@ read_spef -corner slow $out/6_2_detail_route_slow.spef
 read_spef -corner fast $out/6_2_detail_route_fast.spef
 
 # Check the routed database for design-rule violations, so that the check of the routed ECO
-# can tell the new ones (flow/eco_route.tcl). The same check of the ECO of run 8 without a
+# can tell the new ones (flow/eco_route.tcl). The same check of the ECO on the layout of 895d6f5 without a
 # hold on the unchanged nets found 15 minimum-area shapes on clock trunk nets that the
 # router had written again, which the router itself did not count.
 drt::check_drc -output_file $reports/eco_drc_before.rpt
@@ -54,7 +54,7 @@ foreach net [$block getNets] {
 }
 
 # Keep a copy of every routed net's wire. The repair can leave a net whose pins it did not
-# change without its wire: in run 7, u_fifo_write_reset.stage2, beside the reset net that
+# change without its wire: on the layout of 4d36e20, u_fifo_write_reset.stage2, beside the reset net that
 # the hold repair buffered, lost its wire, and the router joined it afresh. Such a net gets
 # its own wire back once the repair and the global route are done.
 set wire_copies [dict create]
@@ -76,8 +76,8 @@ foreach net [$block getNets] {
 }
 
 # Note each net's guides, which the incremental global route saves again for every net
-# that it loaded: it wrote two copies of each via guide of 7,453 unchanged nets of the run-7
-# database. The nets that the ECO does not change get their own guides back after it.
+# that it loaded: it wrote two copies of each via guide of 7,453 unchanged nets of the routed
+# database of 4d36e20. The nets that the ECO does not change get their own guides back after it.
 proc net_guides {net} {
     return [lmap guide [$net getGuides] {
         set box [$guide getBox]
@@ -94,7 +94,7 @@ foreach net [$block getNets] {
 
 # Place the new and resized cells where they touch no wire that the ECO keeps. The router
 # may not move a kept wire (flow/eco_route.tcl), so a cell under one shorts to it: in the
-# route of run 7 the resized flop u_histogram_usb_im.stored[6]_reg, legalized one row down,
+# route on the layout of 4d36e20 the resized flop u_histogram_usb_im.stored[6]_reg, legalized one row down,
 # sat under the met1 wire of a neighbour's net, which the full check of the routed layout
 # found as four shorts. A place fits a cell when, within its row, it lies on fill or on the
 # cell's own old place (a resized cell), on no other cell placed here, clear of every met1
@@ -102,7 +102,7 @@ foreach net [$block getNets] {
 # tie cell for its padding. Each cell takes the fitting place nearest to where the repair
 # put it, which may be its own old place, within ECO_FILL_WINDOW um, and the fill under it
 # comes out. The repair puts a buffer on its net's Steiner tree, which may cross a macro:
-# the run-8 repair put wire2045 over the SRAM of u_histogram_usb_re, 41 um from the nearest
+# the repair on the layout of 895d6f5 put wire2045 over the SRAM of u_histogram_usb_re, 41 um from the nearest
 # row, where legalization among the locked cells found no room (DPL-0036).
 set tech [[ord::get_db] getTech]
 set site [[lindex [$block getRows] 0] getSite]
@@ -446,15 +446,15 @@ proc place_changed {snapshot pass} {
 # first net that it tried to buffer. The guides of the routed database, loaded as they are,
 # do not serve either: a repair of design rules that walks every net on them (repair_design
 # after the resizer has switched to the routed estimate) stopped with RSZ-0074 on _21785_ of
-# run 7, whose pin _54423_/A3 the global router now places in a gcell beside the one that its
+# 4d36e20, whose pin _54423_/A3 the global router now places in a gcell beside the one that its
 # guides cover, and on net1529 (26 of 35 loads reached) when loaded after the incremental
 # start. So each routed net gets guides made from its wire: one per gcell run of each wire
 # segment along its centre line, one per via, and for each pin a run on its lowest layer
 # across the gcells that it reaches with a via up from there in each, since the detailed
 # route joins some pins only through the pin shape (the met2 runs of _08244_, a net with
 # eight antenna diodes, meet only at a pin across a gcell line) or reaches a pin on met1
-# alone (_40491_/B1 of run 8). Loaded after the incremental start, these ran the same repair of design rules through
-# every net of the routed databases of runs 7 and 8 without a stop. The nets that the ECO
+# alone (_40491_/B1 of 895d6f5). Loaded after the incremental start, these ran the same repair of design rules through
+# every net of the routed databases of 4d36e20 and 895d6f5 without a stop. The nets that the ECO
 # does not change get their own guides back at the end.
 proc guides_from_wires {} {
     set block [ord::get_db_block]
@@ -577,8 +577,8 @@ eco_step guides {
 
 # Repair design rules, then setup and hold, and place what the repair changed; then repair
 # again with the cells in their places, up to three rounds, until a round changes nothing.
-# In run 7 the second round took the one endpoint that the first had left under the setup
-# margin (RSZ-0062, +0.218 ns estimated) to +0.266 ns; in run 8 it found nothing to do. The
+# On the layout of 4d36e20 the second round took the one endpoint that the first had left under the setup
+# margin (RSZ-0062, +0.218 ns estimated) to +0.266 ns; on that of 895d6f5 it found nothing to do. The
 # test pins are freed for the design rules as in the earlier stages, because the repair
 # skips nets that case analysis holds. A repair that stops fails the stage.
 set rerouted [dict create]
@@ -609,7 +609,7 @@ foreach inst [$block getInsts] {
 # Move the check's design-rule markers inside each cell that this ECO placed anew along with
 # it, for the check of the routed ECO (flow/eco_route.tcl), since they belong to the cell
 # and its pins. The check marks same-net li1 spacing 2.475 um from the left edge of sdfxtp
-# flops, 41 of its 45 markers on the routed database of run 8 (the sign-off of release 1.1
+# flops, 41 of its 45 markers on the routed database of 895d6f5 (the sign-off of release 1.1
 # passed a layout with such markers), and the resized flop
 # u_histogram_usb_im.stored[7]_reg carried its marker to its new place.
 proc cell_point {x y orient x0 y0 width height} {

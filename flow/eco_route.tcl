@@ -6,13 +6,13 @@ source [file dirname [info script]]/routing.tcl
 # shapes, patches included, which the router keeps as it is and routes around, and the wire
 # itself is taken off the net, since the router writes back its own nets after destroying
 # every wire that is not fixed. The wire path iterator leaves patches out, and the route of
-# run 7 came 35 nm from a met1 patch that the hold had missed. The router stops on the
+# 4d36e20 came 35 nm from a met1 patch that the hold had missed. The router stops on the
 # guides of a special net (DRT-0218) and on a pin of one whose preferred access point it has
 # not made again (DRT-0300), so both are put aside; the check of the routed layout makes the
-# access points of every pin again. Without the hold the router rewired 39 (run 7) and 49
-# (run 8) nets that the ECO had not changed: 38 clock trunk nets, whose wires it wrote again
+# access points of every pin again. Without the hold the router rewired 39 (4d36e20) and 49
+# (895d6f5) nets that the ECO had not changed: 38 clock trunk nets, whose wires it wrote again
 # with the trunk rule on met1 and li1 paths (15 minimum-area shapes in a full check of the
-# run-8 result), and up to 11 signal nets beside the new wires.
+# result on 895d6f5), and up to 11 signal nets beside the new wires.
 set held_guides [dict create]
 set held_wires [dict create]
 proc net_guides {net} {

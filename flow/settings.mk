@@ -162,7 +162,7 @@ ECO_HOLD_MARGIN = 0.07
 # margin (%) on slew and capacitance limits, for the gap between own and sign-off extraction
 ECO_DESIGN_MARGIN = 10
 # distance (um) from where the repair put it within which a new or resized cell takes the
-# place of fill, clear of the wires that the ECO keeps; the repair of run 8 put a buffer over
+# place of fill, clear of the wires that the ECO keeps; the repair on the layout of 895d6f5 put a buffer over
 # an SRAM, 54 um from the nearest such place
 ECO_FILL_WINDOW = 100
 # router iterations of the ECO, after which a route with violations is rejected
