@@ -640,6 +640,32 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
+
+# Note the markers that lie inside a cell, by master and in the cell's own coordinates, so
+# that a cell that takes such a master brings them along: the resized flop
+# u_histogram_usb_im.stored[7]_reg became an sdfxtp_2 and drew the marker of that master in
+# the route on the layout of 596360a, which the earlier sdfxtp_1 did not have.
+set master_markers [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach marker $markers {
+        lassign $marker type srcs x0 y0 x1 y1 layer
+        if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set corners {}
+        foreach {x y} [list $x0 $y0 $x1 $y1] {
+            lappend corners {*}[cell_point $x $y [$inst getOrient] [$box xMin] [$box yMin] \
+                [$master getWidth] [$master getHeight]]
+        }
+        dict set master_markers [$master getName] [list $type $layer {*}$corners] 1
+    }
+}
+
 set moved_markers [open $reports/eco_drc_moved.rpt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -672,6 +698,21 @@ foreach inst [$block getInsts] {
         puts $moved_markers [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" \
             [um [expr {min($ax, $bx)}]] [um [expr {min($ay, $by)}]] [um [expr {max($ax, $bx)}]] \
             [um [expr {max($ay, $by)}]] $layer]
+    }
+    if {[dict exists $master_markers [$master getName]]} {
+        set srcs "cell:[$inst getName]"
+        dict for {pattern _} [dict get $master_markers [$master getName]] {
+            lassign $pattern type layer cx0 cy0 cx1 cy1
+            lassign [place_point $cx0 $cy0 [$inst getOrient] $new_x $new_y [$master getWidth] \
+                [$master getHeight]] ax ay
+            lassign [place_point $cx1 $cy1 [$inst getOrient] $new_x $new_y [$master getWidth] \
+                [$master getHeight]] bx by
+            puts $moved_markers "violation type: $type"
+            puts $moved_markers "\tsrcs: $srcs"
+            puts $moved_markers [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" \
+                [um [expr {min($ax, $bx)}]] [um [expr {min($ay, $by)}]] [um [expr {max($ax, $bx)}]] \
+                [um [expr {max($ay, $by)}]] $layer]
+        }
     }
 }
 close $moved_markers
