@@ -3,7 +3,7 @@ Sumbawa-DBE integration notes
 
 Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
 
-Release 1.1 changes only the placement and the flow, not the RTL, the outline or the pin plan. The figures below come from its clean-checkout run of commit 602ecd0, except the ``aclk`` phase window and the hand-off SDC comparison, which are kept from release 1.0 (runs V3 and H1). The sign-off of that run ended with SIGNOFF FAIL, with 28 checks passed and one failed. The failed check is the goals check, on power alone (136.35 mW against the release 1.1 goal of at most 135 mW). Every timing, physical and electrical check passed, and frozen, rebuilt, levels, faults and record were not applicable. Each figure names the part of a run that produced it:
+Release 1.1 changes the placement and the flow, and the RTL in one place: each SRAM port is clocked through a gate of its own, which nothing at the ports or in the registers shows. The outline and the pin plan are those of release 1.0. Release 1.1 is not signed off yet: its clean-checkout run of commit 596360a (run S5 below) met every goal but failed one slew limit by 2 ps. The figures of S5 replace those of the run of 602ecd0 (S4) for power, the ``aclk`` phase window and the four-state simulation. The other figures below come from S4, whose layout differs from S5 by the SRAM port gates, or from release 1.0 (H1). Each figure names the part of a run that produced it:
 
 .. list-table::
    :header-rows: 1
@@ -13,6 +13,10 @@ Release 1.1 changes only the placement and the flow, not the RTL, the outline or
      - Source
    * - S4
      - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 895d6f5 with an empty build folder. The flow built every stage from synthesis to detailed route, and its ECO stage stopped. Commit 602ecd0, which changes only the ECO stage, was then pulled into the same clone and the same ``make signoff`` was run again. It rebuilt only the ECO stage and the stages after it. The ECO made no edits (it stopped on DPL-0036 and kept the routed database). No step was run outside make (run record Whole sign-off from a clean checkout, release 1.1). The sign-off results are in ``build/signoff/full``.
+   * - S5
+     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 596360a with an empty build folder, run once without a break. It ended ``SIGNOFF FAIL`` with 28 checks passed and ``electrical`` failed on one SRAM address pin at 1.502 ns against 1.5 ns. ``make own-final`` ran beside it and passed (O5).
+   * - O5
+     - ``make own-final`` (``scripts/own_final.sh``) in the same run, on the same layout, with its reports in ``build/flow/reports``
    * - O4
      - ``make own-final`` (``scripts/own_final.sh``), which the same ``make signoff`` ran beside the sign-off on the same layout, with its reports in ``build/flow/reports`` (the report of ``scripts/clock_report.tcl`` included)
    * - V4
@@ -196,7 +200,7 @@ Clocks
      - 25 MHz
      - the test controller's clock, every register in shift and the ``aclk`` domain in capture
 
-The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers left a window of 0.16 ns early to 0.14 ns late for ``aclk`` against ``clk_samp`` in release 1.0 (V3, fast corner, from the worst paths between the two clocks in ``func``). The window was not measured on release 1.1, whose layout and clock trees differ, so it is not known for release 1.1. The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
+The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers leaves a window of 0.166 ns early to 0.138 ns late for ``aclk`` against ``clk_samp`` in release 1.1 (S5, measured by ``make own-aclk-window`` on the final layout, one corner a session). Both limits are hold checks at the fast corner: the early one from ``u_axi_regs.lsb_rate[46]_reg`` to ``u_sample_config.active_lsb_rate[46]_reg``, the late one from ``u_sample_config.copied[0]_reg`` to ``u_axi_regs.copied_seen[0]_reg``. At the slow corner the window is 0.503 ns early to 0.617 ns late. Release 1.0 left 0.16 ns early to 0.14 ns late (V3). The table gives the release 1.0 measurement. The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +410,12 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
 
 The netlist simulation of the controllers runs this protocol with random phases of ``clk_sub`` and random entry and exit points. On the final netlist it gave two full-width pulses per trigger in each fast domain and none while shifting, over 8 seeds of 39 triggers (O4). ``scripts/occ_sim.sh`` also runs it with the delays of the final layout, from one SDF per corner written on the extracted SPEF, at the slow and the fast corner. Both passed on the same 8 seeds. Every root pulse trailed its source by at most 0.922 ns and kept its width within 0.06 ns of the source pulse (O4, both corners). Only the cells in the fan-in of the three roots are annotated, and the simulator ignores the timing checks of the cell models, which are left to sign-off timing. The capture constraints bound the transfers between the ``clk_samp`` and ``aclk`` domains to one ``clk_samp`` period, which the order of steps 3 and 4 provides.
 
-In a four-state simulation of the final netlist, the control outputs, the clock roots and ``scan_out`` are known while the resets are asserted and after their release (15,580 checks without an error, O4), so chip-level simulations of functional mode can compare them.
+In a four-state simulation of the final netlist, the control outputs, the clock roots, the sixteen SRAM clock pins and ``scan_out`` are known while the resets are asserted and after their release (15,580 checks without an error, O5), so chip-level simulations of functional mode can compare them.
 
 Power
 -----
 
-Each copy draws 136.4 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 90.8 mW and the clock network 12.1 mW (S4). That is 75.8 mA at 1.8 V per copy, and 1.09 W or 606 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate.
+Each copy draws 125.3 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 80.2 mW (68 mW of the limits' ``macro_mw`` and 12.2 mW on their clock pins, which the port gates now stop while a port idles) and the clock network 11.5 mW (S5). That is 69.6 mA at 1.8 V per copy, and 1.00 W or 557 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate. The histogram ports idle only in gaps of the input stream, so a stream without gaps draws about 0.8 mW more.
 
 The static drop within the block, from its met5 pins with every strap fed at both ends, is 0.103% on ``VPWR`` and 0.065% on ``VGND`` of 1.8 V (1.85 mV and 1.18 mV, S4). The 3% limit holds for each rail from the chip's pads to every cell, and the drop of the chip grid up to the block's pins adds to the block's own. The block therefore takes 3.4% of the budget on ``VPWR`` and 2.2% on ``VGND``, which leaves 2.90% and 2.93% to the chip grid. The sign-off figure is much lower than the estimate in the design plan, section Power grid (about 15 mV with each met5 strap loaded evenly and fed at its ends), and the difference has not been examined.
 
@@ -499,7 +503,6 @@ Known limits
 
 * The SRAM macros have typical-only Liberty views, which both corners use. Every figure through a macro is an estimate, and so is the macro power.
 * The timing models contain only boundary paths. The ``aclk`` phase window, the crossings of ``clk_sub`` and the test protocol are not checked by chip timing.
-* Power is 136.35 mW per copy (S4), above the release 1.1 goal of 135 mW, and the sign-off of run S4 fails on that goal alone.
-* Hold slack is +0.097 ns at the fast corner in func, shift and capture (S4), on an internal path of ``u_subband_path.u_histogram_usb_re`` from ``written_count[9]_reg`` to ``older_count[9]_reg``.
+* Power is 125.27 mW per copy (S5), within the release 1.1 goal of 130 mW. The sign-off of S5 fails on one slew limit, 2 ps over, on an SRAM address pin inside the block.
+* Hold slack is +0.071 ns at the fast corner in func, +0.104 ns in shift and +0.109 ns in capture (S5).
 * The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored (V4).
-* The window for the ``aclk`` phase was measured only on release 1.0, in an OpenSTA session on the block's own extraction, and has no committed script.

@@ -507,11 +507,11 @@ Each repair aims past zero by a margin that covers the error of its parasitics a
      - hold 0.05 ns, slew and capacitance 25% (``ROUTE_DESIGN_MARGIN``)
      - the last repair before detailed routing, which cannot move cells. Without it, the routed layout of run fae96df had 49 pins over their slew limit once its ECO was left out. The slow corner's wire resistance comes from the kit's maximum-RC extraction rules in the last round, and nets still over 1.125 ns are cut into runs of at most 600 um (``ROUTE_SPLIT_LENGTH``, ``runs/route_resistance.rst``)
    * - global route, wire length
-     - 1000 um (``ROUTE_MAX_WIRE_LENGTH``)
+     - 600 um (``ROUTE_MAX_WIRE_LENGTH``)
      - the first repair buffers every longer net before the diodes are placed. On a 0.159 um\ :sup:`2` scan-data gate, ten ``diode_2`` cells allow a side-area ratio of about 4,300, about 950 um of one layer; the layout of run 32d9b61 left a 1.4 mm net over its ratio with 33 diodes (``runs/signoff_32d9b61.rst``)
    * - ECO on the routed layout
-     - setup 0.05 ns (``ECO_SETUP_MARGIN``), hold 0.02 ns (``ECO_HOLD_MARGIN``), slew and capacitance 10% (``ECO_DESIGN_MARGIN``)
-     - parasitics are the flow's own extraction, and the margin covers its difference from the sign-off extraction
+     - setup 0.25 ns (``ECO_SETUP_MARGIN``), hold 0.07 ns (``ECO_HOLD_MARGIN``), slew and capacitance 10% (``ECO_DESIGN_MARGIN``)
+     - the release 1.1 goals of +0.2 ns and +0.05 ns with 0.05 and 0.02 ns to spare. Parasitics are the flow's own extraction, which timed within 1 ps of sign-off on the layout of release 1.0. The stage loads global routes made from the routed wires, places each new or resized cell on fill clear of the kept wires within ``ECO_FILL_WINDOW``, holds every unchanged net while the router works, and fails when a step stops
 
 The stages after the clock tree repair against the functional constraints. In ``shift`` every domain runs on ``scan_clk``, so the paths between domains are timed there and nowhere else, and the clock-tree stage repairs hold in ``shift`` and then in ``capture``, one session a mode. In the clean-checkout run of commit fae96df, which had no such repair, sign-off found hold +0.046 ns in ``func`` but +0.003 ns in ``shift``, on a Gray pointer bit from ``clk_samp`` into its ``clk_sub`` synchronizer.
 

@@ -168,7 +168,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, no antenna net; no sign-off
      - routed wire 1,712,159 um
-   * - ``signoff.rst``
+   * - ``signoff_602ecd0.rst``
      - 895d6f5, resumed at 602ecd0 (clean checkout)
      - GDS, whole sign-off, own checks
      - +0.388 ns (sign-off)
@@ -177,7 +177,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 0 router violations, deck clean, no antenna net; SIGNOFF FAIL on the power goal (136.35 mW), listed as pending
      - 414,335 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``, section Release run
+   * - ``signoff_602ecd0.rst``, section Release run
      - 3e34a5e, on the build of 602ecd0
      - whole sign-off with ``--release``, faults, own checks
      - +0.388 ns (sign-off)
@@ -186,3 +186,48 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 7 of 7 faults caught, record compared; SIGNOFF FAIL on the pending power goal
      - 414,335 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``, section Development builds (G2)
+     - 47a8a70 with the flow of 1f3488d (development build)
+     - global route
+     - +0.031 ns (global route)
+     - 0 ns
+     - +0.113 ns (global route)
+     - 0
+     - not routed; the core grew to 2,984.02 x 1,493.28 um, over the outline
+     - 334,681 um\ :sup:`2` synthesized
+   * - ``signoff.rst``, section Development builds (G3)
+     - e1b2765 (development build)
+     - global route; placement power
+     - +0.032 ns (global route)
+     - 0 ns
+     - +0.103 ns (global route)
+     - 0
+     - not routed; 57.72 mW at the clock tree without ``macro_mw``, against 68.81 mW for 602ecd0
+     - 334,681 um\ :sup:`2` synthesized
+   * - ``signoff.rst``, section Development builds (P9)
+     - 6ba4302 (clean clone, development)
+     - GDS, whole sign-off without ``--record``, own checks
+     - +0.403 ns (sign-off)
+     - 0 ns
+     - +0.071 ns (func)
+     - 0
+     - SIGNOFF FAIL on clocks (185 ps on ten clock pins), electrical (one macro pin at 1.535 ns, the ECO route rejected) and the stale pending row; power 125.37 mW
+     - 413,303 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``
+     - 596360a (clean checkout, one run)
+     - GDS, whole sign-off with ``--record``, own checks
+     - +0.445 ns (sign-off)
+     - 0 ns
+     - +0.071 ns (func)
+     - 0
+     - SIGNOFF FAIL on electrical: one SRAM address pin at 1.502 ns of 1.5 ns, the ECO rejected on a marker inside a resized flop; every goal met, power 125.27 mW
+     - 413,296 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``, section Verdict
+     - 7ff0f3d, ECO stage alone on the routed database of 596360a
+     - ECO
+     - +0.445 ns (own extraction)
+     - 0 ns
+     - +0.071 ns (own extraction)
+     - 0
+     - eco kept, 0 router violations, no new design-rule violation; the pin at 0.261 ns
+     - not measured

@@ -49,7 +49,7 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
 Final layout
 ------------
 
-Every own check passed on the final layout of release 1.1, in the clean-checkout run of 602ecd0, and ``signoff.rst`` gives their figures. The rest of this section is the history of release 1.0.
+Every own check passed on the final layout of release 1.1, in the clean-checkout run of 602ecd0, and ``signoff_602ecd0.rst`` gives their figures. The rest of this section is the history of release 1.0.
 
 The own checks of the clean-checkout run of 29abfd9 all passed on its final layout, and ``signoff_29abfd9.rst`` gives their figures. This section gives those of the run before it. ``make own-final`` ran after the whole sign-off of ``signoff_fae96df.rst`` in the same clean checkout of fae96df, on its final netlist and on its layout extracted with maximum RC at the slow corner. The floorplan check ran there on the final database and stopped in its chain trace, because repair after placement puts buffers on long chain links and the trace follows only scan pins. ``scripts/own_final.sh`` now runs that check on the stitched placement, where it passed on the same run's database.
 

@@ -4,99 +4,100 @@ Sumbawa-DBE is a sideband-separating VLBI subband back end for one coarse channe
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of release 1.1, from the clean-checkout run of commit 602ecd0 in `runs/signoff.rst` (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_9ea1d78.png` shows release 1.0.
+The picture shows the routed layout of release 1.1, from the clean-checkout run of commit 596360a in `runs/signoff.rst` (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_602ecd0.png` shows the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
 
 ## Status
 
-**Release 1.1 is not signed off.** `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran from a fresh clone of commit 895d6f5 beside the project's checkout, and, after its ECO stage stopped, again in the same clone at commit 602ecd0, which changed only that stage and rebuilt nothing before it. It ended `SIGNOFF FAIL sumbawa_dbe (not signed off): 28 passed; failed: goals`: every locked limit and every check passed, and so did every own check on the final netlist and layout, but the power goal of release 1.1 was missed (136.35 mW against 135.0 mW). Three attempts took power down from 140.05 mW, and the goal now stands in `signoff/pending` with its cause, so a run ends SIGNOFF OPEN and no release run can pass. Release 1.1 is therefore not tagged. `runs/signoff.rst` records the run. With the record committed (3e34a5e), the same build ran `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, which rebuilt no stage, planted all seven `[[fault]]` entries and caught each, compared the figures with the record, and ended `SIGNOFF FAIL sumbawa_dbe (not signed off): 30 passed; failed: goals`, on power alone, with every own check passing again.
+**Release 1.1 is not signed off yet.** `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 596360a beside the project's checkout, and ended `SIGNOFF FAIL sumbawa_dbe (not signed off): 28 passed; failed: electrical`. Every goal of release 1.1 was met, the power goal of 130 mW among them (125.27 mW), and every own check passed. One SRAM address pin, `u_subband_path.u_buffer_usb.u_sram.u_macro/addr1[1]`, reached 1.502 ns against the 1.5 ns slew limit at the slow corner. The ECO stage had repaired it, but rejected its own route on one design-rule marker inside a resized flop that the routed database's check already shows inside other flops of that kind, and passed the unrepaired database on. Commit 7ff0f3d makes the stage carry such markers with the cells that take their master; run by itself on the routed database of 596360a, the stage then kept its repair and the pin fell to 0.261 ns on the flow's extraction. It has not been run in a whole sign-off, so no release run has been made, and `v1.1` is not tagged. `runs/signoff.rst` records the run, and `signoff/pending` lists the slew miss.
 
-Release 1.0 (commit d0118cf, tag `v1.0`, `runs/signoff_9ea1d78.rst`) stays the signed-off release, and its tag holds every file that built it.
+Release 1.0 (commit d0118cf, tag `v1.0`, `runs/signoff_9ea1d78.rst`) stays the signed-off release and is buildable from its tag. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`.
 
 The SRAM macros have typical-corner views only, so the timing of paths through them, the power and the IR drop are estimates (`doc/integration.rst`).
 
-**RTL freeze** is declared at commit 75f54c7: no file under `rtl/`, and no line of `design.json`, has changed since. The testbench (`tb/`) and the model's vectors (`tests/cases/model/`) are locked copies.
+**RTL freeze** was declared at commit 75f54c7. Release 1.1 changes the RTL after the freeze once, at commit 47a8a70, for the power report of the clean-checkout run of 602ecd0: the SRAM view gives each clock pin 9.59 pJ (256x32) or 13.81 pJ (512x32) on every edge whether its port is selected or not, 22.64 mW of the 136.35 mW. The wrappers `sram_256x32` and `sram_512x32` now clock each port through a gate of its own, open in the cycles in which the port is enabled and the cycle after, and `coef_bank`, `magnitude_histogram` and `output_buffer` pass their reset to them (`doc/plan.rst`, section Macro clock gates). No other file under `rtl/`, and no line of `design.json`, has changed since the freeze. The testbench (`tb/`) and the model's vectors (`tests/cases/model/`) are locked copies and did not change.
 
-### Release 1.1 against release 1.0
+### Release 1.1 targets
 
-Release 1.1 keeps the RTL, the outline and every limit of release 1.0 and changes the placement: the macro plan, the pin-edge blockages, the registers on macro pins, the scan order, the leaf clock buffers and the repairs at global route (`runs/placement_dataflow.rst`). Its goals are `[[goal]]` entries of `signoff/sumbawa_dbe.toml`, except the two own figures, which `scripts/layout_figures.tcl` measures on the final layout.
+Release 1.1 keeps the outline and every limit of release 1.0. Its goals are `[[goal]]` entries of `signoff/sumbawa_dbe.toml`, except the two own figures, which `scripts/layout_figures.tcl` measures on the final layout.
 
-| Figure | Release 1.0 (run of 9ea1d78) | Release 1.1 target | Release 1.1 (run of 602ecd0) | Result |
-|---|---|---|---|---|
-| Power on the sustained workload (estimate, typical-only SRAM view) | 140.05 mW | 135.0 mW or less | 136.35 mW | missed, pending |
-| Routed wire | 1,937,828 um | 1,745,000 um or less | 1,712,586 um | met |
-| Macro inputs buffered beside the pin (own figure) | 269 | 60 or fewer | 17 | met |
-| Nets over 600 um with ten diodes or more (own figure) | 59 | 20 or fewer | 8 | met |
-| Setup slack, slow corner, every mode | +0.418 ns | +0.2 ns or more | +0.388 ns | met |
-| Hold slack, fast corner, every mode | +0.094 ns | +0.05 ns or more | +0.097 ns | met |
+| Figure | Release 1.1 target | Run of 596360a | Result |
+|---|---|---|---|
+| Power on the sustained workload (estimate, typical-only SRAM view) | 130.0 mW or less | 125.27 mW | met |
+| Routed wire | 1,745,000 um or less | 1,713,238 um | met |
+| Setup slack, slow corner, every mode | +0.2 ns or more | +0.445 ns | met |
+| Hold slack, fast corner, every mode | +0.05 ns or more | +0.071 ns | met |
+| Macro inputs buffered beside the pin (own figure) | 60 or fewer | 14 | met |
+| Nets over 600 um with ten diodes or more (own figure) | 20 or fewer | 4 | met |
+| Every locked limit, own check, SIGNOFF PASS | as in release 1.0 | 28 of 29 checks, every own check; one pin 2 ps over its slew limit | missed |
 
-| Figure | Release 1.0 (run of 9ea1d78) | Release 1.1 (run of 602ecd0) |
-|---|---|---|
-| Clock network power | 15.11 mW | 12.12 mW |
-| Wire capacitance, typical corner | 311.8 pF | 280.1 pF |
-| Placed cells, cell area | 42,375, 430,764 um² | 40,916, 414,335 um² |
-| Antenna diodes | 2,097 | 1,269 |
-| Scan chains between flops | 146.7 mm | 73.2 mm |
-| Clock edge at the registers, worst at typical | 140 ps | 146 ps |
-| Skew clk_samp, clk_sub | 0.215 ns, 0.289 ns | 0.266 ns, 0.280 ns |
-| Insertion delay, worst | 2.841 ns (shift) | 2.734 ns (shift) |
-| Static IR drop, VPWR | 0.10% | 0.10% |
-| Detailed route | 2,066 s | 1,273 s |
+### Before and after
+
+| Figure | Release 1.0 (run of 9ea1d78) | Run of 602ecd0 | Run of 596360a |
+|---|---|---|---|
+| Power | 140.05 mW | 136.35 mW | 125.27 mW |
+| of it `macro_mw` of the limits | 68.00 mW | 68.00 mW | 68.00 mW |
+| SRAM clock pins (the macros' Liberty power) | 22.76 mW | 22.76 mW | 12.19 mW |
+| Clock network | 15.11 mW | 12.12 mW | 11.54 mW |
+| Sequential cells | not recorded | 17.19 mW | 17.26 mW |
+| Combinational cells | not recorded | 16.28 mW | 16.28 mW |
+| Routed wire | 1,937,828 um | 1,712,586 um | 1,713,238 um |
+| Setup, hold | +0.418 ns, +0.094 ns | +0.388 ns, +0.097 ns | +0.445 ns, +0.071 ns |
+| Macro inputs buffered, long nets with ten diodes | 269, 59 | 17, 8 | 14, 4 |
+| Placed cells, cell area | 42,375, 430,764 um² | 40,916, 414,335 um² | 40,686, 413,296 um² |
+| Clock edge at the registers, worst at typical | 140 ps | 146 ps | 103 ps |
+| Insertion delay, worst | 2.841 ns (shift) | 2.734 ns (shift) | 2.771 ns (shift) |
+| Static IR drop, VPWR | 0.10% | 0.10% | 0.08% |
 
 ### Specification targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, smaller sideband | at least 64 subband samples per 75 inputs | 64 | sign-off goal, `runs/signoff.rst` (602ecd0) |
-| Testbench, 12 runs and the test-mode bench | all pass | pass, also on the synthesized and final netlists (gatesim) | `runs/signoff.rst` (602ecd0) |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 19 of 20 (29 and 18 by the design's own bench); the survivor is proven equivalent at the ports | `runs/signoff.rst` (602ecd0), `tests/cases/mutant109/prove.sh` |
-| Coverage | 90% lines and branches | 98.5% lines, 98.3% branches (97.2% and 96.0% by the design's own bench) | `runs/signoff.rst` (602ecd0), CI |
-| Cells | about 38,000 placed | 36,904 synthesized (333,805 um², macros 1,713,352 um²), 40,916 placed | `runs/signoff.rst` (602ecd0) |
-| Outline at RTL freeze | die area at most 4,543,000 um² | die 3003.80 x 1512.32 um (4,542,707 um²), core 2983.56 x 1490.56 um (2.002:1) | `runs/signoff.rst` (602ecd0) |
-| Starting utilization | 46% | 46.03% (48.9% placed, taps and macros included) | `runs/signoff.rst` (602ecd0) |
-| Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.388 ns at ss_100C_1v60 (func and capture), +4.265 ns (shift) | `runs/signoff.rst` (602ecd0) |
-| Hold, fast corner | slack of 0 or more | +0.097 ns in func, capture and shift | `runs/signoff.rst` (602ecd0) |
-| Port budgets (6.0, 13.3, 6.25 ns) | as specified, in func and capture | met; `sdc` and `constrained` pass | `runs/signoff.rst` (602ecd0) |
-| Clock edges at the registers | 150 ps or less at typical | 146 ps worst | `runs/signoff.rst` (602ecd0) |
-| Slew and capacitance | Liberty and SDC limits | no pin over; worst slew 1.362 ns of 1.5 | `runs/signoff.rst` (602ecd0) |
-| DRC | clean | clean (density not checked; SRAM macros as the kit's black boxes) | `runs/signoff.rst` (602ecd0) |
-| Routing and LVS | clean, no open | clean, 0 router violations | `runs/signoff.rst` (602ecd0) |
-| Antennas | clean | clean, 1,269 diodes | `runs/signoff.rst` (602ecd0) |
-| Signals on met1 to met4, grid on met4 and met5 | as specified | no signal wire on met5 | `runs/signoff.rst` (602ecd0) |
-| Static IR drop per rail | 3% or less | 0.10% at 136.35 mW (power and drop are estimates, typical-only SRAM view) | `runs/signoff.rst` (602ecd0) |
-| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.266 ns, clk_sub 0.280 ns | `runs/signoff.rst` (602ecd0) |
-| Insertion delay, every mode | 3.5 ns or less | 2.734 ns worst (shift), 2.631 ns (func and capture) | `runs/signoff.rst` (602ecd0) |
-| Capture insertion against functional | within 0.2 ns | 0.000 ns | `runs/signoff.rst` (602ecd0) |
-| Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on the final netlist with zero delay and with the layout's delays at the slow and fast corners, 8 seeds of 20 rounds each | `runs/signoff.rst` (602ecd0), `runs/own_checks.rst` |
-| Four-state reset simulation | no control output or clock unknown after reset | passes, every scan output known too | `runs/signoff.rst` (602ecd0) |
-| Scan chains | eight, equal within one flop | eight of 592 or 593 flops, two lockup latches; flush passes on the final netlist | `runs/signoff.rst` (602ecd0) |
+| Throughput, smaller sideband | at least 64 subband samples per 75 inputs | 64 | sign-off goal, `runs/signoff.rst` (596360a) |
+| Testbench, 12 runs and the test-mode bench | all pass | pass, also on the synthesized and final netlists (gatesim) | `runs/signoff.rst` (596360a) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (29 and 18 by the design's own bench); survivor 109 is proven equivalent at the ports, survivor 23 is caught by a unit test | `runs/signoff.rst` (596360a) |
+| Coverage | 90% lines and branches | 98.6% lines, 98.3% branches (97.2% and 96.1% by the design's own bench) | `runs/signoff.rst` (596360a), CI |
+| Cells | about 38,000 placed | 36,956 synthesized, 40,686 placed | `runs/signoff.rst` (596360a) |
+| Outline at RTL freeze | die area at most 4,543,000 um² | die 3003.80 x 1512.32 um (4,542,707 um²), core 2983.56 x 1490.56 um, held since the RTL change | `runs/signoff.rst` (596360a) |
+| Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.445 ns at ss_100C_1v60 (func and capture), +4.226 ns (shift) | `runs/signoff.rst` (596360a) |
+| Hold, fast corner | slack of 0 or more | +0.071 ns (func), +0.104 ns (shift), +0.109 ns (capture) | `runs/signoff.rst` (596360a) |
+| Clock edges at the registers | 150 ps or less at typical | 103 ps worst | `runs/signoff.rst` (596360a) |
+| Slew and capacitance | Liberty and SDC limits | **one pin over**: `u_buffer_usb.u_sram.u_macro/addr1[1]` 1.502 ns of 1.5 at the slow corner | `runs/signoff.rst` (596360a) |
+| DRC, routing, LVS, antennas | clean | clean (density not checked; SRAM macros as the kit's black boxes) | `runs/signoff.rst` (596360a) |
+| Static IR drop per rail | 3% or less | 0.08% at 125.27 mW (estimates, typical-only SRAM view) | `runs/signoff.rst` (596360a) |
+| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.254 ns, clk_sub 0.292 ns | `runs/signoff.rst` (596360a) |
+| Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 2.771 ns worst (shift), 2.640 ns (func) | `runs/signoff.rst` (596360a) |
+| Capture insertion against functional | within 0.2 ns | 0.000 ns | `runs/signoff.rst` (596360a) |
+| Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on the final netlist with zero delay and with the layout's delays at both corners | `runs/signoff.rst` (596360a) |
+| Four-state reset simulation | no control output or clock unknown after reset | passes, every macro clock pin and scan output known too | `runs/signoff.rst` (596360a) |
+| Scan chains | eight, equal within one flop | flush passes on the final netlist | `runs/signoff.rst` (596360a) |
 
-Every figure in these tables comes from the clean-checkout run of commit 602ecd0 (`runs/signoff.rst`), except where another record or run is named. `runs/index.rst` lists every run with its commit.
+Every figure in these tables comes from the clean-checkout run of commit 596360a (`runs/signoff.rst`), except where another record or run is named. `runs/index.rst` lists every run with its commit.
 
 ### Closed
 
 - Interface specification, plan, design review and integration notes in `doc/`.
 - Bit-exact reference model (`model/`) with its tests and a vector set that the testbench plays.
-- The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7.
+- The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed once after the freeze for the SRAM port clock gates (47a8a70).
 - Self-checking testbench of twelve runs and a test-mode bench; coverage in CI.
-- Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that keeps the routed database when its repair, legalization or route cannot finish cleanly, extraction and the hand-off views; `make signoff`.
+- Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
 - Release 1.0 (tag `v1.0`), signed off from the clean-checkout run of 9ea1d78.
-- The placement of release 1.1, diagnosed before any change (`runs/placement_dataflow.rst`): bank 1 under bank 0, the middle row mirrored, column 2 kept free, 15 um pin-edge blockages, registers on macro pins fixed beside them during placement, scan chains along the shortest path found, placement density 0.60 and leaf clock trees of `clkbuf_8`. An independent review pass found nine faults in the changed plan; each is fixed or accepted with its reason (`doc/design_review.rst`, section Floorplan of release 1.1).
-- Five of the six goals of release 1.1: routed wire, macro input buffers, long nets with many diodes, setup and hold.
-- Hold in shift and capture is repaired at global route too, with the routed lengths (+0.097 ns at sign-off in every mode).
-- The gap between the global-route estimate and sign-off is explained: it is the estimate along the route guides with the platform's layer values; the flow's own extraction of the routed layout agrees with sign-off within 1 ps (`runs/placement_dataflow.rst`).
-- Self-contained hand-off SDCs, one per mode and corner, written with the port delays as numbers measured on the final layout and checked against the project's own SDCs by `make views-handoff` (`runs/handoff_sdc.rst`).
-- Own checks, each seen to fail on a bad input (`runs/own_checks.rst`), with the floorplan check holding the plan's macro table and a new check of macro input buffers and long nets with many diodes. Each bad input of the final layout is a `[[fault]]` that a release run plants.
+- The placement of release 1.1 (`runs/placement_dataflow.rst`), with its independent review (`doc/design_review.rst`, section Floorplan of release 1.1).
+- SRAM port clock gates with a release edge after each access, planned and given one independent review pass before the change (G1 to G8, `doc/design_review.rst`, section Macro clock gates of release 1.1). The two high faults, a wordline left on by a stopped clock and a port that never gets an edge, changed the design, and the models of the macros now stop any simulation that would meet them. Power went from 136.35 to 125.27 mW, measured first at the clock tree (`runs/signoff.rst`, section Power at the clock tree).
+- Every goal of release 1.1, the power goal of 130 mW among them, in the clean-checkout run of 596360a.
+- The ECO stage's stops of release 1.1, RSZ-0074 and DPL-0036, fixed at their causes: routes made from the routed wires, and new cells placed on fill clear of the kept wires (`runs/signoff.rst`, section ECO).
+- Own checks of the read register distance (at most 150 um, 91.0 um on the final layout) and of the `aclk` phase window (0.166 ns early to 0.138 ns late, both limits hold checks at the fast corner), each seen to fail on a bad input (`runs/own_checks.rst`).
+- Own checks, each seen to fail on a bad input (`runs/own_checks.rst`). Each bad input is a `[[fault]]` that a release run plants.
 
 ### Open
 
-- **Power goal of release 1.1**: 136.35 mW against 135.0 mW after three attempts (placement, leaf clock buffers, power recovery at global route). The SRAM macros take 90.76 mW and the scan flops 16.5 mW, which the layout does not change; smaller leaf clock buffers would break the 150 ps clock edge limit, which is at 146 ps. It stands in `signoff/pending`, and release 1.1 is not tagged.
-- The ECO stage repairs nothing on this layout: its repair stops with RSZ-0074 on nets whose route guides miss the diodes of the routed antenna rounds, and its legalization found no room for one buffer (DPL-0036). The stage keeps the routed database in both cases and says so; in the run of 602ecd0 the routed layout needed no repair.
-- The second repair at global route uses the platform's wire values, because `repair_timing` stops with RSZ-2011 on the extraction rules' resistance.
-- The global-route estimate of setup stays about 0.34 ns pessimistic against sign-off.
-- 14 of the 16 `scan_in` and `scan_out` wires run over 1 mm to the west edge, because the chains are cut from one path wherever a chain is full.
-- The USB output buffer reads out at the core top, so its 34 formatter nets run 1.4 mm to the south pins, as in release 1.0.
-- Timing-driven global placement is not used: one reweighting took nine minutes and changed neither wire length nor macro distances.
-- No own check measures the distance from a macro's read pins to their registers (about 90 um at most at placement).
+- **SIGNOFF PASS of release 1.1**: one SRAM address pin 2 ps over its slew limit in the run of 596360a, because the ECO rejected its own route on a design-rule marker inside a resized flop (`runs/signoff.rst`, section Verdict). The stage now carries such markers with the cell; the fix passed its ECO stage on the routed database of that run but has had no whole run. Release 1.1 needs one clean-checkout record run, a release run and the tag `v1.1`. The miss stands in `signoff/pending`.
+- Register clock gating: `u_sample_config` (321 flops, 1.14 mW) holds its value through the workload, which by the rule of release 1.1 calls for a clock gate with a test enable. It was not built (`runs/signoff.rst`, section Register clock gating).
+- Mutant 23 of the new draw (`u_fifo_read_reset.stage2` without reset) survives the sign-off benches. The interface specification leaves the samples lost at a `samp_rst_n` open, so no test at the ports can fail on it; a unit test of the reset synchronizer does.
+- The circuit-level effect of a held wordline (review G1 and G2) was not simulated in SPICE; the design avoids the condition.
+- The histogram gates save nothing on a stream without gaps; the 0.8 mW that they save comes from the gaps of the workload.
+- The second repair at global route uses the platform's wire values, because `repair_timing` stops with RSZ-2011 on the extraction rules' resistance, and the global-route estimate of setup stays about 0.4 ns pessimistic against sign-off.
+- 14 of the 16 `scan_in` and `scan_out` wires run over 1 mm to the west edge, and the USB output buffer's 34 formatter nets run 1.4 mm to the south pins.
+- Timing-driven global placement is not used.
 - The check of the hand-off SDCs needs root and `unshare` to hide the sign-off installation, and fails without them.
 - The SRAM views are typical only; timing through the macros, power and IR drop are estimates.
 
