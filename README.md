@@ -117,13 +117,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, and the clock controller and four-state simulations. It takes about 12 minutes on 15 cores.
+It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit test of the reset synchronizer. It takes about 12 minutes on 15 cores.
 
 The whole sign-off is:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"
 
-It builds every stage to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, and the count of macro input buffers and of long nets with ten or more diodes on the final layout. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took about 75 minutes on 15 cores in the run of 602ecd0 (the flow 45 minutes, the check of the hand-off SDCs 4, the own checks and the sign-off 17 side by side), and the run of 9ea1d78 took an hour and a half. A clean checkout of release 1.0 on another machine of this kind took 3 hours 17 minutes, its detailed route 4,123 s against 2,066 s here, so allow for that. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
+It builds every stage to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 94 minutes on 15 cores in the run of 596360a (the flow about 65 minutes with a detailed route of 1,990 s and an ECO of 433 s, the check of the hand-off SDCs 5, the own checks and the sign-off 20 side by side). A clean checkout of release 1.0 on another machine of this kind took 3 hours 17 minutes, its detailed route 4,123 s against 2,066 s here, so allow for that. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release
 
