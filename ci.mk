@@ -29,6 +29,7 @@ ci-own:
 	scripts/occ_sim.sh rtl 4 10
 	scripts/xcheck_sim.sh rtl
 	scripts/reset_sync_sim.sh
+	scripts/sample_config_sim.sh
 
 # Build to GDS, then run every sign-off group and the own checks on the final layout side by
 # side. Both run to the end even when the other fails, and the target fails if either does.

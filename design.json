@@ -5,6 +5,8 @@
     "rtl/reset_synchronizer.sv",
     "rtl/toggle_detector.sv",
     "rtl/clock_gate.sv",
+    "rtl/test_clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/clock_select.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",

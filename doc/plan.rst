@@ -206,6 +206,32 @@ The shares come from the workload activity of the clean-checkout run of 602ecd0 
 
 In ``shift`` the release flops are on the scan chains and the port enables are functions of scan flops, so both take whatever the chains hold and the gates open at random, as the chip selects did before. The macros are on no chain and hold nothing that a test reads, so the gates need no test enable. In ``capture`` a gate passes a pulse only if its enable is set in that cycle. Each gate's enable is timed against the gate's clock pin by the setup and hold arcs of its Liberty view, in every mode and at both corners. The gates are dont_touch from the floorplan on (``DONT_TOUCH_CELLS``), so that no repair or power recovery resizes them after the tree is balanced.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The active configuration in ``sample_config`` is loaded at an epoch, group by group as software arms it, and holds its value for the rest of the run. In the power report of the clean-checkout run of 596360a its 321 flops took 1.14 mW and none of them toggled on more than 1% of its clock edges. Each configuration word of the three wide groups is therefore a ``gated_register``, whose two halves are clocked through gates of their own (``test_clock_gate``, one ``sky130_fd_sc_hd__sdlclkp_4``, instances ``u_low_gate`` and ``u_high_gate``) enabled by the group's copy flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Group
+     - Enable
+     - Registers (flops)
+   * - separator
+     - ``copy[0]``
+     - ``u_separator_usb``, ``u_separator_lsb`` (28 each)
+   * - USB NCO
+     - ``copy[1]``
+     - ``u_usb_phase``, ``u_usb_rate_low``, ``u_usb_rate_high``, ``u_usb_rate_change`` (32 each)
+   * - LSB NCO
+     - ``copy[2]``
+     - ``u_lsb_phase``, ``u_lsb_rate_low``, ``u_lsb_rate_high``, ``u_lsb_rate_change`` (32 each)
+
+A gate drives at most 16 flops, so that its leaf tree is one buffer deep with a sharp edge at the buffers. Behind one gate for each group the tree builder made three levels of buffers, and those registers came out about 1 ns later than the rest of ``clk_samp``. The bank group is a single flop and keeps its load enable. A gate passes the edge that ends the cycle in which its copy flop is set, which is the edge at which the group loaded before, so nothing at the ports or in the registers changes. The copy flops are reset, so every gated clock is known from the first low phase in reset.
+
+The gates' test enable is ``scan_en``. They are open throughout ``shift``, so the gated flops stay on their chains and shift with the rest of the ``clk_samp`` domain. In ``capture`` a gate passes a pulse only if its copy flop holds a 1 from the chain. Each gate's enable is timed against its clock pin in every mode and at both corners. The gates are not dont_touch, because the port buffer of ``scan_en`` must reach their test enables.
+
 Test protocol
 ~~~~~~~~~~~~~
 
@@ -527,6 +553,7 @@ Clock trees
 #. The taps are grouped under hubs with at most six children (``node_fanout``), split across the longer side of each set, in the fewest levels. At each hub one ``clkinv_16`` takes the input for every three children and one ``clkinv_16`` drives the wire to each child, so every stage is an inverter pair.
 #. Each wire runs vertical first and gets a repeater (two ``clkinv_16`` side by side) wherever it would exceed 1.7 mm (``segment_length``). A ``clkinv_16`` drives 1.7 mm of met3 with an edge of about 0.45 ns at the slow corner, and the trunk allows itself no slower edge.
 #. Each SRAM clock pin is driven by its gate, which stands beside the pin: the gate is placed there and fixed before global placement, like the registers on the macro pins. The gate's clock pin hangs on the nearest hub of the last level through inverters of its own, and the gate takes the place of the repeater that kept the pin's edge sharp before the gates (two ``clkinv_16``), so the branch keeps its number of stages. Tap balancing measures such a tap at the macro pin, through the gate.
+#. The register clock gates of each group (Clocking, Register clock gates) stand where the placer left them among their registers, and hang on the input net of the nearest hub of the last level, in place of the hub's inverter pair. Each gated clock gets a leaf tree of its own, so a gated register sees a gate and a leaf tree after the hub where any other register sees an inverter pair and a leaf tree. Tap balancing measures such a hub input at the gated registers and never pads it, because padding it would delay the whole hub. Behind an inverter pair of their own (the first build of the gates), the gated registers came out 0.58 ns after the other taps at global route, every other tap was padded to them, and ``shift`` insertion reached 3.50 ns.
 #. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
 #. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
 #. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only, of ``clkbuf_8`` (``CTS_BUFFERS``). Left to itself it used ``clkbuf_16`` throughout, and in release 1.0 those leaf buffers drew 9.7 of the 15.1 mW of clock power. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.

@@ -33,7 +33,9 @@ proc net_driver {net} {
 }
 
 proc edge_of {net} {
-    set pin [get_pins [[net_driver $net] getName]/Y]
+    set driver [net_driver $net]
+    set output [expr {[is_register_gate $driver] ? "GCLK" : "Y"}]
+    set pin [get_pins [$driver getName]/$output]
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
@@ -55,7 +57,7 @@ proc tap_latency {net} {
                 continue
             }
             set output [[$iterm getInst] findITerm X]
-            if {[is_macro_gate [$iterm getInst]]} {
+            if {[is_tap_gate [$iterm getInst]]} {
                 lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
             } elseif {[is_clock_pin $iterm]} {
                 set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
@@ -194,6 +196,9 @@ proc balance_clock_taps {taps parasitics} {
         set changed 0
         foreach {group net} $taps {
             set target_time [dict get $target $group]
+            if {[is_gate_hub $net]} {
+                continue
+            }
             if {$target_time - [dict get $latency $net] >= $balance_tolerance} {
                 incr changed [pad_tap $net $target_time]
             }
@@ -205,8 +210,20 @@ proc balance_clock_taps {taps parasitics} {
     }
 }
 
+# A hub input that also clocks register clock gates counts as a tap for the target of its
+# group, and is never padded, since padding it would delay the whole hub.
+proc is_gate_hub {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register_gate [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Find the taps of the designed trunks again in a later stage: each net that a trunk
-# inverter drives into no other trunk cell. aclk shares the group of clk_samp.
+# inverter drives into no other trunk cell, and each hub input with register clock gates.
+# aclk shares the group of clk_samp.
 proc find_clock_taps {} {
     set taps {}
     foreach net [[ord::get_db_block] getNets] {
@@ -222,7 +239,7 @@ proc find_clock_taps {} {
                 set inner 1
             }
         }
-        if {!$inner} {
+        if {!$inner || [is_gate_hub $net]} {
             lappend taps [expr {$port eq "clk_sub" ? "clk_sub" : "clk_samp"}] $net
         }
     }

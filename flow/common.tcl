@@ -140,3 +140,14 @@ proc is_macro_gate {inst} {
     }
     return 0
 }
+
+# a clock gate with test enable in front of a group of registers
+proc is_register_gate {inst} {
+    return [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]]
+        && [[$inst findITerm GCLK] getNet] ne "NULL"}]
+}
+
+# a clock gate that tap balancing measures through
+proc is_tap_gate {inst} {
+    return [expr {[is_macro_gate $inst] || [is_register_gate $inst]}]
+}

@@ -347,6 +347,7 @@ proc group_taps {taps} {
 # input inverter fast behind a long wire with a slow edge.
 set tap_nets {}
 set balance_taps {}
+set gate_hubs [dict create]
 
 proc build_node {prefix input location children} {
     global serial tap_nets last_hubs balance_taps balance_group
@@ -389,18 +390,27 @@ foreach {controller port} $controllers {
     set root_net [[$select findITerm Y] getNet]
     set registers {}
     set macro_taps {}
+    set gate_groups [dict create]
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set sink [list {*}[pin_location $iterm] $iterm]
-        if {[[[$iterm getInst] getMaster] isBlock] || [is_macro_gate [$iterm getInst]]} {
+        set inst [$iterm getInst]
+        if {[is_register_gate $inst]} {
+            dict lappend gate_groups [[[$inst findITerm GATE] getNet] getName] $sink
+        } elseif {[[$inst getMaster] isBlock] || [is_macro_gate $inst]} {
             lappend macro_taps [list {*}[lrange $sink 0 1] [list $sink]]
         } else {
             lappend registers $sink
         }
     }
-    foreach sink [concat $registers [lmap tap $macro_taps {lindex $tap 2 0}]] {
+
+    set tap_sinks [concat $registers {*}[dict values $gate_groups]]
+    foreach tap $macro_taps {
+        lappend tap_sinks {*}[lindex $tap 2]
+    }
+    foreach sink $tap_sinks {
         set inst [[lindex $sink 2] getInst]
         set untouched [$inst isDoNotTouch]
         $inst setDoNotTouch 0
@@ -458,6 +468,30 @@ foreach {controller port} $controllers {
         $sink_pin connect $tap_net
         $inst setDoNotTouch $untouched
         lappend balance_taps $balance_group $tap_net
+    }
+
+    # Hang the register clock gates of each enable on the input of the nearest hub of the
+    # last level, in place of the hub's inverter pair. A gate and the leaf tree under it then
+    # take about as long as the pair and a leaf tree. Behind a pair of their own, the gated
+    # registers came out 0.58 ns later than the rest of clk_samp, and every other tap was
+    # padded to them.
+    dict for {enable sinks} $gate_groups {
+        lassign [centroid $sinks] group_x group_y
+        set nearest [lindex [lsort -real -index 0 [lmap hub $last_hubs {
+            list [expr {abs([lindex $hub 0] - $group_x) + abs([lindex $hub 1] - $group_y)}] {*}$hub
+        }]] 0]
+        set hub_net [lindex $nearest 3]
+        foreach sink $sinks {
+            set gate [[lindex $sink 2] getInst]
+            [lindex $sink 2] connect $hub_net
+            lappend tap_nets [[$gate findITerm GCLK] getNet]
+        }
+        if {![dict exists $gate_hubs $hub_net]} {
+            dict set gate_hubs $hub_net 1
+            lappend balance_taps $balance_group $hub_net
+        }
+        puts [format "Hung %d register clock gates on hub net %s, %.0f um from their centre" \
+            [llength $sinks] [$hub_net getName] [lindex $nearest 0]]
     }
 }
 

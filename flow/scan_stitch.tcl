@@ -22,8 +22,8 @@ proc pin_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-# Name the domain of a clock net after the controller that drives it, through any buffers
-# and inverters on the way.
+# Name the domain of a clock net after the controller that drives it, through any buffers,
+# inverters and register clock gates on the way.
 proc clock_domain {net} {
     global domain_of_net
     set start $net
@@ -51,6 +51,9 @@ proc clock_domain {net} {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend inputs $iterm
             }
+        }
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            set inputs [list [$inst findITerm CLK]]
         }
         if {[llength $inputs] != 1} {
             error "clock net [$start getName] passes [$inst getName], which is no buffer"

@@ -3,6 +3,7 @@
 module sample_config (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        epoch_arriving,
     input  logic [3:0]  arm,
     output logic [3:0]  copied,
@@ -56,46 +57,121 @@ module sample_config (
         end
     end
 
+    // Clock each configuration word only at its copy, because it holds its value for the
+    // rest of the run. The test enable keeps the gates open in scan shift.
+
     // separator group
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            active_usb_re <= 14'd0;
-            active_usb_im <= 14'd0;
-            active_lsb_re <= 14'd0;
-            active_lsb_im <= 14'd0;
-        end else if (copy[0]) begin
-            active_usb_re <= sep_usb_re;
-            active_usb_im <= sep_usb_im;
-            active_lsb_re <= sep_lsb_re;
-            active_lsb_im <= sep_lsb_im;
-        end
-    end
+    gated_register #(
+        .WIDTH (28)
+    ) u_separator_usb (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[0]),
+        .test_enable (scan_en),
+        .d           ({sep_usb_re, sep_usb_im}),
+        .q           ({active_usb_re, active_usb_im})
+    );
+
+    gated_register #(
+        .WIDTH (28)
+    ) u_separator_lsb (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[0]),
+        .test_enable (scan_en),
+        .d           ({sep_lsb_re, sep_lsb_im}),
+        .q           ({active_lsb_re, active_lsb_im})
+    );
 
     // USB NCO group
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            active_usb_phase <= 32'd0;
-            active_usb_rate <= 64'd0;
-            active_usb_rate_change <= 32'd0;
-        end else if (copy[1]) begin
-            active_usb_phase <= usb_phase;
-            active_usb_rate <= usb_rate;
-            active_usb_rate_change <= usb_rate_change;
-        end
-    end
+    gated_register #(
+        .WIDTH (32)
+    ) u_usb_phase (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[1]),
+        .test_enable (scan_en),
+        .d           (usb_phase),
+        .q           (active_usb_phase)
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_usb_rate_low (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[1]),
+        .test_enable (scan_en),
+        .d           (usb_rate[31:0]),
+        .q           (active_usb_rate[31:0])
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_usb_rate_high (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[1]),
+        .test_enable (scan_en),
+        .d           (usb_rate[63:32]),
+        .q           (active_usb_rate[63:32])
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_usb_rate_change (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[1]),
+        .test_enable (scan_en),
+        .d           (usb_rate_change),
+        .q           (active_usb_rate_change)
+    );
 
     // LSB NCO group
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            active_lsb_phase <= 32'd0;
-            active_lsb_rate <= 64'd0;
-            active_lsb_rate_change <= 32'd0;
-        end else if (copy[2]) begin
-            active_lsb_phase <= lsb_phase;
-            active_lsb_rate <= lsb_rate;
-            active_lsb_rate_change <= lsb_rate_change;
-        end
-    end
+    gated_register #(
+        .WIDTH (32)
+    ) u_lsb_phase (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[2]),
+        .test_enable (scan_en),
+        .d           (lsb_phase),
+        .q           (active_lsb_phase)
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_lsb_rate_low (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[2]),
+        .test_enable (scan_en),
+        .d           (lsb_rate[31:0]),
+        .q           (active_lsb_rate[31:0])
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_lsb_rate_high (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[2]),
+        .test_enable (scan_en),
+        .d           (lsb_rate[63:32]),
+        .q           (active_lsb_rate[63:32])
+    );
+
+    gated_register #(
+        .WIDTH (32)
+    ) u_lsb_rate_change (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (copy[2]),
+        .test_enable (scan_en),
+        .d           (lsb_rate_change),
+        .q           (active_lsb_rate_change)
+    );
 
     // bank group
     always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module sample_path #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // input streams
     input  logic        in_i_valid,
@@ -116,6 +117,7 @@ module sample_path #(
     sample_config u_sample_config (
         .clk                    (clk),
         .rst_n                  (rst_n),
+        .scan_en                (scan_en),
         .epoch_arriving         (epoch_arriving),
         .arm                    (arm),
         .copied                 (copied),

@@ -241,6 +241,7 @@ module sumbawa_dbe #(
     ) u_sample_path (
         .clk              (samp_clk),
         .rst_n            (samp_rst_sync_n),
+        .scan_en          (scan_en),
         .in_i_valid       (in_i_valid),
         .in_i_re          (in_i_re),
         .in_i_im          (in_i_im),

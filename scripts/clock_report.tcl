@@ -54,7 +54,7 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     set block [ord::get_db_block]
 
     # Find the tree sinks, the register and macro clock pins behind each root select.
-    # Buffers and inverters are followed, any other cell ends the trace.
+    # Buffers, inverters and clock gates are followed, any other cell ends the trace.
     set clock_pins [dict create]
     foreach pin [all_registers -clock_pins] {
         dict set clock_pins [string map {\\ ""} [get_full_name $pin]] $pin
@@ -79,7 +79,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
                 }
                 set inst [$iterm getInst]
                 set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
-                if {[dict exists $::clock_pins $name]} {
+                if {[string match *dlclkp_* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                } elseif {[dict exists $::clock_pins $name]} {
                     lappend sinks $name
                 } elseif {[is_repeater $inst]} {
                     foreach output [$inst getITerms] {

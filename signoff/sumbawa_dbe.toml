@@ -239,6 +239,12 @@ says = "unknown macro clock"
 release = true
 
 [[fault]]
+patch = "tests/faults/xcheck_register_gate_unreset.patch"
+command = "scripts/xcheck_sim.sh rtl"
+says = "unknown register clock"
+release = true
+
+[[fault]]
 patch = "tests/faults/sram_release_removed.patch"
 command = "scripts/xcheck_sim.sh rtl"
 says = "which port 1 still selects"
@@ -248,6 +254,12 @@ release = true
 patch = "tests/faults/reset_sync_stage2_unreset.patch"
 command = "scripts/reset_sync_sim.sh"
 says = "assertion waited for a clock edge"
+release = true
+
+[[fault]]
+patch = "tests/faults/gated_register_bit_inverted.patch"
+command = "scripts/sample_config_sim.sh"
+says = "first copy, active differs"
 release = true
 
 [[fault]]

@@ -12,6 +12,10 @@
 `define MACRO_CLOCKS dut.u_sample_path.u_coef_bank.u_bank0.u_macro.clk0, dut.u_sample_path.u_coef_bank.u_bank0.u_macro.clk1, dut.u_sample_path.u_coef_bank.u_bank1.u_macro.clk0, dut.u_sample_path.u_coef_bank.u_bank1.u_macro.clk1, dut.u_subband_path.u_histogram_usb_re.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_usb_re.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_usb_im.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_usb_im.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_lsb_re.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_lsb_re.u_sram.u_macro.clk1, dut.u_subband_path.u_histogram_lsb_im.u_sram.u_macro.clk0, dut.u_subband_path.u_histogram_lsb_im.u_sram.u_macro.clk1, dut.u_subband_path.u_buffer_usb.u_sram.u_macro.clk0, dut.u_subband_path.u_buffer_usb.u_sram.u_macro.clk1, dut.u_subband_path.u_buffer_lsb.u_sram.u_macro.clk0, dut.u_subband_path.u_buffer_lsb.u_sram.u_macro.clk1
 `endif
 
+`ifndef REGISTER_CLOCKS
+`define REGISTER_CLOCKS dut.u_sample_path.u_sample_config.u_separator_usb.low_clk, dut.u_sample_path.u_sample_config.u_separator_usb.high_clk, dut.u_sample_path.u_sample_config.u_separator_lsb.low_clk, dut.u_sample_path.u_sample_config.u_separator_lsb.high_clk, dut.u_sample_path.u_sample_config.u_usb_phase.low_clk, dut.u_sample_path.u_sample_config.u_usb_phase.high_clk, dut.u_sample_path.u_sample_config.u_usb_rate_low.low_clk, dut.u_sample_path.u_sample_config.u_usb_rate_low.high_clk, dut.u_sample_path.u_sample_config.u_usb_rate_high.low_clk, dut.u_sample_path.u_sample_config.u_usb_rate_high.high_clk, dut.u_sample_path.u_sample_config.u_usb_rate_change.low_clk, dut.u_sample_path.u_sample_config.u_usb_rate_change.high_clk, dut.u_sample_path.u_sample_config.u_lsb_phase.low_clk, dut.u_sample_path.u_sample_config.u_lsb_phase.high_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_low.low_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_low.high_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_high.low_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_high.high_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_change.low_clk, dut.u_sample_path.u_sample_config.u_lsb_rate_change.high_clk
+`endif
+
 module xcheck_tb;
 
     logic        clk_samp = 1'b0;
@@ -115,8 +119,9 @@ module xcheck_tb;
     };
     wire        control_root = `CTRL_ROOT;
     wire [15:0] macro_clocks = {`MACRO_CLOCKS};
+    wire [19:0] register_clocks = {`REGISTER_CLOCKS};
 
-    // check every control output, clock root and macro clock on every edge once the resets have acted
+    // check every control output, clock root and gated clock on every edge once the resets have acted
     logic checking = 1'b0;
     always @(clk_samp or clk_sub or aclk) begin
         #0.5;
@@ -129,6 +134,10 @@ module xcheck_tb;
             if ($isunknown(macro_clocks)) begin
                 errors++;
                 if (errors <= 10) $display("xcheck: FAIL at %0.3f ns: unknown macro clock %b", $realtime, macro_clocks);
+            end
+            if ($isunknown(register_clocks)) begin
+                errors++;
+                if (errors <= 10) $display("xcheck: FAIL at %0.3f ns: unknown register clock %b", $realtime, register_clocks);
             end
         end
     end
