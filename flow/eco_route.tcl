@@ -244,8 +244,11 @@ foreach net [$block getNets] {
 # Give the router a bounded number of iterations and no restart, because a route that has
 # not converged by then is rejected.
 set held [hold_routed_nets]
+set ::nets_held 1
 route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] 0
 release_held_nets
+set ::nets_held 0
+check_placement -verbose
 
 # Count the nets whose wire changed although neither the edits nor a diode touched them.
 set rewired 0

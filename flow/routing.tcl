@@ -16,7 +16,12 @@ proc fill_rows {} {
     filler_placement -prefix FILLER_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
         sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
         sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    check_placement -verbose
+
+    # Leave the check to the ECO while it holds the routed nets as special wiring, which the
+    # blocked-layer check takes for straps over every cell (DPL-0033 in the run of 7ab31f4).
+    if {![info exists ::nets_held] || !$::nets_held} {
+        check_placement -verbose
+    }
     connect_supplies
 }
 
