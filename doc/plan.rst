@@ -627,6 +627,8 @@ Power grid
 
 The macro clock gates (Clocking, Macro clock gates) stop the SRAM clock pins in the cycles in which their ports idle. By the shares of the workload, and counting the edge after each run of accesses, they remove about 10 mW of the 22.76 mW that the macros drew in the clean-checkout run of 602ecd0: 2.9 mW from the two unused ports 1 of the coefficient banks, about 1.2 mW from the ports 0 of the banks, about 5.4 mW from the output buffers and less than 0.8 mW from the histograms. A gate and its release flop take a few microwatts each. The measured figures are in the run record.
 
+The register clock gates (Clocking, Register clock gates) stop the clocks of the 312 configuration flops between copies. At the clock tree of a development build they took ``u_sample_config`` from 1.136 to 0.073 mW, and the block from 57.72 to 56.33 mW without the macros' fixed share.
+
 The grid has met4 vertical and met5 horizontal straps over the whole core, met1 rails along the rows, and a macro grid that joins each SRAM's met4 supply pins to met5. Signals route on met1 to met4, so met5 carries only supply. The block is fed through its met5 pins, at both ends of every met5 strap on the west and east edges. ``flow/pdn.tcl`` builds it with these settings:
 
 .. list-table::
@@ -711,7 +713,9 @@ Sign-off is the ``signoff`` command with ``signoff/sumbawa_dbe.toml``. It runs t
    * - scan shift simulation
      - a pattern flushed through every chain on the netlist with scan inserted
    * - four-state reset simulation
-     - Icarus from an all-X start. No clock, macro clock pin or control output is unknown after reset.
+     - Icarus from an all-X start. No clock, macro clock pin, gated register clock or control output is unknown after reset.
+   * - unit tests
+     - the reset synchronizer (assertion between edges, release on the second edge, test bypass) and the configuration copy of ``sample_config`` (copy at an epoch, hold between copies, the gates open in ``shift``), in CI
    * - SRAM models
      - every simulation that uses the project's models of the macros stops on a write into a row that port 1 may still select, from an earlier edge or because it has had no edge since power-up (Clocking, Macro clock gates). The scan shift simulation leaves this check out.
    * - layout figures

@@ -231,3 +231,30 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - eco kept, 0 router violations, no new design-rule violation; the pin at 0.261 ns
      - not measured
+   * - ``signoff_f6da2be.rst``
+     - f6da2be (clean checkout, one run), record 9e93360
+     - GDS, whole sign-off with ``--record``, then ``--release``, own checks
+     - +0.445 ns (sign-off)
+     - 0 ns
+     - +0.071 ns (func)
+     - 0
+     - SIGNOFF PASS, 29 passed (record) and 31 passed (release, 11 faults); eco kept; power 125.27 mW
+     - 413,313 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``, section Register clock gates
+     - 7ab31f4 and three earlier drafts (development builds)
+     - global route; clock report and placement power
+     - +0.097 ns (global route)
+     - 0 ns
+     - +0.105 ns (global route)
+     - 0
+     - not routed; ``clk_samp`` skew 0.436 ns and ``shift`` insertion 3.168 ns on placement parasitics; 56.33 mW at the clock tree without ``macro_mw``, against 57.72 mW for f6da2be
+     - 331,618 um\ :sup:`2` synthesized
+   * - ``signoff.rst``, section ECO
+     - 7ab31f4 (clean checkout, one run)
+     - ECO, stopped
+     - +0.401 ns (own extraction)
+     - 0 ns
+     - +0.084 ns (own extraction)
+     - 0
+     - the ECO's antenna round stopped on DPL-0033 while the routed nets were held; fixed in 30467e4, whose ECO stage then ended ``eco kept`` on this routed database
+     - not measured

@@ -13,14 +13,17 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - RTL, 4 seeds of 10 rounds: ``4 passed, 0 failed``. Synthesized netlist at ``TAPS`` = 4, 2 seeds of 6 rounds: ``2 passed, 0 failed``.
      - Gate of the fast controllers open for counts 2 to 4: ``samp root capture pulses: 3 pulses, expected 2``. Select of the aclk controller driven straight from ``test_mode``: ``aclk root fast pulse cut short or stretched``.
    * - ``scripts/xcheck_sim.sh``
-     - RTL: 15,580 checks, no unknown control output or clock root. With the gated SRAM ports of release 1.1 it also checks the sixteen macro clock pins: 15,580 checks, no error.
-     - Fast controller's ``gate_open`` and ``select_scan`` without reset: 11,685 errors, ``unknown control output``. The output buffers' credit count without reset (``tests/faults/xcheck_macro_clock_unreset.patch``): 22,822 errors, ``unknown macro clock 1000111111110x0x``.
+     - RTL: 15,580 checks, no unknown control output or clock root. With the gated SRAM ports of release 1.1 it also checks the sixteen macro clock pins, and with the register clock gates the twenty gated clocks of ``sample_config``: 15,580 checks, no error.
+     - Fast controller's ``gate_open`` and ``select_scan`` without reset: 11,685 errors, ``unknown control output``. The output buffers' credit count without reset (``tests/faults/xcheck_macro_clock_unreset.patch``): 22,822 errors, ``unknown macro clock 1000111111110x0x``. The copy flops of ``sample_config`` without reset and holding their power-up value (``tests/faults/xcheck_register_gate_unreset.patch``): 7,789 errors, ``unknown register clock``.
    * - held-row check of the SRAM models (``models/``)
      - Every run of the bench, the gate-level runs and the four-state simulation, with the release flops of release 1.1: no stop (``bench`` 18 of 18 items).
      - Port 1 of the 256x32 wrapper gated by its enable alone: every one of the twelve bench runs stops (``%Fatal: sky130_sram_1kbyte_1rw1r_32x256_8.v:78: Assertion failed in sumbawa_dbe_tb.dut.u_sample_path.u_coef_bank.u_bank1.u_macro``). Both ports of the 512x32 wrapper without release flops (``tests/faults/sram_release_removed.patch``): ``ERROR: xcheck_tb.dut.u_subband_path.u_buffer_usb.u_sram.u_macro: write to row 0, which port 1 still selects``.
    * - ``scripts/reset_sync_sim.sh``
      - ``rtl/reset_synchronizer.sv``: assertion between edges, a pulse between edges, release on the second edge and the test-mode bypass, ``1 passed, 0 failed``.
-     - Mutant 23 of the sign-off draw, the second stage without its reset (``tests/faults/reset_sync_stage2_unreset.patch``): ``FAIL ... assertion waited for a clock edge`` and two more errors, ``0 passed, 1 failed``.
+     - Mutant 23 of the sign-off draw, the second stage without its reset (``tests/faults/reset_sync_stage2_unreset.patch``): ``FAIL ... assertion waited for a clock edge`` and two more errors, ``0 passed, 1 failed``. The draw of the register clock gates numbers it 25.
+   * - ``scripts/sample_config_sim.sh``
+     - ``sample_config`` with its gated registers: reset, a copy at an epoch, hold while the shadow values change, a second copy after the arm is cleared and set, and the gates open while ``scan_en`` is high, ``1 passed, 0 failed``.
+     - The lowest bit of every gated word loaded inverted (``tests/faults/gated_register_bit_inverted.patch``, as mutant 24 of the new draw does to ``u_usb_phase``): ``FAIL ... first copy, active differs`` and three more errors, ``0 passed, 1 failed``.
    * - read register distance in ``scripts/layout_figures.tcl``
      - Final layout of the clean-checkout run of 602ecd0: 192 used read data pins, the farthest register 93.0 um from its pin (``u_bank1.u_macro/dout0[29]`` to ``coefficient_even[29]_reg``), none over 150 um.
      - The same layout with ``stored[0]_reg`` of ``u_histogram_lsb_re`` moved 400 um (``tests/faults/move_read_register.tcl``): ``FAIL 1 read data pins with a register over 150 um, worst 422.6 um``. A read pin joined to a scan input instead of D: ``FAIL 1 read data pins reach no register``.
