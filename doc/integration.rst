@@ -3,7 +3,7 @@ Sumbawa-DBE integration notes
 
 Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
 
-Release 1.1 changes the placement and the flow, and the RTL in one place: each SRAM port is clocked through a gate of its own, which nothing at the ports or in the registers shows. The outline and the pin plan are those of release 1.0. Release 1.1 is not signed off yet: its clean-checkout run of commit 596360a (run S5 below) met every goal but failed one slew limit by 2 ps. The figures of S5 replace those of the run of 602ecd0 (S4) for power, the ``aclk`` phase window and the four-state simulation. The other figures below come from S4, whose layout differs from S5 by the SRAM port gates, or from release 1.0 (H1). Each figure names the part of a run that produced it:
+Release 1.1 changes the placement and the flow, and the RTL in two places: each SRAM port is clocked through a gate of its own, and the configuration registers of ``sample_config`` through test-enabled gates that ``scan_en`` holds open in shift. Nothing at the ports or in the registers shows either. The outline and the pin plan are those of release 1.0. Release 1.1 is signed off from its clean-checkout run of commit 1152f1c (run S6 below). The figures of S6 replace those of earlier runs for power, hold, the ``aclk`` phase window and the four-state simulation. The other figures below come from the run of 602ecd0 (S4), whose layout differs from S6 by the SRAM port gates, the register gates and the ECO, or from release 1.0 (H1). Each figure names the part of a run that produced it:
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +17,10 @@ Release 1.1 changes the placement and the flow, and the RTL in one place: each S
      - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 596360a with an empty build folder, run once without a break. It ended ``SIGNOFF FAIL`` with 28 checks passed and ``electrical`` failed on one SRAM address pin at 1.502 ns against 1.5 ns. ``make own-final`` ran beside it and passed (O5).
    * - O5
      - ``make own-final`` (``scripts/own_final.sh``) in the same run, on the same layout, with its reports in ``build/flow/reports``
+   * - S6
+     - ``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` in a fresh clone of commit 1152f1c with an empty build folder, run once without a break, then ``--release`` in the same build. Both ended ``SIGNOFF PASS``. ``make own-final`` ran beside each and passed (O6).
+   * - O6
+     - ``make own-final`` (``scripts/own_final.sh``) in the record run of S6, on the same layout, with its reports in ``build/flow/reports``
    * - O4
      - ``make own-final`` (``scripts/own_final.sh``), which the same ``make signoff`` ran beside the sign-off on the same layout, with its reports in ``build/flow/reports`` (the report of ``scripts/clock_report.tcl`` included)
    * - V4
@@ -200,7 +204,7 @@ Clocks
      - 25 MHz
      - the test controller's clock, every register in shift and the ``aclk`` domain in capture
 
-The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers leaves a window of 0.166 ns early to 0.138 ns late for ``aclk`` against ``clk_samp`` in release 1.1 (S5, measured by ``make own-aclk-window`` on the final layout, one corner a session). Both limits are hold checks at the fast corner: the early one from ``u_axi_regs.lsb_rate[46]_reg`` to ``u_sample_config.active_lsb_rate[46]_reg``, the late one from ``u_sample_config.copied[0]_reg`` to ``u_axi_regs.copied_seen[0]_reg``. At the slow corner the window is 0.503 ns early to 0.617 ns late. Release 1.0 left 0.16 ns early to 0.14 ns late (V3). The table gives the release 1.0 measurement. The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
+The block times transfers between ``aclk`` and ``clk_samp`` as ordinary synchronous paths, with both clocks defined at their pins with no offset. Each rising edge of ``aclk`` must therefore reach the ``aclk`` pin together with a rising edge of ``clk_samp`` at the ``clk_samp`` pin. The slack of these transfers leaves a window of 0.095 ns early to 0.134 ns late for ``aclk`` against ``clk_samp`` in release 1.1 (O6, measured by ``make own-aclk-window`` on the final layout, one corner a session). Both limits are hold checks at the fast corner: the early one from ``u_axi_regs.lsb_rate[26]_reg`` to ``u_sample_config.u_lsb_rate_low.q[26]_reg``, the late one from ``u_sample_config.copied[2]_reg`` to ``u_axi_regs.copied_seen[2]_reg``. At the slow corner the window is 0.360 ns early to 0.453 ns late. The register clock gates took the early limit from 0.166 ns (run of 596360a) to 0.095 ns, since the configuration registers of ``sample_config`` now take their edge through a gate and a leaf tree. Release 1.0 left 0.16 ns early to 0.14 ns late (V3). The table gives the release 1.0 measurement. The rows from ``clk_samp`` to ``aclk`` include the recovery and removal checks at the ``aclk`` registers that the ``clk_samp`` reset synchronizer clears:
 
 .. list-table::
    :header-rows: 1
@@ -410,12 +414,12 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
 
 The netlist simulation of the controllers runs this protocol with random phases of ``clk_sub`` and random entry and exit points. On the final netlist it gave two full-width pulses per trigger in each fast domain and none while shifting, over 8 seeds of 39 triggers (O4). ``scripts/occ_sim.sh`` also runs it with the delays of the final layout, from one SDF per corner written on the extracted SPEF, at the slow and the fast corner. Both passed on the same 8 seeds. Every root pulse trailed its source by at most 0.922 ns and kept its width within 0.06 ns of the source pulse (O4, both corners). Only the cells in the fan-in of the three roots are annotated, and the simulator ignores the timing checks of the cell models, which are left to sign-off timing. The capture constraints bound the transfers between the ``clk_samp`` and ``aclk`` domains to one ``clk_samp`` period, which the order of steps 3 and 4 provides.
 
-In a four-state simulation of the final netlist, the control outputs, the clock roots, the sixteen SRAM clock pins and ``scan_out`` are known while the resets are asserted and after their release (15,580 checks without an error, O5), so chip-level simulations of functional mode can compare them.
+In a four-state simulation of the final netlist, the control outputs, the clock roots, the sixteen SRAM clock pins and ``scan_out`` are known while the resets are asserted and after their release, and so are the twenty gated clocks of ``sample_config`` (15,580 checks without an error, O6), so chip-level simulations of functional mode can compare them.
 
 Power
 -----
 
-Each copy draws 125.3 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 80.2 mW (68 mW of the limits' ``macro_mw`` and 12.2 mW on their clock pins, which the port gates now stop while a port idles) and the clock network 11.5 mW (S5). That is 69.6 mA at 1.8 V per copy, and 1.00 W or 557 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate. The histogram ports idle only in gaps of the input stream, so a stream without gaps draws about 0.8 mW more.
+Each copy draws 124.0 mW on the sustained functional workload at the 13.333 ns period, of which the SRAM macros take 80.2 mW (68 mW of the limits' ``macro_mw`` and 12.2 mW on their clock pins, which the port gates now stop while a port idles) and the clock network 11.4 mW (S6). That is 68.9 mA at 1.8 V per copy, and 0.99 W or 551 mA for eight copies. The macro figure rests on the typical-only SRAM view and is an estimate. The histogram ports idle only in gaps of the input stream, so a stream without gaps draws about 0.8 mW more.
 
 The static drop within the block, from its met5 pins with every strap fed at both ends, is 0.103% on ``VPWR`` and 0.065% on ``VGND`` of 1.8 V (1.85 mV and 1.18 mV, S4). The 3% limit holds for each rail from the chip's pads to every cell, and the drop of the chip grid up to the block's pins adds to the block's own. The block therefore takes 3.4% of the budget on ``VPWR`` and 2.2% on ``VGND``, which leaves 2.90% and 2.93% to the chip grid. The sign-off figure is much lower than the estimate in the design plan, section Power grid (about 15 mV with each met5 strap loaded evenly and fed at its ends), and the difference has not been examined.
 
@@ -503,6 +507,6 @@ Known limits
 
 * The SRAM macros have typical-only Liberty views, which both corners use. Every figure through a macro is an estimate, and so is the macro power.
 * The timing models contain only boundary paths. The ``aclk`` phase window, the crossings of ``clk_sub`` and the test protocol are not checked by chip timing.
-* Power is 125.27 mW per copy (S5), within the release 1.1 goal of 130 mW. The sign-off of S5 fails on one slew limit, 2 ps over, on an SRAM address pin inside the block.
-* Hold slack is +0.071 ns at the fast corner in func, +0.104 ns in shift and +0.109 ns in capture (S5).
+* Power is 123.96 mW per copy (S6), within the release 1.1 goal of 130 mW.
+* Hold slack is +0.082 ns at the fast corner in func, +0.067 ns in shift and +0.079 ns in capture (S6).
 * The LEF carries no antenna gate or diffusion areas. Inside the block every signal pin meets exactly one cell (a buffer, a clock buffer or inverter, or a hold delay cell), except ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which are not connected because address bits [1:0] are ignored (V4).

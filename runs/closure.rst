@@ -231,7 +231,7 @@ Sign-off found +0.003 ns of hold in ``shift`` at the fast corner, on the path fr
      - +0.115 ns
      - +0.103 ns
 
-Hold in ``shift`` ended at +0.026 ns at sign-off in the run of 29abfd9, against +0.102 ns after the repair on placement parasitics, and at +0.094 ns in the run of 9ea1d78. The global-route and detailed-route stages repair only the functional mode, so the margin of ``shift`` and ``capture`` rests on the clock-tree stage's 0.1 ns alone. Release 1.1 repairs hold in ``shift`` and ``capture`` at global route too, one session a mode with the routed lengths and the same margin (``flow/hold_mode.tcl``), and its clean-checkout run of 602ecd0 ended +0.097 ns in every mode (``signoff.rst``).
+Hold in ``shift`` ended at +0.026 ns at sign-off in the run of 29abfd9, against +0.102 ns after the repair on placement parasitics, and at +0.094 ns in the run of 9ea1d78. The global-route and detailed-route stages repair only the functional mode, so the margin of ``shift`` and ``capture`` rests on the clock-tree stage's 0.1 ns alone. Release 1.1 repairs hold in ``shift`` and ``capture`` at global route too, one session a mode with the routed lengths and the same margin (``flow/hold_mode.tcl``), and its clean-checkout run of 602ecd0 ended +0.097 ns in every mode (``signoff_602ecd0.rst``).
 
 Placement of the subband logic
 ------------------------------

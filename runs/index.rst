@@ -186,7 +186,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 7 of 7 faults caught, record compared; SIGNOFF FAIL on the pending power goal
      - 414,335 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``, section Development builds (G2)
+   * - ``signoff_596360a.rst``, section Development builds (G2)
      - 47a8a70 with the flow of 1f3488d (development build)
      - global route
      - +0.031 ns (global route)
@@ -195,7 +195,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - not routed; the core grew to 2,984.02 x 1,493.28 um, over the outline
      - 334,681 um\ :sup:`2` synthesized
-   * - ``signoff.rst``, section Development builds (G3)
+   * - ``signoff_596360a.rst``, section Development builds (G3)
      - e1b2765 (development build)
      - global route; placement power
      - +0.032 ns (global route)
@@ -204,7 +204,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - not routed; 57.72 mW at the clock tree without ``macro_mw``, against 68.81 mW for 602ecd0
      - 334,681 um\ :sup:`2` synthesized
-   * - ``signoff.rst``, section Development builds (P9)
+   * - ``signoff_596360a.rst``, section Development builds (P9)
      - 6ba4302 (clean clone, development)
      - GDS, whole sign-off without ``--record``, own checks
      - +0.403 ns (sign-off)
@@ -213,7 +213,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF FAIL on clocks (185 ps on ten clock pins), electrical (one macro pin at 1.535 ns, the ECO route rejected) and the stale pending row; power 125.37 mW
      - 413,303 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``
+   * - ``signoff_596360a.rst``
      - 596360a (clean checkout, one run)
      - GDS, whole sign-off with ``--record``, own checks
      - +0.445 ns (sign-off)
@@ -222,7 +222,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF FAIL on electrical: one SRAM address pin at 1.502 ns of 1.5 ns, the ECO rejected on a marker inside a resized flop; every goal met, power 125.27 mW
      - 413,296 um\ :sup:`2` placed (sign-off figure)
-   * - ``signoff.rst``, section Verdict
+   * - ``signoff_596360a.rst``, section Verdict
      - 7ff0f3d, ECO stage alone on the routed database of 596360a
      - ECO
      - +0.445 ns (own extraction)
@@ -258,3 +258,21 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - the ECO's antenna round stopped on DPL-0033 while the routed nets were held; fixed in 30467e4, whose ECO stage then ended ``eco kept`` on this routed database
      - not measured
+   * - ``signoff.rst``
+     - 1152f1c (clean checkout, one run), record 1d2a6fd
+     - GDS, whole sign-off with ``--record``, own checks
+     - +0.400 ns (sign-off)
+     - 0 ns
+     - +0.067 ns (shift)
+     - 0
+     - SIGNOFF PASS, 29 passed; eco kept (5 cells, 16 nets); power 123.96 mW
+     - 411,876 um\ :sup:`2` placed (sign-off figure)
+   * - ``signoff.rst``
+     - 1d2a6fd, release run in the build of the record run (tag ``v1.1``)
+     - sign-off with ``--release``, own checks
+     - +0.400 ns (sign-off)
+     - 0 ns
+     - +0.067 ns (shift)
+     - 0
+     - SIGNOFF PASS, 31 passed (faults 13 of 13, record 16 of 16)
+     - 411,876 um\ :sup:`2` placed (sign-off figure)
