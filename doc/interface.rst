@@ -304,6 +304,16 @@ The register file answers at 12-bit byte addresses. Address bits [1:0] are ignor
      - RW
      - 4 subband
      - [15:0] real, [31:16] imaginary initial threshold
+   * - 0x074
+     - ``THRESH_ACTIVE_USB``
+     - RO
+     - 
+     - [15:0] real, [31:16] imaginary threshold in use by the USB requantizer
+   * - 0x078
+     - ``THRESH_ACTIVE_LSB``
+     - RO
+     - 
+     - [15:0] real, [31:16] imaginary threshold in use by the LSB requantizer
    * - 0x800 to 0xBFC
      - ``COEF``
      - WO
@@ -327,6 +337,57 @@ Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset. Otherwise the response is given after the word has been written. Coefficient memories are not cleared by any reset.
+
+Active thresholds
+~~~~~~~~~~~~~~~~~
+
+``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` show the four thresholds that the requantizers are using. They are copies in the ``aclk`` domain. The subband path marks every ``clk_sub`` edge that loads a threshold, and the register file takes all four thresholds at once a few ``aclk`` edges later. A read answers OKAY. A write answers SLVERR and changes nothing.
+
+A threshold takes effect at one ``clk_sub`` edge, the edge at which the first subband sample that uses it enters the requantizers. That is the sample with s = 264 for an update from the histograms and the epoch sample for a group 4 copy. A ``clk_sub`` reset sets every threshold to 32 when ``sub_rst_n`` falls. The table gives what a read returns, by the ``aclk`` rising edge of its address handshake (the edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are both high). Edge 1 is the first ``aclk`` rising edge after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Old value up to edge
+     - Old or new value at edges
+     - New value from edge
+   * - update at s = 264 or group 4 copy
+     - 1
+     - 2 and 3
+     - 4
+   * - ``clk_sub`` reset (new value 32)
+     - 0
+     - 1 (or a mix, see the note below)
+     - 2
+
+The middle column is the allowance for the two-flop synchronizer that carries the mark, whose first flop may resolve a change within its setup and hold window one edge early or late. Without metastability (in a zero-delay simulation) the new value is read from edge 3 after a copy or an update and from edge 1 after a ``clk_sub`` reset. Edge 4 comes at most 106.7 ns after the change, so a read whose handshake comes after subband sample s + 7 has entered the requantizers returns the thresholds that sample s uses.
+
+A read returns the whole word in use before or after a change. Apart from the reset hazard below, it never returns a value that was not in use, nor a word with fields from two different sets. The two registers change together on one ``aclk`` edge, so they always show the same set.
+
+Two reads do not form a consistent pair when a change falls between them. To get one, read ``THRESH_ACTIVE_USB``, ``THRESH_ACTIVE_LSB``, ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` in that order. Take the last two when the third read equals the first and the fourth equals the second, and otherwise repeat. This works when the four reads complete within 4.125 us (264 subband samples) and no ``clk_sub`` reset occurs during them. Copies come only at epoch samples, updates only at s = 264 and epochs at least 1,024 subband samples apart, so at most one change falls in the four reads. If it falls before the third read, the last two reads both come from the new set. If it falls between the third and the fourth read, the check passes only when the LSB word did not change, and the accepted pair is then the old set. ``SUB_RESET`` in ``STATUS`` tells you whether a ``clk_sub`` reset has occurred.
+
+The registers follow these rules of the threshold update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Readback
+   * - ``HOLD`` = 1
+     - the values of the group 4 copy at the epoch, with no update at s = 264
+   * - N = 0 (no sample counted, for example when a ``clk_samp`` reset cuts the second before s = 258)
+     - no update at s = 264, the previous thresholds stay
+   * - after a ``clk_sub`` reset
+     - 32 in every field until the group 4 copy at the first epoch. The first window only clears, so the first update comes at s = 264 of the second epoch. If group 4 was not armed at that epoch (its ``DIRTY`` was 1 at the reset), 32 stays until that update.
+   * - ``aresetn`` alone
+     - unchanged. The copy has no ``aclk`` reset and goes on following the thresholds while ``aresetn`` is low, so the first read after it returns the thresholds in use.
+   * - ``samp_rst_n`` alone
+     - unchanged. The reset acts only through the sample stream: the subband side restarts at the next epoch, and the update at s = 264 after it uses the samples counted before the reset.
+   * - power-up
+     - undefined until ``sub_rst_n`` has been low at an ``aclk`` edge, then as after a ``clk_sub`` reset
+
+Note that a ``clk_sub`` reset that begins within about 1 ns of an ``aclk`` edge can leave the readback with a mix of its previous value and 32 for one ``aclk`` cycle, because the copy registers then see the reset change as they sample. A read with its handshake on edge 1 after the reset can return such a value. From edge 2 on, every field reads 32.
 
 Formatter interface
 -------------------
@@ -382,6 +443,8 @@ Requests that meet
      - completes normally; only ``COEF`` writes answer SLVERR
    * - AXI read and write at once
      - independent; one of each may be outstanding
+   * - read of ``THRESH_ACTIVE_*`` as a threshold changes
+     - the whole old or the whole new value, as given in Active thresholds
 
 Test modes
 ----------

@@ -476,6 +476,199 @@ Domain split
 
 The split is the intent of the placement, not a fence. In the trial clock tree, placement by wirelength had put ``clk_sub`` registers as far west as x = 1,100 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds about 1% of the placed cells as spare cells to the routed database, so that a later logic change can be made in the metal layers alone. The ECO makes them with ``flow/eco/spares.tcl`` after its functional patch and places them on fill like every other new cell (``ECO_FILL_WINDOW``). Every spare is dont_touch, its inputs are tied low and its outputs are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Cell
+     - Per 25 spares
+     - Reason
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 5
+     - polarity fixes and small delays, the commonest metal change
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 5
+     - the commonest two-input gate of the netlist, and an AND with an inverter
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 3
+     - an OR, or the gating of an active-low term
+   * - ``sky130_fd_sc_hd__a21oi_1``
+     - 2
+     - an AND-OR in one stage, to gate an enable into an existing term with the load of the netlist's own gates
+   * - ``sky130_fd_sc_hd__o21ai_1``
+     - 2
+     - the OR-AND counterpart of the AOI21, for the same reason
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 3
+     - a choice between an old and a new value, the usual form of a bypass or a configuration fix
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 2
+     - drives a long or newly loaded net (up to 0.35 pF) after a fix moves its load
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 3
+     - a new register with the asynchronous reset of the control state and scan pins, so that it can join a chain in metal
+
+The simple gates and the multiplexer are of drive 2, because a spare stands up to about 100 um from the logic that it fixes and must drive that wire back. The flop is the widest spare (11.5 um), and the dense clusters find the least fill for it, so it has the smallest share that still gives each cluster two or more.
+
+The cells are counted per 100 um tile of the core, without fill, taps, diodes and macros. The clusters are placed by a k-means on the tile counts. Two centres are held, one at the centroid of ``u_axi_regs`` and one at the formatter end of the south strip, east of the first formatter pin and below the macros. The others start on the densest tiles at least 250 um apart, and a centre is added while any cluster would take more than 40 spares. Each cluster takes at least 20, and the rest of the 1% is shared out by cell count. The spares then go to the free spans of fill nearest the cluster's centre, clear of the macros with their halo (``ROW_HALO``), of the soft channel blockages and of a ``PIN_EDGE_BLOCKAGE`` band along each die edge with pins. Each cluster has one ``sky130_fd_sc_hd__conb_1`` (``spare_tie_<cluster>``), whose LO output drives every input of the cluster over the net ``spare_tie_<cluster>_lo``. A flop's clock and reset are tied low too, so it is held in reset with its output at 0. A spare is named ``spare_<cluster>_<type>_<n>``, for example ``spare_07_nand2_3``.
+
+On the final layout of release 1.1 (40,599 placed cells) this gives 409 spares in 18 clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 14 14 12 12 16
+
+   * - Cluster
+     - Where
+     - x (um)
+     - y (um)
+     - Cells
+     - Spares
+     - Flops
+   * - 01
+     - coefficient bank channel
+     - 262
+     - 900
+     - 292
+     - 20
+     - 2
+   * - 02
+     - column 2
+     - 663
+     - 760
+     - 3,365
+     - 28
+     - 4
+   * - 03
+     - south strip, west
+     - 666
+     - 265
+     - 3,057
+     - 25
+     - 3
+   * - 04
+     - column 2
+     - 760
+     - 461
+     - 2,881
+     - 24
+     - 3
+   * - 05
+     - column 2
+     - 859
+     - 661
+     - 1,894
+     - 20
+     - 2
+   * - 06
+     - south strip, west
+     - 959
+     - 361
+     - 2,946
+     - 25
+     - 3
+   * - 07
+     - column 2, channel
+     - 960
+     - 863
+     - 3,611
+     - 30
+     - 4
+   * - 08
+     - south strip, west
+     - 964
+     - 162
+     - 3,335
+     - 28
+     - 4
+   * - 09
+     - column 2
+     - 1,055
+     - 662
+     - 1,862
+     - 20
+     - 2
+   * - 10
+     - south strip, centre
+     - 1,153
+     - 353
+     - 2,507
+     - 21
+     - 3
+   * - 11
+     - south strip, centre
+     - 1,160
+     - 62
+     - 2,536
+     - 21
+     - 3
+   * - 12
+     - beside ``u_axi_regs``
+     - 1,297
+     - 215
+     - 3,050
+     - 25
+     - 3
+   * - 13
+     - channel, column 3
+     - 1,361
+     - 941
+     - 1,973
+     - 20
+     - 2
+   * - 14
+     - south strip, centre
+     - 1,458
+     - 159
+     - 2,702
+     - 22
+     - 3
+   * - 15
+     - channel, column 3 to 4
+     - 1,670
+     - 937
+     - 1,929
+     - 20
+     - 2
+   * - 16
+     - channel, column 5
+     - 2,262
+     - 946
+     - 376
+     - 20
+     - 2
+   * - 17
+     - formatter end
+     - 2,513
+     - 306
+     - 442
+     - 20
+     - 2
+   * - 18
+     - channel, column 5
+     - 2,551
+     - 930
+     - 686
+     - 20
+     - 2
+
+Most of the logic, and so most of the spares, is in column 2 and in the west and centre of the south strip, where the sample path stands. The east of the south strip holds only the formatter registers and port buffers (442 cells), so its cluster has the minimum of 20, and the subband logic has its clusters in the channel between the macro rows. The ECO writes the table to ``reports/eco_spares.txt``.
+
+The ECO's placer needs a window (``ECO_FILL_WINDOW``) of at least 150 um for these spares. On the final layout of release 1.1 the three flops of cluster 12 found fill clear of the kept wires only 134 to 144 um from their wanted places, while every other spare found it within 100 um.
+
+To make a metal-only change, first list the spares of the database:
+
+.. code-block:: sh
+
+   SPARES_DB=build/flow/6_final.odb openroad -no_init -exit scripts/list_spares.tcl
+
+It gives each spare's master, place and state, and counts by type. A spare is free while every input is on its cluster's tie net and no output is connected, and used otherwise, with its rewired pins. Pick free spares of the wanted types in the cluster nearest the fix. Lift dont_touch on the spare and on its tie net, move the inputs that you need from the tie net to the logic and connect the output. An input that must be high goes to the HI output of the same tie cell. Set dont_touch again and route the changed nets. The cells themselves stay where they are. The listing must then show the spare as used and end with PASS. It fails on a spare input on no net, on inputs moved off the tie net with no output connected, on a spare or tie net without dont_touch, on a tie net without its tie cell, and when no spare is found or the database cannot be read.
+
 Timing budgets
 --------------
 

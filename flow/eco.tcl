@@ -2,14 +2,17 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/routing.tcl
 
+# The routed database to start from, the flow's own unless another is named
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out/6_2_detail_route"}]
+
 set ::clock_tree_built 1
-open_stage $out/6_2_detail_route.odb
+open_stage $eco_input.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # time on the extracted parasitics
-read_spef -corner slow $out/6_2_detail_route_slow.spef
-read_spef -corner fast $out/6_2_detail_route_fast.spef
+read_spef -corner slow ${eco_input}_slow.spef
+read_spef -corner fast ${eco_input}_fast.spef
 
 # Check the routed database for design-rule violations, so that the check of the routed ECO
 # can tell the new ones (flow/eco_route.tcl). The same check of the ECO on the layout of 895d6f5 without a
@@ -585,19 +588,25 @@ set rerouted [dict create]
 set locked [dict create]
 set placements {}
 set max_move 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set snapshot [cell_places]
-    unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-    eco_step repair_design {
-        repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-    }
-    read_sdc $::env(SDC_FILE)
-    eco_step repair_timing {
-        repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-        repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
-    }
-    if {[place_changed $snapshot $pass] == 0} {
-        break
+# Run the edits of a named script in place of the repair, for a change that a later
+# release makes on this database.
+if {[info exists ::env(ECO_EDITS)]} {
+    source $::env(ECO_EDITS)
+} else {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set snapshot [cell_places]
+        unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+        eco_step repair_design {
+            repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+        }
+        read_sdc $::env(SDC_FILE)
+        eco_step repair_timing {
+            repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+            repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+        }
+        if {[place_changed $snapshot $pass] == 0} {
+            break
+        }
     }
 }
 foreach inst [$block getInsts] {

@@ -165,5 +165,13 @@ ECO_DESIGN_MARGIN = 10
 # place of fill, clear of the wires that the ECO keeps; the repair on the layout of 895d6f5 put a buffer over
 # an SRAM, 54 um from the nearest such place
 ECO_FILL_WINDOW = 100
+# Hold uncertainty (ns) between aclk and clk_samp, in both directions, that the ECO of
+# release 1.2 repairs against for the phase window: the sign-off's 0.05, the window's goal
+# of 0.25 on each side and 0.05 for the difference between the repair's estimate and the
+# extracted layout.
+ECO_WINDOW_MARGIN = 0.35
+# distance (um) within which a new cell of release 1.2 takes the nearest place on fill clear
+# of the kept wires
+ECO_PLACE_REACH = 300
 # router iterations of the ECO, after which a route with violations is rejected
 ECO_ROUTE_ITERATIONS = 20

@@ -203,8 +203,12 @@ puts "aclk_window: $line"
 puts $report $line
 close $report
 
-# Aligned edges must lie inside the window.
+# Aligned edges must lie inside the window, and each side must reach its goal.
 if {$early < 0 || $late < 0} {
     fail_now "the window does not hold aligned edges"
+}
+set goal [expr {[info exists ::env(WINDOW_MIN)] ? $::env(WINDOW_MIN) : 0.0}]
+if {$early < $goal || $late < $goal} {
+    fail_now [format "the window is below its goal of %.3f ns on a side" $goal]
 }
 puts "aclk_window: pass"

@@ -11,6 +11,7 @@ out=$FLOW_OUT
 reports=$out/reports
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit -threads $THREADS}
 route_processes=4
+input=${ECO_INPUT:-$out/6_2_detail_route}
 
 # start from no result
 rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$reports/eco_design_rules_after.txt" \
@@ -33,8 +34,11 @@ edits=$(awk '$1 == "changed_cells" {print $2}' "$reports/eco_edits.txt")
 if [ -z "$edits" ]; then
     echo "ECO edits wrote no count of changed cells" >&2
     exit 1
+elif [ "$edits" -eq 0 ] && [ -n "${ECO_STRICT:-}" ]; then
+    echo "ECO edits changed nothing" >&2
+    exit 1
 elif [ "$edits" -eq 0 ]; then
-    cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
+    cp "$input.odb" "$out/6_3_eco.odb"
     result="eco made no edits"
     echo "$result" > "$reports/eco_result.txt"
     echo "$result"
@@ -99,10 +103,16 @@ fi
 
 # Fall back to the routed database from before the ECO, since shorts and opens cost more
 # than the misses that the ECO repairs.
+# A change that must land fails the stage instead (ECO_STRICT).
+if [[ "$result" != "eco kept"* && -n "${ECO_STRICT:-}" ]]; then
+    echo "$result" > "$reports/eco_result.txt"
+    echo "$result" >&2
+    exit 1
+fi
 if [[ "$result" == "eco kept"* ]]; then
     mv "$out/6_3_eco_routed.odb" "$out/6_3_eco.odb"
 else
-    cp "$out/6_2_detail_route.odb" "$out/6_3_eco.odb"
+    cp "$input.odb" "$out/6_3_eco.odb"
 fi
 echo "$result" > "$reports/eco_result.txt"
 echo "$result"

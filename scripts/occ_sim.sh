@@ -17,7 +17,7 @@ mkdir -p "$work"
 # pick the design files and the root probes
 if [ "$source_kind" = "rtl" ]; then
     [ -z "$delays" ] || { echo "occ_sim: a delay file needs a netlist"; exit 1; }
-    design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    design=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))")
     probes=()
 else
     [ -f "$source_kind" ] || { echo "occ_sim: netlist $source_kind not found"; exit 1; }

@@ -11,7 +11,7 @@ work="build/xcheck_sim"
 mkdir -p "$work"
 
 if [ "$source_kind" = "rtl" ]; then
-    design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    design=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))")
     probes=()
 else
     [ -f "$source_kind" ] || { echo "xcheck_sim: netlist $source_kind not found"; exit 1; }

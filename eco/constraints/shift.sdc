@@ -1,0 +1,3 @@
+# Shift mode of release 1.2
+
+source constraints/shift.sdc

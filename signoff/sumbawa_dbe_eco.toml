@@ -1,0 +1,175 @@
+# Release 1.2: the ECO on the routed database of release 1.1 (record commit 1d2a6fd), with
+# the patched RTL of eco/ as its design
+name = "sumbawa_dbe"
+include = ["signoff/sumbawa_dbe.limits.toml", "signoff/sumbawa_dbe.common.toml"]
+design = "build/eco/src/design.json"
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+# The ECO keeps the start's ports, pins, outline, placement and clock tree, and its supply
+# layers. Fill that the new cells displace and the patch's flops as new clock sinks are the
+# only exceptions.
+[frozen]
+start = "build/start/build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met5", "via4"]
+except = ["FILLER_*", "u_axi_regs.u_threshold_readback.*", "u_subband_path.threshold_toggle*"]
+reason = "fill cells make room for the patch, padding and spares; the patch's 68 flops are new sinks on existing aclk and clk_sub leaves"
+
+# Crossings of the threshold readback
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_subband_path.threshold_toggle*"]
+reason = "the toggle that flips at each load of a threshold, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_subband_path.u_histogram_*.threshold*"]
+reason = "thresholds in use, taken at the aclk edge after the synchronized toggle shows a flip, three aclk edges after the toggle, and held for at least 264 subband samples"
+
+# Test-mode behaviour at the ports: the aclk domain on scan_clk, capture pulses and resets in capture
+[[extra_bench]]
+top = "sumbawa_dbe_test_tb"
+files = ["tb/sumbawa_dbe_test_tb.sv"]
+plusargs = ["+test=capture +sub_phase_ps=2500", "+test=test_resets +sub_phase_ps=9100"]
+
+# Active threshold readback of release 1.2
+[[extra_bench]]
+top = "threshold_readback_tb"
+files = ["eco/tb/threshold_readback_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=updates +sub_phase_ps=3300", "+test=resets +sub_phase_ps=9100", "+test=updates +sub_phase_ps=14000", "+test=resets +sub_phase_ps=600"]
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["eco/constraints/capture.sdc"]
+
+# Own checks, each made to fail by a bad netlist, chain list, delay file, setting or
+# constraint. A patch of a built file applies only while the lines around it are unchanged,
+# so a new layout may need the patch made again.
+# Release 1.1 goals on the sign-off figures, against release 1.0 (run of 9ea1d78): power
+# 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns, hold +0.094 ns. The power goal
+# was 135.0 mW until the SRAM ports were gated.
+[[goal]]
+figure = "power_mw"
+max = 130.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 1745000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# Release 1.2: no start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[fault]]
+name = "occ_gate_open"
+build = "python3 tests/faults/netlist_fault.py gate_open $flow/6_final.v"
+command = "make own-occ-sim"
+says = "samp root capture pulses"
+needs = ["$flow/6_final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/occ_timed_gate_stretched.patch"
+command = "make own-occ-timed-slow"
+says = "samp root fast pulse cut short or stretched"
+needs = ["$flow/6_final.v", "$flow/6_final.odb", "$flow/6_final_slow.spef"]
+release = true
+
+[[fault]]
+name = "xcheck_controller_unreset"
+build = "python3 tests/faults/netlist_fault.py controller_unreset $flow/6_final.v"
+command = "make own-xcheck-sim"
+says = "unknown control output"
+needs = ["$flow/6_final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_rtl_unreset.patch"
+command = "scripts/eco_source.sh && DESIGN_JSON=build/eco/src/design.json scripts/xcheck_sim.sh rtl"
+says = "unknown control output"
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_macro_clock_unreset.patch"
+command = "scripts/eco_source.sh && DESIGN_JSON=build/eco/src/design.json scripts/xcheck_sim.sh rtl"
+says = "unknown macro clock"
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_register_gate_unreset.patch"
+command = "scripts/eco_source.sh && DESIGN_JSON=build/eco/src/design.json scripts/xcheck_sim.sh rtl"
+says = "unknown register clock"
+release = true
+
+[[fault]]
+patch = "tests/faults/sram_release_removed.patch"
+command = "scripts/eco_source.sh && DESIGN_JSON=build/eco/src/design.json scripts/xcheck_sim.sh rtl"
+says = "which port 1 still selects"
+release = true
+
+[[fault]]
+patch = "tests/faults/reset_sync_stage2_unreset.patch"
+command = "scripts/reset_sync_sim.sh"
+says = "assertion waited for a clock edge"
+release = true
+
+[[fault]]
+patch = "tests/faults/gated_register_bit_inverted.patch"
+command = "scripts/sample_config_sim.sh"
+says = "first copy, active differs"
+release = true
+
+[[fault]]
+name = "scan_chain_list_moved"
+build = "python3 tests/faults/move_chain_flop.py $flow/reports/scan_chains.txt"
+command = "make own-scan-sim"
+says = "scan_sim: 6 passed, 2 failed"
+needs = ["$flow/6_final.odb"]
+release = true
+
+[[fault]]
+patch = "tests/faults/clock_capture_on_scan.patch"
+command = "make own-clock-report"
+says = "register clock pins have no clock"
+needs = ["$flow/6_final.odb", "$flow/6_final_slow.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/floorplan_pin_layer.patch"
+command = "make own-floorplan"
+says = "not on the south edge on met4"
+needs = ["build/start/build/flow/4_2_scan_stitch.odb"]
+release = true
+
+[[fault]]
+name = "read_register_moved"
+build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/move_read_register.tcl"
+command = "make own-layout-figures"
+says = "read data pins with a register over"
+needs = ["$flow/6_final.odb"]
+release = true
