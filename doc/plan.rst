@@ -232,6 +232,13 @@ A gate drives at most 16 flops, so that its leaf tree is one buffer deep with a 
 
 The gates' test enable is ``scan_en``. They are open throughout ``shift``, so the gated flops stay on their chains and shift with the rest of the ``clk_samp`` domain. In ``capture`` a gate passes a pulse only if its copy flop holds a 1 from the chain. Each gate's enable is timed against its clock pin in every mode and at both corners. The gates are not dont_touch, because the port buffer of ``scan_en`` must reach their test enables.
 
+Clock skew of the gated registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register gates raised ``clk_samp`` skew on the final layout from 0.254 ns (run of 596360a) to 0.484 ns (release 1.1), for 1.06 mW of power at the clock pins. The cause is the branch behind each gate. A gated register sees the gate and a one-level leaf tree, where a free register sees the root's inverter pair and its leaf tree, and the tree builder balances the gated branches against the free ones only coarsely. The clock balance on global routes moves the designed trunk's taps and leaves the gate branches alone. The skew stays within the 0.6 ns limit, and the ECO of release 1.2 may not change the tree, so it stands as an open item.
+
+A full build would balance the gate branches in the tree itself. The gate outputs are then listed among the nets that ``clock_tree_synthesis`` builds and balances (``-clk_nets``), each gate is placed at the tap of its registers so that its leaf tree is no deeper than a free one, and any lead that remains is taken out by a delay on the free leaves of the same tap with ``insert_buffer -load_pins`` ahead of timing repair.
+
 Test protocol
 ~~~~~~~~~~~~~
 
@@ -479,7 +486,7 @@ The split is the intent of the placement, not a fence. In the trial clock tree, 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 adds about 1% of the placed cells as spare cells to the routed database, so that a later logic change can be made in the metal layers alone. The ECO makes them with ``flow/eco/spares.tcl`` after its functional patch and places them on fill like every other new cell (``ECO_FILL_WINDOW``). Every spare is dont_touch, its inputs are tied low and its outputs are open.
+Release 1.2 adds about 1% of the placed cells as spare cells to the routed database, so that a later logic change can be made in the metal layers alone. The ECO makes them with ``flow/eco/spares.tcl`` after its functional patch and places them on fill like every other new cell of the release, within ``ECO_PLACE_REACH`` (300 um) of where they are wanted. Every spare is dont_touch, its inputs are tied low and its outputs are open.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +666,7 @@ On the final layout of release 1.1 (40,599 placed cells) this gives 409 spares i
 
 Most of the logic, and so most of the spares, is in column 2 and in the west and centre of the south strip, where the sample path stands. The east of the south strip holds only the formatter registers and port buffers (442 cells), so its cluster has the minimum of 20, and the subband logic has its clusters in the channel between the macro rows. The ECO writes the table to ``reports/eco_spares.txt``.
 
-The ECO's placer needs a window (``ECO_FILL_WINDOW``) of at least 150 um for these spares. On the final layout of release 1.1 the three flops of cluster 12 found fill clear of the kept wires only 134 to 144 um from their wanted places, while every other spare found it within 100 um.
+On the final layout of release 1.1 the three flops of cluster 12 found fill clear of the kept wires only 134 to 144 um from their wanted places, while every other spare found it within 100 um, so the release's placer searches 300 um (``ECO_PLACE_REACH``).
 
 To make a metal-only change, first list the spares of the database:
 

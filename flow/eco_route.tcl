@@ -241,11 +241,12 @@ foreach net [$block getNets] {
     }
 }
 
-# Give the router a bounded number of iterations and no restart, because a route that has
-# not converged by then is rejected.
+# Give the router a bounded number of iterations and the flow's new starts where a release asks
+# for them (ECO_ROUTE_PASSES), because a route that has not converged by then is rejected.
 set held [hold_routed_nets]
 set ::nets_held 1
-route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] 0
+route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] \
+    [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 0}]
 release_held_nets
 set ::nets_held 0
 check_placement -verbose

@@ -96,7 +96,20 @@ set caught_flop [find_inst u_axi_regs.u_sub_reset_catch.q_reg]
 set caught [pin_net $caught_flop Q]
 set copy [find_net u_subband_path.copy]
 set apply [find_net u_subband_path.apply]
-set scan_enable [pin_net $read_lookup SCE]
+# Take scan_en for the new aclk flops from the smallest scan enable net of the register
+# file, through a buffer of their own, so that one short net of the start is rerouted.
+set scan_enable_source ""
+foreach inst [$block getInsts] {
+    if {[string match u_axi_regs.* [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+        set net [pin_net $inst SCE]
+        if {$scan_enable_source eq "" || [llength [$net getITerms]] < [llength [$scan_enable_source getITerms]]} {
+            set scan_enable_source $net
+            set scan_enable_near $inst
+        }
+    }
+}
+set scan_enable [new_net eco_readback_scan_enable]
+new_cell eco_readback_scan_enable buf_4 $scan_enable_near [list A $scan_enable_source X $scan_enable]
 set aclk_leaf [pin_net $read_lookup CLK]
 puts "patch: read path at [$read_lookup getName], aclk leaf [$aclk_leaf getName]"
 
@@ -157,7 +170,7 @@ foreach word {usb lsb} {
         set q [new_net [bit u_axi_regs.u_threshold_readback.active_$word $i]]
         set d [new_net [bit eco_readback_${word}_d $i]]
         lappend new_flops [new_cell [bit u_axi_regs.u_threshold_readback.active_$word $i _reg] sdfxtp_1 $rdata \
-            [list D $d Q $q CLK [pin_net $rdata CLK] SCE [pin_net $rdata SCE]]]
+            [list D $d Q $q CLK [pin_net $rdata CLK] SCE $scan_enable]]
         set pins [list A1 $load A2 [pin_net $source Q] B1 $keep B2 $q X $d]
         if {$i % 16 == 5} {
             new_cell [bit eco_readback_${word}_d $i] a221o_1 $rdata [concat $pins [list C1 $in_reset]]

@@ -80,7 +80,8 @@ proc free_places {} {
     return $free
 }
 
-# Place the cells of a list on fill, clear of the kept wires, and legalize with every other
+# Place the cells of a list on fill, clear of the kept wires and with a site to spare on each
+# side, and legalize with every other
 # cell locked. Returns the largest distance moved, in um.
 proc place_on_fill {cells pass} {
     global rows site_width row_height locked placements max_move
@@ -95,7 +96,8 @@ proc place_on_fill {cells pass} {
     set farthest 0
     foreach inst $cells {
         set master [$inst getMaster]
-        set pad [expr {[$master getName] eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0}]
+        # Keep a free site on each side, for the router's access to the pins.
+        set pad $site_width
         set width [expr {[$master getWidth] + 2 * $pad}]
         lassign [$inst getLocation] want_x want_y
         set best {}
