@@ -245,8 +245,68 @@ foreach net [$block getNets] {
 # for them (ECO_ROUTE_PASSES), because a route that has not converged by then is rejected.
 set held [hold_routed_nets]
 set ::nets_held 1
-route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] \
-    [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 0}]
+set route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 0}]
+route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] $route_passes
+
+# Where a release allows it (ECO_FREE_NEIGHBOURS), free a held net that a short left by the
+# router names, so that the router can move it too, and route again, in up to two rounds.
+# On the routed database of release 1.1 the routes of the release 1.2 patch kept a met1 short
+# against the held wire of net457 beside a pin of u_axi_regs.usb_phase[27] through 40
+# iterations. Every freed net is reported.
+proc violation_nets {report_file} {
+    set names {}
+    set channel [open $report_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {srcs: (.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[string match net:* $source]} {
+                    lappend names [string range $source 4 end]
+                }
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
+}
+
+proc free_held_net {name} {
+    global held_guides held_wires
+    set net [[ord::get_db_block] findNet $name]
+    set tech [[ord::get_db] getTech]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    odb::dbWire_destroy [dict get $held_wires $name]
+    foreach entry [dict get $held_guides $name] {
+        lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+    }
+    dict unset held_guides $name
+    dict unset held_wires $name
+}
+
+set freed {}
+if {[info exists ::env(ECO_FREE_NEIGHBOURS)]} {
+    for {set round 1} {$round <= 2 && [count_violations $reports/eco_drc.rpt] > 0} {incr round} {
+        set names {}
+        foreach name [violation_nets $reports/eco_drc.rpt] {
+            if {[dict exists $held_guides $name]} {
+                free_held_net $name
+                lappend names $name
+            }
+        }
+        if {[llength $names] == 0} {
+            break
+        }
+        puts "Freed [llength $names] held nets beside the router's violations: $names"
+        lappend freed {*}$names
+        route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] $route_passes
+    }
+}
 release_held_nets
 set ::nets_held 0
 check_placement -verbose
@@ -254,6 +314,9 @@ check_placement -verbose
 # Count the nets whose wire changed although neither the edits nor a diode touched them.
 set rewired 0
 dict for {name entry} $wires {
+    if {$name in $freed} {
+        continue
+    }
     lassign $entry length pins
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
@@ -274,6 +337,7 @@ puts $count "router_violations [count_violations $reports/eco_drc.rpt]"
 puts $count "antenna_rounds $rounds"
 puts $count "held_nets $held"
 puts $count "rewired_nets $rewired"
+puts $count "freed_nets [llength $freed] $freed"
 close $count
 puts "The route rewired $rewired nets that the ECO did not change"
 save_stage $out/6_3_eco_routed.odb

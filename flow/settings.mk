@@ -167,9 +167,10 @@ ECO_DESIGN_MARGIN = 10
 ECO_FILL_WINDOW = 100
 # Hold uncertainty (ns) between aclk and clk_samp, in both directions, that the ECO of
 # release 1.2 repairs against for the phase window: the sign-off's 0.05, the window's goal
-# of 0.25 on each side and 0.05 for the difference between the repair's estimate and the
-# extracted layout.
-ECO_WINDOW_MARGIN = 0.35
+# of 0.25 on each side and 0.02 for the difference between the repair's estimate and the
+# extracted layout. A margin of 0.35 ns padded 330 endpoints, whose routes crowded the
+# register file.
+ECO_WINDOW_MARGIN = 0.32
 # distance (um) within which a new cell of release 1.2 takes the nearest place on fill clear
 # of the kept wires
 ECO_PLACE_REACH = 300
