@@ -263,7 +263,7 @@ $(FLOW_OUT)/6_3_eco.hash: start $(SRAM_RUN_LEFS) $(SRAM_RUN_LIBS) FORCE
 		$(ECO_SCRIPTS) -- $(call settings,$(ECO_SETTINGS))
 
 $(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco.hash
-	$(call run,6_3_eco,ECO_INPUT=$(START_OUT)/6_final ECO_EDITS=$(ECO_EDITS) ECO_STRICT=1 ECO_ROUTE_PASSES=$(EXTRA_ROUTE_PASSES) ECO_FREE_NEIGHBOURS=1 \
+	$(call run,6_3_eco,ECO_INPUT=$(START_OUT)/6_final ECO_EDITS=$(ECO_EDITS) ECO_STRICT=1 ECO_ROUTE_PASSES=$(EXTRA_ROUTE_PASSES) \
 		ECO_START_CHAINS=$(START_OUT)/reports/scan_chains.txt OPENROAD="$(OPENROAD)" scripts/eco_stage.sh)
 
 # fill, final database, DEF and netlist

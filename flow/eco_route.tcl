@@ -1,7 +1,6 @@
 # ECO route, and the check of the routed layout
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/routing.tcl
-source [file dirname [info script]]/eco_guides.tcl
 
 # Hold every routed net while the router works: its wire becomes special wiring of the same
 # shapes, patches included, which the router keeps as it is and routes around, and the wire
@@ -246,77 +245,8 @@ foreach net [$block getNets] {
 # for them (ECO_ROUTE_PASSES), because a route that has not converged by then is rejected.
 set held [hold_routed_nets]
 set ::nets_held 1
-set route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 0}]
-set freed {}
-if {![info exists ::env(ECO_FREE_NEIGHBOURS)]} {
-    route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] $route_passes
-}
-
-# Where a release allows it (ECO_FREE_NEIGHBOURS), free a held net that a short left by the
-# router names, so that the router can move it too, and route again, in up to two rounds,
-# ahead of the antenna repair. On the routed database of release 1.1 the routes of the
-# release 1.2 patch kept met1 shorts against the held wires of net457 and _22556_ at pins of
-# the register file's read multiplexer through 40 iterations. Every freed net is reported.
-proc violation_nets {report_file} {
-    set names {}
-    set channel [open $report_file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {srcs: (.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[string match net:* $source]} {
-                    lappend names [string range $source 4 end]
-                }
-            }
-        }
-    }
-    close $channel
-    return [lsort -unique $names]
-}
-
-# Free a held net with its own wire, and guides made from that wire, since the guides of the
-# start can miss pins that its antenna repair added (DRT-0218 on net527 in the third trial).
-proc free_held_net {name} {
-    global held_guides held_wires
-    set net [[ord::get_db_block] findNet $name]
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    [dict get $held_wires $name] attach $net
-    guides_from_wires [list $name]
-    dict unset held_guides $name
-    dict unset held_wires $name
-}
-
-if {[info exists ::env(ECO_FREE_NEIGHBOURS)]} {
-    set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-    route_with_access eco $route_args
-    for {set pass 1} {$pass <= $route_passes && [count_violations $reports/eco_drc.rpt] > 0} {incr pass} {
-        puts "Routing again from [count_violations $reports/eco_drc.rpt] violations, pass $pass"
-        route_with_access eco $route_args
-    }
-    for {set round 1} {$round <= 2 && [count_violations $reports/eco_drc.rpt] > 0} {incr round} {
-        set names {}
-        foreach name [violation_nets $reports/eco_drc.rpt] {
-            if {[dict exists $held_guides $name]} {
-                free_held_net $name
-                lappend names $name
-            }
-        }
-        if {[llength $names] == 0} {
-            break
-        }
-        puts "Freed [llength $names] held nets beside the router's violations: $names"
-        lappend freed {*}$names
-        route_with_access eco $route_args
-    }
-    set rounds [repair_routed_antennas $route_args]
-    set count [open $reports/eco_violations.txt w]
-    puts $count "router_violations [count_violations $reports/eco_drc.rpt]"
-    puts $count "antenna_rounds $rounds"
-    close $count
-}
+route_and_repair eco [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)] \
+    [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 0}]
 release_held_nets
 set ::nets_held 0
 check_placement -verbose
@@ -324,9 +254,6 @@ check_placement -verbose
 # Count the nets whose wire changed although neither the edits nor a diode touched them.
 set rewired 0
 dict for {name entry} $wires {
-    if {$name in $freed} {
-        continue
-    }
     lassign $entry length pins
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
@@ -347,7 +274,6 @@ puts $count "router_violations [count_violations $reports/eco_drc.rpt]"
 puts $count "antenna_rounds $rounds"
 puts $count "held_nets $held"
 puts $count "rewired_nets $rewired"
-puts $count "freed_nets [llength $freed] $freed"
 close $count
 puts "The route rewired $rewired nets that the ECO did not change"
 save_stage $out/6_3_eco_routed.odb

@@ -97,11 +97,7 @@ else
         result="eco kept: $edits cells changed ($(count new_cells) new, $(count resized_cells) resized,"
         result="$result $(count removed_cells) removed; placed at most $(count max_placement_move_um) um"
         result="$result from where the repair put them), $(count rerouted_nets) nets rerouted,"
-        freed=$(awk '$1 == "freed_nets" {print $2}' "$reports/eco_violations.txt")
         result="$result 0 router violations, no new design-rule violation"
-        if [ -n "$freed" ] && [ "$freed" -gt 0 ]; then
-            result="$result; $freed held nets freed beside the router's violations"
-        fi
     fi
 fi
 

@@ -86,7 +86,7 @@ EOF
 ) || fail "chain list $chain_list unreadable"
 
 # Count the netlist's scan flops and lockup latches, because a flop left off every list
-# would never be flushed.
+# would never be flushed. Spare flops (spare_*) wait on no chain, with their inputs tied.
 listed_flops=0
 listed_lockups=0
 plusargs=()
@@ -98,7 +98,7 @@ for entry in $lengths; do
     echo "scan_sim: chain $chain has ${entry%%:*} flops and ${entry##*:} lockup latches"
     chain=$((chain + 1))
 done
-netlist_flops=$(grep -c '^ *sky130_fd_sc_hd__sdf' "$netlist" || true)
+netlist_flops=$(grep '^ *sky130_fd_sc_hd__sdf' "$netlist" | grep -vc '^ *sky130_fd_sc_hd__sdf[a-z0-9_]* *\\\?spare_' || true)
 netlist_lockups=$(grep -c '^ *sky130_fd_sc_hd__dlxtn' "$netlist" || true)
 echo "scan_sim: netlist has $netlist_flops scan flops and $netlist_lockups lockup latches"
 [ "$netlist_flops" -eq "$listed_flops" ] \

@@ -13,14 +13,13 @@ odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
 # The ECO keeps the start's ports, pins, outline, placement and clock tree, and its supply
-# layers. Fill that the new cells displace and the patch's flops as new clock sinks are the
-# only exceptions.
+# layers. The patch's flops and the spare flops are the only new clock sinks.
 [frozen]
 start = "build/start/build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["FILLER_*", "u_axi_regs.u_threshold_readback.*", "u_subband_path.threshold_toggle*"]
-reason = "fill cells make room for the patch, padding and spares; the patch's 68 flops are new sinks on existing aclk and clk_sub leaves"
+except = ["u_axi_regs.u_threshold_readback.*", "u_subband_path.threshold_toggle*", "spare_*_sdfrtp_*"]
+reason = "the patch's 68 flops are new sinks on existing aclk and clk_sub leaves, and the 48 spare flops have their clock pins tied low"
 
 # Crossings of the threshold readback
 [[crossing]]

@@ -89,7 +89,10 @@ for {set i 0} {$i < 10} {incr i} {
     lappend read_word [pin_net [find_inst [bit u_axi_regs.read_word $i _reg]] Q]
     lappend write_word [pin_net [find_inst [bit u_axi_regs.write_word $i _reg]] Q]
 }
-set collect [pin_net [find_inst [bit u_axi_regs.write_state 0 _reg]] Q]
+set write_state {}
+for {set i 0} {$i < 5} {incr i} {
+    lappend write_state [pin_net [find_inst [bit u_axi_regs.write_state $i _reg]] Q]
+}
 set aw_held [pin_net [find_inst u_axi_regs.aw_held_reg] Q]
 set w_held [pin_net [find_inst u_axi_regs.w_held_reg] Q]
 set caught_flop [find_inst u_axi_regs.u_sub_reset_catch.q_reg]
@@ -225,8 +228,17 @@ for {set i 0} {$i < 2} {incr i} {
     new_cell [bit eco_read_response $i] and2b_1 $rresp [list A_N $select_any B $old X $d]
 }
 
-# write response: SLVERR in place of DECERR, which differ in bit 0 alone
+# write response: SLVERR in place of DECERR, which differ in bit 0 alone. Synthesis encodes
+# the write state one-hot, and its netlist takes the response in the collect state by bit 0
+# with bits 2 to 4 low. The patch tests the same bits, so that the next state of the
+# response equals the resynthesised one in every state, reachable or not: a test of bit 0
+# alone, or of all four other bits, failed equivalence.
 set bresp [find_inst [bit u_axi_regs.s_axi_bresp 0 _reg]]
+set others_idle [new_net eco_write_others_idle]
+set collect [new_net eco_write_collect]
+new_cell eco_write_others_idle nor3_1 $bresp [list A [lindex $write_state 2] B [lindex $write_state 3] \
+    C [lindex $write_state 4] Y $others_idle]
+new_cell eco_write_collect and2_1 $bresp [list A [lindex $write_state 0] B $others_idle X $collect]
 set write_matched [word_decode eco_write $write_word $collect $bresp]
 set write_low [new_net eco_write_low_differ]
 set write_hit [new_net eco_write_hit]
