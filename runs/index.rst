@@ -1,6 +1,28 @@
 Runs
 ====
 
+Releases are named by commit, and the repository holds no tags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Build from commit
+     - Record run
+     - Run record
+   * - 1.0
+     - d0118cf
+     - clean checkout of 9ea1d78
+     - ``signoff_9ea1d78.rst``
+   * - 1.1
+     - 1d2a6fd
+     - clean checkout of 1152f1c
+     - ``signoff.rst``
+   * - 1.2
+     - not released
+     - none
+     - ``eco_release12.rst`` (ECO trials)
+
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
 
 .. list-table::
@@ -133,7 +155,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0 router violations, deck clean, no antenna net; SIGNOFF PASS
      - 430,764 um\ :sup:`2` placed (sign-off figure)
    * - ``signoff_9ea1d78.rst``, section Release run
-     - d0118cf, tagged v1.0, on the build of 9ea1d78
+     - d0118cf (release 1.0), on the build of 9ea1d78
      - whole sign-off with ``--release``, faults, own checks
      - +0.418 ns (sign-off)
      - 0 ns
@@ -268,7 +290,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - SIGNOFF PASS, 29 passed; eco kept (5 cells, 16 nets); power 123.96 mW
      - 411,876 um\ :sup:`2` placed (sign-off figure)
    * - ``signoff.rst``
-     - 1d2a6fd, release run in the build of the record run (tag ``v1.1``)
+     - 1d2a6fd, release run in the build of the record run
      - sign-off with ``--release``, own checks
      - +0.400 ns (sign-off)
      - 0 ns
@@ -276,3 +298,21 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 31 passed (faults 13 of 13, record 16 of 16)
      - 411,876 um\ :sup:`2` placed (sign-off figure)
+   * - ``eco_release12.rst``, section Start database
+     - 1d2a6fd, rebuilt by ``make start`` (9 threads)
+     - GDS of release 1.1, ``--only placement,routing``
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 40,599 cells, 1,712,216 um, 316,382 vias, as the record
+     - 411,876 um\ :sup:`2` placed (sign-off figure)
+   * - ``eco_release12.rst``, sections Edits and Routes
+     - 37bef65, 6b29b07, 51190ca and 14319b4 (development trials on the start)
+     - ECO edits, then the ECO route, failed each time
+     - +0.401 ns (ECO estimate)
+     - 0 ns
+     - +0.084 ns (ECO estimate)
+     - 0
+     - 934 cells added, none moved; the route left 3 to 27 met1 shorts at the register file's read multiplexer
+     - not measured

@@ -30,6 +30,15 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
    * - ``scripts/aclk_window.tcl`` (``make own-aclk-window``)
      - Final layout of the clean-checkout run of 602ecd0: 0.116 ns early to 0.168 ns late at the fast corner, 0.489 ns early to 0.676 ns late at the slow corner, each limit a hold check, and the worst slack 0 within 1 ps with ``aclk`` moved to either limit.
      - Constraints that make the two clocks asynchronous (``tests/cases/aclk_window/func_asynchronous.sdc``): ``FAIL slow: no max path from aclk to clk_samp``. A build without the fast SPEF: ``FAIL ... 6_final_fast.spef not found``.
+   * - goal of the ``aclk`` phase window in ``scripts/aclk_window.tcl`` (``WINDOW_MIN``, 0.25 ns for release 1.2)
+     - Not yet run on a layout of release 1.2, which has not routed.
+     - The routed database of release 1.1, rebuilt as the start of release 1.2 (``make own-aclk-window FLOW_OUT=build/start/build/flow``): ``FAIL the window is below its goal of 0.250 ns on a side`` (0.095 ns early to 0.134 ns late).
+   * - ``scripts/list_spares.tcl``
+     - Edits of release 1.2 on the start: ``list_spares: PASS 411 spares, 411 free, 0 used``.
+     - ``tests/cases/spares/run.sh`` makes bad copies of a placed database with spares at run time: an open spare input, a spare without dont_touch and a deleted tie cell each fail with their reason, a truncated database fails to read, and the good copy and one with a spare put to use pass (0 of 6 cases wrong).
+   * - spare flops in ``scripts/scan_sim.sh``
+     - Finished edits of release 1.2 on the start (unrouted): ``scan_sim: 8 passed, 0 failed`` with 4,823 chained flops; the 48 spare flops (``spare_*``) are left out of the netlist's count.
+     - Before they were left out, the same netlist failed: ``the chains list 4823 flops, the netlist has 4871``.
    * - ``scripts/scan_sim.sh``
      - Stitched placement at ``TAPS`` = 4: eight chains of 644 flops and two lockup latches, ``8 passed, 0 failed``.
      - Scan inputs of two chain elements swapped: ``6 passed, 2 failed``. Four flops moved between two chains in the list: ``6 passed, 2 failed``. A chain header that disagrees with its list: stops before simulating.

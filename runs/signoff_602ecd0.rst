@@ -159,7 +159,7 @@ With the record and the pending row committed (3e34a5e) and pulled into the same
             fail power_mw: 136.35 (at most 135) [open: ...]
     SIGNOFF FAIL sumbawa_dbe (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
 
-Each of the seven faults was planted in a copy of the project and caught, the two netlist faults by ``tests/faults/netlist_fault.py`` on the release 1.1 netlist. A release allows nothing open, so the pending power goal fails it, and release 1.1 was not tagged.
+Each of the seven faults was planted in a copy of the project and caught, the two netlist faults by ``tests/faults/netlist_fault.py`` on the release 1.1 netlist. A release allows nothing open, so the pending power goal fails it, and release 1.1 was not released from it.
 
 Run time
 --------

@@ -141,7 +141,7 @@ Every fault was caught by its own check:
    * - ``floorplan_pin_layer``
      - the command exited with 2 and printed 'not on the south edge on met4'
 
-``make own-final`` ran beside it on the same layout and passed again (``own_final: 0 failed``). Commit d0118cf is tagged ``v1.0``.
+``make own-final`` ran beside it on the same layout and passed again (``own_final: 0 failed``). Commit d0118cf is release 1.0.
 
 Run times
 ---------

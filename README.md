@@ -8,20 +8,44 @@ The picture shows the routed layout of release 1.1, from the clean-checkout run 
 
 ## Status
 
-**Release 1.1 is signed off and tagged `v1.1`** on commit 1d2a6fd, the record of its clean-checkout run. `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 1152f1c beside the project's checkout and ended `SIGNOFF PASS sumbawa_dbe: 29 passed`. The record was committed on top, and the release run in the same build, `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, ended `SIGNOFF PASS sumbawa_dbe: 31 passed`, with every fault of the configuration caught. `make own-final` ended `own_final: 0 failed` in both. Every goal of release 1.1 is met: power 123.96 mW against 130 mW, routed wire 1,712,216 um, setup +0.400 ns and hold +0.067 ns. `runs/signoff.rst` records both runs, and `signoff/pending` is empty.
+**Release 1.1 is signed off** from the clean-checkout run of commit 1152f1c, whose record is commit 1d2a6fd. `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 1152f1c beside the project's checkout and ended `SIGNOFF PASS sumbawa_dbe: 29 passed`. The record was committed on top, and the release run in the same build, `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, ended `SIGNOFF PASS sumbawa_dbe: 31 passed`, with every fault of the configuration caught. `make own-final` ended `own_final: 0 failed` in both. Every goal of release 1.1 is met: power 123.96 mW against 130 mW, routed wire 1,712,216 um, setup +0.400 ns and hold +0.067 ns. `runs/signoff.rst` records both runs.
 
-Release 1.1 gates the SRAM port clocks and the clocks of the configuration registers of `sample_config`. The clean-checkout run of f6da2be (`runs/signoff_f6da2be.rst`, record 9e93360) signed off the same release without the register gates at 125.27 mW. It is not tagged.
+**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. Its ECO has not routed clean: in five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets, and `make eco` fails on them (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
 
-Release 1.0 (commit d0118cf, tag `v1.0`, `runs/signoff_9ea1d78.rst`) stays buildable from its tag. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`, and the run of 596360a, which met every goal and missed one slew limit by 2 ps, `runs/signoff_596360a.rst`.
+### Releases
 
-The SRAM macros have typical-corner views only, so the timing of paths through them, the power and the IR drop are estimates (`doc/integration.rst`).
+Releases are named by commit. The repository holds no tags. Build a release from its commit in a clone of its own, whose `build` folder starts empty:
 
-**RTL freeze** was declared at commit 75f54c7. Release 1.1 changes the RTL after the freeze twice, each time for a power report:
+    git clone . ../sumbawa-1.1 && cd ../sumbawa-1.1 && git checkout 1d2a6fd
+    make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12"
+
+| Release | Build from commit | Record run | Run record | Result |
+|---|---|---|---|---|
+| 1.0 | d0118cf | clean checkout of 9ea1d78 | `runs/signoff_9ea1d78.rst` | SIGNOFF PASS |
+| 1.1 | 1d2a6fd | clean checkout of 1152f1c | `runs/signoff.rst` | SIGNOFF PASS, 29 checks (record) and 31 with 13 of 13 faults caught (release) |
+| 1.2 | not released | none | `runs/eco_release12.rst` (ECO trials) | open |
+
+The clean-checkout run of f6da2be (`runs/signoff_f6da2be.rst`, record 9e93360) signed off release 1.1 without the register gates at 125.27 mW. It is not a release. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`, and the run of 596360a, which met every goal and missed one slew limit by 2 ps, `runs/signoff_596360a.rst`.
+
+**RTL freeze** was declared at commit 75f54c7. Release 1.1 changed the RTL after the freeze twice, each time for a power report, and release 1.2 changes it once more, as a patch:
 
 - Commit 47a8a70, for the power report of the clean-checkout run of 602ecd0: the SRAM view gives each clock pin 9.59 pJ (256x32) or 13.81 pJ (512x32) on every edge whether its port is selected or not, 22.64 mW of the 136.35 mW. The wrappers `sram_256x32` and `sram_512x32` now clock each port through a gate of its own, open in the cycles in which the port is enabled and the cycle after, and `coef_bank`, `magnitude_histogram` and `output_buffer` pass their reset to them (`doc/plan.rst`, section Macro clock gates).
 - Commit 7ab31f4, for the power report of the clean-checkout run of 596360a: the 321 flops of `u_sample_config` took 1.136 mW and none of them toggled on more than 1% of its clock edges. Its ten configuration words are now `gated_register` instances, each clocked through two test-enabled gates (`test_clock_gate`) that its group's copy flop opens and `scan_en` holds open in shift, and `sample_path` and `sumbawa_dbe` pass `scan_en` to it. `gated_register.sv` and `test_clock_gate.sv` are new, and `design.json` lists them (`doc/plan.rst`, section Register clock gates).
+- Release 1.2, `eco/threshold_readback.patch`, for the review of release 1.1 as the block's operators would use it: no register showed the thresholds in use. It adds `threshold_readback.sv` and changes `axi_regs`, `subband_path`, `sumbawa_dbe` and `design.json` in the copy only (section Release 1.2 below).
 
 No other file under `rtl/`, and no other line of `design.json`, has changed since the freeze. The testbench (`tb/`) and the model's vectors (`tests/cases/model/`) are locked copies and did not change.
+
+The SRAM macros have typical-corner views only, so the timing of paths through them, the power and the IR drop are estimates (`doc/integration.rst`).
+
+### Release 1.2
+
+An ECO leaves the frozen design's RTL and scripts as they are, so that make rebuilds its database. The RTL change is therefore a patch, `eco/threshold_readback.patch`, which `scripts/eco_source.sh` applies to a copy of `rtl/` and `model/` in `build/eco/src`, together with the model's change and its tests. `signoff/sumbawa_dbe_eco.toml` is the release's sign-off configuration: the same limits, the patched design, a `[frozen]` table against the start database, the crossings of the readback and the goal `cells_moved` of 0. The tables that both configurations share are in `signoff/sumbawa_dbe.common.toml`.
+
+**RTL freeze line.** Release 1.2 changes the RTL after the freeze a third time, for the review of release 1.1 as the block's operators would use it: the requantizer sets its thresholds after every 1 ms integration and no register showed them, so software could not see the levels in use or tell a stuck histogram from a quiet input. `subband_path` flips a toggle at each edge that can load a threshold, and the new module `threshold_readback` in `axi_regs` takes the four thresholds into `aclk` as data qualified by that toggle through a two-flop synchronizer (interface specification, section Active thresholds). The release 1.1 bench runs unchanged on the patched RTL and passes all twelve runs, and the readback has a bench of its own, `eco/tb/threshold_readback_tb.sv`, whose expectations come from the model. Its four runs pass on the patched RTL. Sign-off's gate simulation runs only the design's own bench, so the readback bench has not yet run on the synthesized and final netlists, and that needs an own check.
+
+**Start.** `make start` rebuilds the routed database of release 1.1 from commit 1d2a6fd with 9 threads in `build/start` (`scripts/build_start.sh`). The rebuild of this session gave 40,599 placed cells, 1,712,216 um of routed wire and 316,382 vias, equal to the record of 1d2a6fd, read by the sign-off of release 1.1 (`make start-figures`, `--only placement,routing`).
+
+**ECO.** `flow/eco/edits.tcl`, run by the ECO stage of `flow/eco.tcl` on the start, makes the patch by query (`flow/eco/patch.tcl`, 190 cells of which 68 are scan flops), stitches the new flops into the eight chains, which stay equal within one flop (`flow/eco/scan.tcl`), adds 411 spares and 18 tie cells in 18 clusters (`flow/eco/spares.tcl`, listed by `scripts/list_spares.tcl`), repairs design rules and setup with every start cell held, and pads the transfers between `aclk` and `clk_samp` against a hold uncertainty of 0.32 ns between the two clocks, which exists only in the ECO session. New cells take the nearest fill clear of the kept wires (`flow/eco/place.tcl`), and no start cell moves. The route holds every unchanged net as it was.
 
 ### Release 1.1 targets
 
@@ -89,20 +113,24 @@ Every figure in these tables comes from the clean-checkout run of commit 1152f1c
 - The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed twice after the freeze, for the SRAM port clock gates (47a8a70) and the register clock gates (7ab31f4).
 - Self-checking testbench of twelve runs and a test-mode bench; coverage in CI.
 - Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
-- Release 1.0 (tag `v1.0`), signed off from the clean-checkout run of 9ea1d78.
-- Release 1.1 (tag `v1.1`), signed off from the clean-checkout run of 1152f1c, with every goal met.
+- Release 1.0 (commit d0118cf), signed off from the clean-checkout run of 9ea1d78.
+- Release 1.1 (commit 1d2a6fd), signed off from the clean-checkout run of 1152f1c, with every goal met.
+- A release table by commit, here and in `runs/index.rst`, in place of tags, which the repository does not hold.
 - The placement of release 1.1 (`runs/placement_dataflow.rst`), with its independent review (`doc/design_review.rst`, section Floorplan of release 1.1).
 - SRAM port clock gates with a release edge after each access, planned and given one independent review pass before the change (G1 to G8, `doc/design_review.rst`, section Macro clock gates of release 1.1). The two high faults, a wordline left on by a stopped clock and a port that never gets an edge, changed the design, and the models of the macros now stop any simulation that would meet them. Power went from 136.35 to 125.27 mW, measured first at the clock tree (`runs/signoff_596360a.rst`, section Power at the clock tree).
 - Register clock gates on `u_sample_config`, the one register group that held its value and cost more than 1 mW, chosen from the power report's figures (`runs/signoff.rst`, section Register clock gates). Power went from 125.27 to 123.96 mW. `u_axi_regs` (0.968 mW) stays under 1 mW and is not gated.
 - The ECO stage's stops of release 1.1, RSZ-0074, DPL-0036 and DPL-0033, fixed at their causes: routes made from the routed wires, new cells placed on fill clear of the kept wires, and the placement checked once the held nets are released (`runs/signoff_596360a.rst` and `runs/signoff.rst`, sections ECO).
 - Own checks of the read register distance (at most 150 um, 87.6 um on the final layout) and of the `aclk` phase window (0.095 ns early to 0.134 ns late, both limits hold checks at the fast corner), each seen to fail on a bad input (`runs/own_checks.rst`).
 - Own checks, each seen to fail on a bad input (`runs/own_checks.rst`). Each bad input is a `[[fault]]` that a release run plants.
+- Release 1.2, function: the readback registers in the interface specification (section Active thresholds), the RTL patch and the model, the readback bench of four runs, which fails on two planted faults (`eco/tests/faults/`), and the release 1.1 bench passing unchanged on the patched RTL. The sign-off configuration's design, bench, coverage and mutants checks pass in CI on the patched RTL; the one mutant drawn in the new logic is caught.
+- Release 1.2, start: `make start` rebuilds the routed database of release 1.1 from 1d2a6fd, equal to its record in cells, wire and vias.
+- Release 1.2, ECO edits: the patch by query, its scan stitching into eight chains equal within one flop, 411 spares in 18 clusters (`doc/plan.rst`, section Spare cells) with their list script, and the window padding, all placed on fill with no start cell moved. On the edits finished without a route, equiv, rtl, structure, crossings, frozen and gatesim pass, and the scan flush passes (`runs/eco_release12.rst`).
 
 ### Open
 
 - Mutant 25 of the sign-off draw (`u_fifo_read_reset.stage2` without reset, 23 in the draw of 596360a) survives the sign-off benches. The interface specification leaves the samples lost at a `samp_rst_n` open, so no test at the ports can fail on it; a unit test of the reset synchronizer does.
 - Mutant 24 (the lowest bit of `u_usb_phase` loaded inverted) survives the sign-off benches and is not proven equivalent at the ports; the unit test of the configuration copy fails on it.
-- The register gates raised `clk_samp` skew from 0.254 ns (596360a) to 0.484 ns and narrowed the `aclk` phase window from 0.166 ns early to 0.095 ns early. Both stay within their limits.
+- The register gates raised `clk_samp` skew from 0.254 ns (596360a) to 0.484 ns and narrowed the `aclk` phase window from 0.166 ns early to 0.095 ns early. Both stay within their limits. Release 1.2 pads the window's transfers, and its result is not yet measured on a routed layout.
 - `u_axi_regs` holds 97% of its 623 flops through the workload at 0.968 mW and is not gated.
 - The circuit-level effect of a held wordline (review G1 and G2) was not simulated in SPICE; the design avoids the condition.
 - The histogram gates save nothing on a stream without gaps; the 0.8 mW that they save comes from the gaps of the workload.
@@ -111,8 +139,10 @@ Every figure in these tables comes from the clean-checkout run of commit 1152f1c
 - Timing-driven global placement is not used.
 - The check of the hand-off SDCs needs root and `unshare` to hide the sign-off installation, and fails without them.
 - The SRAM views are typical only; timing through the macros, power and IR drop are estimates. drc does not check density.
-- Most figures of `doc/integration.rst` outside power, hold, the `aclk` window and the four-state simulation come from the run of 602ecd0 (S4) or release 1.0.
-
+- Most figures of `doc/integration.rst` outside power, hold, the `aclk` window and the four-state simulation come from the run of 602ecd0 (S4) or release 1.0. Each names its run, and none is renewed for release 1.2, which has no sign-off run.
+- Release 1.2 is not signed off. Its ECO has not routed clean: five trials left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets (`runs/eco_release12.rst`). Each padded net is a shadow register's output, which also drives that multiplexer, so the padding reroutes it whole. The next attempts are to pad on a new branch so that the shadow register's net keeps its wire, or to free the neighbouring nets in the edits session with guides on the signal layers alone. No clean-checkout record or release run of release 1.2 has been made, so its goals (power, wire, setup, hold, macro input buffers, long nets, the `aclk` window of 0.25 ns each side, `cells_moved` of 0 and the `[frozen]` check) are unmeasured. The readback bench has run on the RTL only, since sign-off's gate simulation runs the design's own bench alone; an own check that runs it on the synthesized and final netlists is still to be written.
+- A clk_sub reset that begins within about a nanosecond of an `aclk` edge can leave the readback with a mix of the old value and 32 for one `aclk` cycle (interface specification, section Active thresholds). Zero-delay simulation cannot show it, and nothing tests the synchronizer allowance of the stated latency.
+- The `clk_samp` skew of the register gates (0.484 ns) stays, since an ECO may not change the clock tree; `doc/plan.rst`, section Clock skew of the gated registers, gives the cause and what a full build would do.
 
 ## Tools
 
@@ -130,17 +160,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It took about 4 minutes on 15 cores for a clean clone of 1152f1c.
+It applies the release 1.2 patch to a copy of the RTL and model (`scripts/eco_source.sh`), then runs the model tests of the frozen model and of the patched copy, `signoff run signoff/sumbawa_dbe_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL, the flow through global placement of the patched RTL with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It took about 5 minutes on 15 cores for a clean clone of 14319b4.
 
 The whole sign-off is:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"
 
-It builds every stage to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 74 minutes on 15 cores in the record run of 1152f1c (detailed route 1,527 s, ECO 487 s), and the release run in the same build 32 minutes. A clean checkout of release 1.0 on another machine of this kind took 3 hours 17 minutes, its detailed route 4,123 s against 2,066 s here, so allow for that. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
+For release 1.2 it first rebuilds the routed database of release 1.1 from commit 1d2a6fd in `build/start` (`make start`, 54 minutes on 15 cores) and reads its figures (`make start-figures`), synthesises the patched RTL for `files.synth`, and runs the release's ECO on the start (`make eco`), which fails on any router or design-rule violation. From the ECO on it works as for release 1.1: it finishes the layout to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe_eco.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 74 minutes on 15 cores in the record run of 1152f1c (detailed route 1,527 s, ECO 487 s), and the release run in the same build 32 minutes. A clean checkout of release 1.0 on another machine of this kind took 3 hours 17 minutes, its detailed route 4,123 s against 2,066 s here, so allow for that. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release
 
-The stages rebuild only where the content of their inputs changed, so this runs the sign-off, which plants each `[[fault]]` of `signoff/sumbawa_dbe.toml` in a copy of the project, and the own checks again.
+The stages rebuild only where the content of their inputs changed, so this runs the sign-off, which plants each `[[fault]]` of `signoff/sumbawa_dbe_eco.toml` in a copy of the project, and the own checks again.
 
 Stage targets: `make synth`, `make floorplan`, `make place` (through detailed placement and the timing report), `make cts` and `make clock-report`, `make global_route`, `make route`, `make eco`, `make finish` (fill, DEF, netlist and GDS), `make spef`, `make views-handoff` and `make sdf`. Each stage writes its database under `build/flow/` and reruns only when the content of its inputs changes.
 
@@ -162,14 +192,15 @@ Stage targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `sumbawa_dbe` |
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_dbe`, as frozen for release 1.1 |
+| `eco/` | release 1.2: the RTL and model patch, its bench and bench faults, and the readback constraints |
 | `tb/` | self-checking testbench, a locked copy |
 | `model/` | reference model and its tests |
 | `constraints/` | SDC by mode, arranged by clock and interface |
-| `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/settings.mk` |
+| `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/settings.mk`; `flow/eco/` holds the edits of release 1.2 |
 | `scripts/` | own checks and small scripts that the flow calls |
 | `tests/` | inputs of the own checks; `tests/cases/` holds the model's vector set and the bad hand-off SDCs |
 | `models/` | simulation models of the two SRAM macros |
-| `signoff/` | sign-off configuration, the locked limits, and `pending`, empty since every goal of release 1.1 is met |
+| `signoff/` | the locked limits, the configuration of the frozen design (`sumbawa_dbe.toml`) and of release 1.2 (`sumbawa_dbe_eco.toml`), the tables that both share, and `pending`, whose one row is the ECO route of release 1.2 |
 | `doc/` | interface, plan, design review, integration notes |
 | `runs/` | run records, their table and the layout picture |
