@@ -747,7 +747,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set strip [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    set strip [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+        || ([info exists ::eco_free_nets] && $name in $::eco_free_nets)}]
     foreach iterm [$net getITerms] {
         if {[dict exists $changed [[$iterm getInst] getName]]} {
             set strip 1

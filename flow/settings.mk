@@ -174,5 +174,9 @@ ECO_WINDOW_MARGIN = 0.32
 # distance (um) within which a new cell of release 1.2 takes the nearest place on fill clear
 # of the kept wires
 ECO_PLACE_REACH = 300
+# Unchanged nets of the start that the ECO of release 1.2 reroutes with its own: the held
+# wires beside pins of the register file's read multiplexer where the route of the padded
+# shadow register nets stalled on met1 shorts in the trials (runs/eco_release12.rst)
+ECO_FREE_NETS = _22556_ net457 _01240_ _22865_ net225 net527
 # router iterations of the ECO, after which a route with violations is rejected
 ECO_ROUTE_ITERATIONS = 20

@@ -55,7 +55,7 @@ Every new cell took fill clear of the kept met1 wires, at most 248.5 um from whe
 Routes
 ------
 
-The route held every unchanged net as special wiring and routed the changed ones. None of the trials routed clean, so the stage, which fails on any router violation in release 1.2, failed each time:
+The route held every unchanged net as special wiring and routed the changed ones. The stage fails on any router or new design-rule violation in release 1.2. The first five trials did not route clean, and the sixth did:
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,29 @@ The route held every unchanged net as special wiring and routed the changed ones
    * - 5
      - the edits session strips, besides the changed nets, every other input net of a start cell with four inputs or more that a changed net reaches (1,397 nets, 1,887 stripped in all), so that the incremental global route gives them guides
      - the route stopped at once on DRT-0155: a guide of ``net1256`` on met5, outside the signal layers met1 to met4, which the guides made from the start's wires carry for nets routed on met5
+   * - 6
+     - six named nets of the start freed in the edits session (below)
+     - routed clean: 0 router violations, 0 antenna nets, 0 rewired nets, 0 new design-rule violations; timing short (below)
 
-Every short lies at a pin of the register file's read multiplexer. Each padded net is the output of a shadow register, which also drives that multiplexer, so the padding reroutes the whole net, and its new access to the multiplexer's pin meets the held wire of the neighbouring pin. Trial 5 would also have rerouted 1,397 nets that the ECO does not change, against the rule that unchanged nets keep their wires. The flow keeps the routing of trial 2 (no freeing), which fails cleanly with the router's count. The next attempts are to free such neighbours in the edits session, where the incremental global route runs, or to pad on the load side of a new branch so that the shadow register's own net keeps its wire.
+Every short lies at a pin of the register file's read multiplexer. Each padded net is the output of a shadow register, which also drives that multiplexer, so the padding reroutes the whole net, and its new access to the multiplexer's pin meets the held wire of the neighbouring pin. Trial 5 would also have rerouted 1,397 nets that the ECO does not change, against the rule that unchanged nets keep their wires.
+
+Trial 6 freed only six nets of the start, those that the stalled shorts of trials 1 to 4 named (``_22556_``, ``net457``, ``_01240_``, ``_22865_``, ``net225`` and ``net527``, the setting ``ECO_FREE_NETS``). In the edits session a pin of each is connected again, so that the incremental global route makes it guides on the signal layers, and it is stripped with the changed nets (496 in all). The route then ended with 0 router violations after the first route and two antenna rounds, 0 antenna nets, 0 rewired nets that the ECO had not changed and 0 new design-rule violations against the start (``eco_violations.txt``). The ECO's own extraction of that layout timed it short, though:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before the ECO
+     - After the route of trial 6
+   * - slow, setup
+     - +0.401 ns
+     - -1.709 ns (TNS -3.407 ns), at ``u_sample_config.u_usb_phase.q[14]_reg/D``
+   * - fast, hold
+     - +0.095 ns
+     - -0.057 ns, at ``u_threshold_readback.u_toggle_sync.stage1_reg/SCD``
+
+The setup miss is a padding delay cell (``hold2101``, ``dlygate4sd3_1``) that the placer put far from its load, where it drove 0.72 pF with a 10.6 ns edge. The hold miss is the new scan link into the toggle synchronizer, which the repair estimated above the 0.05 ns margin of the scan pass. Trial 7 therefore repairs design rules again after the padding is placed, and repairs the scan links against the flow's hold margin of 0.1 ns.
+ Trials 3 and 4 freed such neighbours in the route session, where the global route is not set up. Trial 6 frees them in the edits session instead, where the incremental global route runs.
 
 Checks on the unrouted edits
 ----------------------------

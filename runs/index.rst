@@ -308,11 +308,11 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 40,599 cells, 1,712,216 um, 316,382 vias, as the record
      - 411,876 um\ :sup:`2` placed (sign-off figure)
    * - ``eco_release12.rst``, sections Edits and Routes
-     - 37bef65, 6b29b07, 51190ca and 14319b4 (development trials on the start)
-     - ECO edits, then the ECO route, failed each time
-     - +0.401 ns (ECO estimate)
-     - 0 ns
-     - +0.084 ns (ECO estimate)
+     - 37bef65, 6b29b07, 51190ca, 14319b4 and 87446e0 with the named freed nets (development trials on the start)
+     - ECO edits and route; routed clean in trial 6
+     - -1.709 ns (own extraction, trial 6)
+     - -3.407 ns
+     - -0.057 ns (own extraction, trial 6)
      - 0
-     - 934 cells added, none moved; the route left 3 to 27 met1 shorts at the register file's read multiplexer
+     - 936 cells added, none moved; trials 1 to 5 left 3 to 27 met1 shorts at the register file's read multiplexer, trial 6 none
      - not measured

@@ -78,13 +78,29 @@ if {[llength $cells] > 0} {
     place_on_fill $cells 4
 }
 
-# Repair hold on the scan links that the patch made, with scan_en high. The links run within
-# one domain, whose tree below its root controller is the same in shift as here.
+# Buffer the nets that the padding's places made long. In the fifth trial a delay cell put
+# 248 um from its load drove 0.72 pF with a 10.6 ns edge, 1.71 ns over setup once routed.
+set snapshot [cell_places]
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+eco_step repair_padding {
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+}
+read_sdc $::env(SDC_FILE)
+set cells [new_cells $snapshot]
+dict incr added repair [llength $cells]
+if {[llength $cells] > 0} {
+    place_on_fill $cells 6
+}
+
+# Repair hold on the scan links that the patch made, with scan_en high, against the flow's
+# hold margin. The links run within one domain, whose tree below its root controller is the
+# same in shift as here. With 0.05 ns the repair estimate found nothing, and the routed link
+# into the toggle synchronizer missed hold by 0.057 ns in the fifth trial.
 set snapshot [cell_places]
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
 eco_step repair_scan_hold {
-    repair_timing -hold -verbose -hold_margin 0.05
+    repair_timing -hold -verbose -hold_margin $::env(HOLD_MARGIN)
 }
 read_sdc $::env(SDC_FILE)
 set cells [new_cells $snapshot]
@@ -107,6 +123,24 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Free the unchanged nets that ECO_FREE_NETS names, beside the shorts that the route left in
+# the trials: a pin of each is connected again, so that the incremental global route makes
+# it new guides on the signal layers, and the net is stripped with the changed ones.
+set eco_free_nets {}
+foreach name $::env(ECO_FREE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        eco_step free_nets {
+            error "ECO_FREE_NETS names $name, which is no net of the start"
+        }
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend eco_free_nets $name
+}
+dict set added freed_nets [llength $eco_free_nets]
 
 # the added cells by kind, and the window's worst slacks as the repair estimates them
 set counts [open $::env(FLOW_OUT)/reports/eco_added.txt w]

@@ -10,7 +10,7 @@ The picture shows the routed layout of release 1.1, from the clean-checkout run 
 
 **Release 1.1 is signed off** from the clean-checkout run of commit 1152f1c, whose record is commit 1d2a6fd. `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 1152f1c beside the project's checkout and ended `SIGNOFF PASS sumbawa_dbe: 29 passed`. The record was committed on top, and the release run in the same build, `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, ended `SIGNOFF PASS sumbawa_dbe: 31 passed`, with every fault of the configuration caught. `make own-final` ended `own_final: 0 failed` in both. Every goal of release 1.1 is met: power 123.96 mW against 130 mW, routed wire 1,712,216 um, setup +0.400 ns and hold +0.067 ns. `runs/signoff.rst` records both runs.
 
-**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. Its ECO has not routed clean: in five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets, and `make eco` fails on them (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
+**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. In five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets. The sixth trial freed the six nets of the start that those shorts named (`ECO_FREE_NETS`) and routed clean, with no router, antenna or new design-rule violation and no other net of the start rewired, but its own extraction timed setup at -1.709 ns and hold at -0.057 ns, on a padding delay cell placed far from its load and on a new scan link (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
 
 ### Releases
 
@@ -140,7 +140,7 @@ Every figure in these tables comes from the clean-checkout run of commit 1152f1c
 - The check of the hand-off SDCs needs root and `unshare` to hide the sign-off installation, and fails without them.
 - The SRAM views are typical only; timing through the macros, power and IR drop are estimates. drc does not check density.
 - Most figures of `doc/integration.rst` outside power, hold, the `aclk` window and the four-state simulation come from the run of 602ecd0 (S4) or release 1.0. Each names its run, and none is renewed for release 1.2, which has no sign-off run.
-- Release 1.2 is not signed off. Its ECO has not routed clean: five trials left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets (`runs/eco_release12.rst`). Each padded net is a shadow register's output, which also drives that multiplexer, so the padding reroutes it whole. The next attempts are to pad on a new branch so that the shadow register's net keeps its wire, or to free the neighbouring nets in the edits session with guides on the signal layers alone. No clean-checkout record or release run of release 1.2 has been made, so its goals (power, wire, setup, hold, macro input buffers, long nets, the `aclk` window of 0.25 ns each side, `cells_moved` of 0 and the `[frozen]` check) are unmeasured. The readback bench has run on the RTL only, since sign-off's gate simulation runs the design's own bench alone; an own check that runs it on the synthesized and final netlists is still to be written.
+- Release 1.2 is not signed off. Its ECO routes clean only with six nets of the start freed beside the register file's read multiplexer (`ECO_FREE_NETS`, against the rule that unchanged nets keep their wires), and its routed layout has not yet met timing (`runs/eco_release12.rst`). Each padded net is a shadow register's output, which also drives that multiplexer, so the padding reroutes it whole. No clean-checkout record or release run of release 1.2 has been made, so its goals (power, wire, setup, hold, macro input buffers, long nets, the `aclk` window of 0.25 ns each side, `cells_moved` of 0 and the `[frozen]` check) are unmeasured. The readback bench has run on the RTL only, since sign-off's gate simulation runs the design's own bench alone; an own check that runs it on the synthesized and final netlists is still to be written.
 - A clk_sub reset that begins within about a nanosecond of an `aclk` edge can leave the readback with a mix of the old value and 32 for one `aclk` cycle (interface specification, section Active thresholds). Zero-delay simulation cannot show it, and nothing tests the synchronizer allowance of the stated latency.
 - The `clk_samp` skew of the register gates (0.484 ns) stays, since an ECO may not change the clock tree; `doc/plan.rst`, section Clock skew of the gated registers, gives the cause and what a full build would do.
 
