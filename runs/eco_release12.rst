@@ -81,6 +81,9 @@ The route held every unchanged net as special wiring and routed the changed ones
    * - 6
      - six named nets of the start freed in the edits session (below)
      - routed clean: 0 router violations, 0 antenna nets, 0 rewired nets, 0 new design-rule violations; timing short (below)
+   * - 7
+     - as trial 6, with design rules repaired again after the padding is placed and the scan links repaired against 0.1 ns
+     - routed clean again after three antenna rounds; one scan hold buffer added, none by the second repair of design rules; timing short (below)
 
 Every short lies at a pin of the register file's read multiplexer. Each padded net is the output of a shadow register, which also drives that multiplexer, so the padding reroutes the whole net, and its new access to the multiplexer's pin meets the held wire of the neighbouring pin. Trial 5 would also have rerouted 1,397 nets that the ECO does not change, against the rule that unchanged nets keep their wires.
 
@@ -99,7 +102,7 @@ Trial 6 freed only six nets of the start, those that the stalled shorts of trial
      - +0.095 ns
      - -0.057 ns, at ``u_threshold_readback.u_toggle_sync.stage1_reg/SCD``
 
-The setup miss is a padding delay cell (``hold2101``, ``dlygate4sd3_1``) that the placer put far from its load, where it drove 0.72 pF with a 10.6 ns edge. The hold miss is the new scan link into the toggle synchronizer, which the repair estimated above the 0.05 ns margin of the scan pass. Trial 7 therefore repairs design rules again after the padding is placed, and repairs the scan links against the flow's hold margin of 0.1 ns.
+The setup miss is a padding delay cell (``hold2101``, ``dlygate4sd3_1``) that the placer put far from its load, where it drove 0.72 pF with a 10.6 ns edge. The hold miss is the new scan link into the toggle synchronizer, which the repair estimated above the 0.05 ns margin of the scan pass. Trial 7 therefore repaired design rules again after the padding was placed, and repaired the scan links against the flow's hold margin of 0.1 ns. It routed clean too, with setup at -1.258 ns (TNS -5.005 ns) and hold at -0.026 ns by the ECO's own extraction. The second repair of design rules added nothing: in the ECO session the new nets carry no parasitics until they are routed, so the long net behind a distant delay cell shows neither its load nor its slew. The next attempt is to estimate the new nets from their placement before that repair, or to keep each padding cell within a short distance of its load, and to repeat the scan repair on the extracted layout. No further trial was run in this session, and release 1.2 has no sign-off run.
  Trials 3 and 4 freed such neighbours in the route session, where the global route is not set up. Trial 6 frees them in the edits session instead, where the incremental global route runs.
 
 Checks on the unrouted edits

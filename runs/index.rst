@@ -308,11 +308,11 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 40,599 cells, 1,712,216 um, 316,382 vias, as the record
      - 411,876 um\ :sup:`2` placed (sign-off figure)
    * - ``eco_release12.rst``, sections Edits and Routes
-     - 37bef65, 6b29b07, 51190ca, 14319b4 and 87446e0 with the named freed nets (development trials on the start)
-     - ECO edits and route; routed clean in trial 6
-     - -1.709 ns (own extraction, trial 6)
-     - -3.407 ns
-     - -0.057 ns (own extraction, trial 6)
+     - 37bef65, 6b29b07, 51190ca, 14319b4, 87446e0 and 3449ce8, the last two with the named freed nets (development trials on the start)
+     - ECO edits and route; routed clean in trials 6 and 7
+     - -1.258 ns (own extraction, trial 7)
+     - -5.005 ns
+     - -0.026 ns (own extraction, trial 7)
      - 0
-     - 936 cells added, none moved; trials 1 to 5 left 3 to 27 met1 shorts at the register file's read multiplexer, trial 6 none
+     - 937 cells added, none moved; trials 1 to 5 left 3 to 27 met1 shorts at the register file's read multiplexer, trials 6 and 7 none
      - not measured

@@ -10,7 +10,7 @@ The picture shows the routed layout of release 1.1, from the clean-checkout run 
 
 **Release 1.1 is signed off** from the clean-checkout run of commit 1152f1c, whose record is commit 1d2a6fd. `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 1152f1c beside the project's checkout and ended `SIGNOFF PASS sumbawa_dbe: 29 passed`. The record was committed on top, and the release run in the same build, `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, ended `SIGNOFF PASS sumbawa_dbe: 31 passed`, with every fault of the configuration caught. `make own-final` ended `own_final: 0 failed` in both. Every goal of release 1.1 is met: power 123.96 mW against 130 mW, routed wire 1,712,216 um, setup +0.400 ns and hold +0.067 ns. `runs/signoff.rst` records both runs.
 
-**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. In five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets. The sixth trial freed the six nets of the start that those shorts named (`ECO_FREE_NETS`) and routed clean, with no router, antenna or new design-rule violation and no other net of the start rewired, but its own extraction timed setup at -1.709 ns and hold at -0.057 ns, on a padding delay cell placed far from its load and on a new scan link (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
+**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. In five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets. The sixth and seventh trials freed the six nets of the start that those shorts named (`ECO_FREE_NETS`) and routed clean, with no router, antenna or new design-rule violation and no other net of the start rewired. Their own extraction timed them short: setup -1.258 ns and hold -0.026 ns in the seventh, on padding delay cells placed far from their loads (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
 
 ### Releases
 
