@@ -10,13 +10,8 @@ SETTING_NAMES := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *=.*/\1/p' flow/settings
 
 THREADS ?= 6
 FLOW_OUT ?= build/flow
-SDC_FILE ?= eco/constraints/func.sdc
-
-# Release 1.2 changes the RTL by a patch to a copy, which the flow synthesises.
-ECO_SOURCE = build/eco/src
-DESIGN_JSON = $(ECO_SOURCE)/design.json
-export DESIGN_JSON
-RTL_FILES ?= $(shell scripts/eco_source.sh >&2 && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC_FILE ?= constraints/func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 REPORTS = $(FLOW_OUT)/reports
 LOGS = $(FLOW_OUT)/logs
@@ -26,10 +21,8 @@ SRAM_RUN_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro).lef)
 SRAM_RUN_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
 KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(WIRE_RC_TCL) $(SLOW_LIB) $(FAST_LIB)
 
-# The mode's SDC sources its neighbours and the frozen design's, so all of them count as
-# its content.
-SDC_INPUTS = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc)) \
-	$(wildcard constraints/*.sdc)
+# The mode's SDC sources its neighbours, so all of them count as its content.
+SDC_INPUTS = $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 
 export $(SETTING_NAMES) THREADS FLOW_OUT SDC_FILE RTL_FILES SRAM_LIBS SRAM_RUN_LEFS SRAM_RUN_LIBS
 export TMPDIR = /tmp
@@ -233,38 +226,17 @@ $(FLOW_OUT)/6_2_detail_route.hash: $(FLOW_OUT)/6_1_global_route.odb FORCE
 $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/6_2_detail_route.hash
 	$(call run,6_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Release 1.2: the ECO on the routed database of release 1.1, rebuilt by make from its
-# record commit with that run's thread count, in a folder of its own
-START_COMMIT = 1d2a6fd
-START_THREADS = 9
-START_DIR = build/start
-START_OUT = $(START_DIR)/build/flow
-ECO_EDITS ?= flow/eco/edits.tcl
-ECO_SCRIPTS = $(ECO_EDITS) $(wildcard $(dir $(ECO_EDITS))*.tcl)
-
-.PHONY: start start-figures
-start:
-	START_COMMIT=$(START_COMMIT) START_THREADS=$(START_THREADS) START_DIR=$(START_DIR) \
-		scripts/build_start.sh
-
-# placement and routing figures of the start, by the sign-off of release 1.1
-start-figures: start
-	cd $(START_DIR) && signoff run signoff/sumbawa_dbe.toml --only placement,routing \
-		--out build/signoff/start
-
+# timing and design-rule ECO on the extracted parasitics of the routed database
 ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS EXTRA_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-	ECO_DESIGN_MARGIN ECO_FILL_WINDOW ECO_ROUTE_ITERATIONS ECO_WINDOW_MARGIN ECO_PLACE_REACH ECO_FREE_NETS HOLD_MARGIN SCAN_CHAINS SYNC_FIRST_STAGE \
-	SCAN_OUT_BUFFER
+	ECO_DESIGN_MARGIN ECO_FILL_WINDOW ECO_ROUTE_ITERATIONS
 
-$(FLOW_OUT)/6_3_eco.hash: start $(SRAM_RUN_LEFS) $(SRAM_RUN_LIBS) FORCE
-	@scripts/stage_hash.sh $@ $(START_OUT)/6_final.odb $(START_OUT)/6_final_slow.spef \
-		$(START_OUT)/6_final_fast.spef $(START_OUT)/reports/scan_chains.txt $(SDC_INPUTS) \
-		flow/common.tcl flow/routing.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_stage.sh \
-		$(ECO_SCRIPTS) -- $(call settings,$(ECO_SETTINGS))
+$(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
+	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \
+		$(FLOW_OUT)/6_2_detail_route_fast.spef $(SDC_INPUTS) flow/common.tcl flow/routing.tcl \
+		flow/eco.tcl flow/eco_route.tcl scripts/eco_stage.sh -- $(call settings,$(ECO_SETTINGS))
 
 $(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco.hash
-	$(call run,6_3_eco,ECO_INPUT=$(START_OUT)/6_final ECO_EDITS=$(ECO_EDITS) ECO_STRICT=1 ECO_ROUTE_PASSES=$(EXTRA_ROUTE_PASSES) \
-		ECO_START_CHAINS=$(START_OUT)/reports/scan_chains.txt OPENROAD="$(OPENROAD)" scripts/eco_stage.sh)
+	$(call run,6_3_eco,OPENROAD="$(OPENROAD)" scripts/eco_stage.sh)
 
 # fill, final database, DEF and netlist
 $(FLOW_OUT)/6_final.hash: $(FLOW_OUT)/6_3_eco.odb FORCE

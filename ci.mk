@@ -4,7 +4,7 @@
 	own-occ-timed-slow own-occ-timed-fast own-xcheck-sim own-scan-sim own-clock-report own-floorplan \
 	own-layout-figures own-aclk-window
 
-SIGNOFF_CONFIG = signoff/sumbawa_dbe_eco.toml
+SIGNOFF_CONFIG = signoff/sumbawa_dbe.toml
 CI_OUT = build/ci
 
 # Run the function checks beside the flow, since neither waits for the other.
@@ -18,7 +18,6 @@ ci:
 
 ci-model:
 	python3 -m pytest -q model
-	python3 -m pytest -q $(ECO_SOURCE)/model
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -40,8 +39,7 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) start-figures
-	$(MAKE) synth finish spef views-handoff
+	$(MAKE) finish spef views-handoff
 	$(MAKE) -k -j 2 signoff-run own-final
 
 signoff-run:
@@ -75,9 +73,8 @@ own-clock-report:
 	CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final_slow.spef \
 		$(OWN_OPENROAD) scripts/clock_report.tcl
 
-# The floorplan of release 1.2 is the start's.
 own-floorplan:
-	CHECK_DB=$(START_OUT)/4_2_scan_stitch.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_OUT)/4_2_scan_stitch.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
 own-layout-figures:
 	FIGURES_DB=$(FLOW_OUT)/6_final.odb FIGURES_OUT=$(REPORTS)/layout_figures.txt \
@@ -85,10 +82,9 @@ own-layout-figures:
 
 # phase window of aclk against clk_samp in func, one corner a session
 WINDOW_SDC ?= $(SDC_FILE)
-WINDOW_MIN ?= 0.25
 
 own-aclk-window:
-	WINDOW_SDC=$(WINDOW_SDC) WINDOW_MIN=$(WINDOW_MIN) WINDOW_OUT=$(REPORTS)/aclk_window.txt WINDOW_THREADS=$(OWN_THREADS) \
+	WINDOW_SDC=$(WINDOW_SDC) WINDOW_OUT=$(REPORTS)/aclk_window.txt WINDOW_THREADS=$(OWN_THREADS) \
 		$(OWN_OPENROAD) scripts/aclk_window.tcl
 
 # delay files of the final layout, one corner a session

@@ -27,6 +27,7 @@
     "rtl/sample_packer.sv",
     "rtl/output_buffer.sv",
     "rtl/subband_path.sv",
+    "rtl/threshold_readback.sv",
     "rtl/axi_regs.sv",
     "rtl/sumbawa_dbe.sv"
   ],

@@ -40,3 +40,14 @@ set_false_path -hold -from $events -to $event_syncs
 set sub_resets [get_cells u_sub_reset.stage2*]
 set_max_delay 15.625 -ignore_clock_latency -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]
 set_false_path -hold -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]
+
+# Threshold readback. The toggle that flips at each threshold load goes one level into a
+# synchronizer, and the thresholds are taken at the aclk edge after the synchronized toggle
+# shows a flip, so a bound equal to the toggle's leaves them settled in time.
+set threshold_toggle [get_cells u_subband_path.threshold_toggle*]
+set_max_delay 15.625 -ignore_clock_latency -from $threshold_toggle -to [get_cells u_axi_regs.u_threshold_readback.u_toggle_sync.stage1*]
+set_false_path -hold -from $threshold_toggle -to [get_cells u_axi_regs.u_threshold_readback.u_toggle_sync.stage1*]
+set thresholds [get_cells u_subband_path.u_histogram_*.threshold*]
+set readback [get_cells u_axi_regs.u_threshold_readback.active_*]
+set_max_delay 15.625 -ignore_clock_latency -from $thresholds -to $readback
+set_false_path -hold -from $thresholds -to $readback

@@ -165,18 +165,5 @@ ECO_DESIGN_MARGIN = 10
 # place of fill, clear of the wires that the ECO keeps; the repair on the layout of 895d6f5 put a buffer over
 # an SRAM, 54 um from the nearest such place
 ECO_FILL_WINDOW = 100
-# Hold uncertainty (ns) between aclk and clk_samp, in both directions, that the ECO of
-# release 1.2 repairs against for the phase window: the sign-off's 0.05, the window's goal
-# of 0.25 on each side and 0.02 for the difference between the repair's estimate and the
-# extracted layout. A margin of 0.35 ns padded 330 endpoints, whose routes crowded the
-# register file.
-ECO_WINDOW_MARGIN = 0.32
-# distance (um) within which a new cell of release 1.2 takes the nearest place on fill clear
-# of the kept wires
-ECO_PLACE_REACH = 300
-# Unchanged nets of the start that the ECO of release 1.2 reroutes with its own: the held
-# wires beside pins of the register file's read multiplexer where the route of the padded
-# shadow register nets stalled on met1 shorts in the trials (runs/eco_release12.rst)
-ECO_FREE_NETS = _22556_ net457 _01240_ _22865_ net225 net527
 # router iterations of the ECO, after which a route with violations is rejected
 ECO_ROUTE_ITERATIONS = 20

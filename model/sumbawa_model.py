@@ -40,6 +40,8 @@ REGISTERS = {
     "SUB_CTRL": 0x060,
     "THRESH_USB": 0x064,
     "THRESH_LSB": 0x068,
+    "THRESH_ACTIVE_USB": 0x074,
+    "THRESH_ACTIVE_LSB": 0x078,
 }
 
 GROUPS = (
@@ -296,8 +298,14 @@ class SumbawaModel:
             "DROP_COUNT_USB": 0,
             "DROP_COUNT_LSB": 0,
             "BANK_ACTIVE": self.bank,
+            "THRESH_ACTIVE_USB": self.active_thresholds("usb"),
+            "THRESH_ACTIVE_LSB": self.active_thresholds("lsb"),
         }
         return OKAY, values[name]
+
+    def active_thresholds(self, sideband):
+        real, imaginary = self.sidebands[sideband].thresholds
+        return real | imaginary << 16
 
     def load_coefficients(self, words, first=0):
         responses = [self._write_coefficient(first + index, word) for index, word in enumerate(words)]
@@ -338,6 +346,12 @@ class SumbawaModel:
         self.crossing_waits = True
         self._rearm([4])
         self.status |= 1 << STATUS_BITS["SUB_RESET"]
+
+    def reset_aclk(self):
+        # Shadows and active settings stay, and no group 4 copy is in flight here.
+        self.armed = [False] * len(GROUPS)
+        self.dirty = [True] * len(GROUPS)
+        self.status = 0
 
     def _rearm(self, groups):
         for group in groups:

@@ -10,7 +10,24 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sumbawa_model as model
 from sumbawa_model import OKAY, SLVERR, DECERR
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "model")
+
+
+# Look for the vector set above this file and then above the working directory, because
+# the release copy of the model sits below build/, which may be a link out of the tree.
+def find_cases():
+    for start in (os.path.dirname(os.path.abspath(__file__)), os.getcwd()):
+        folder = start
+        while True:
+            cases = os.path.join(folder, "tests", "cases", "model")
+            if os.path.isdir(cases):
+                return cases
+            if os.path.dirname(folder) == folder:
+                break
+            folder = os.path.dirname(folder)
+    return os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "model")
+
+
+CASES = find_cases()
 
 
 def separator_word(wr, wi):
@@ -410,6 +427,69 @@ def test_reset_values_and_rearm():
     assert dut.sidebands["usb"].thresholds == [32, 32]
     assert dut.read_register(0x008)[1] & 0x1F == 0x1F
     assert dut.read_register(0x00C)[1] & 0x300 == 0x300
+
+
+# Active threshold readback
+
+def test_active_thresholds_follow_use():
+    dut = armed_model(SUB_CTRL=2, THRESH_USB=0x00500040, THRESH_LSB=0x00300020)
+    usb = model.REGISTERS["THRESH_ACTIVE_USB"]
+    lsb = model.REGISTERS["THRESH_ACTIVE_LSB"]
+    assert dut.read_register(usb) == (OKAY, 0x00200020)
+    assert dut.read_register(lsb) == (OKAY, 0x00200020)
+
+    # Group 4 copy at the first epoch
+    dut.push_subband(True, (100, -100), (50, 7))
+    assert dut.read_register(usb) == (OKAY, 0x00500040)
+    assert dut.read_register(lsb) == (OKAY, 0x00300020)
+
+    # First window clears only
+    push_constant(dut, 264, (100, -100), (50, 7), epoch_first=False)
+    assert dut.index == 264
+    assert dut.read_register(usb) == (OKAY, 0x00500040)
+
+    # Update at s = 264 of the next second, no earlier
+    push_constant(dut, 735, (100, -100), (50, 7), epoch_first=False)
+    push_constant(dut, 264, (100, -100), (50, 7))
+    assert dut.index == 263
+    assert dut.read_register(usb) == (OKAY, 0x00500040)
+    dut.push_subband(False, (100, -100), (50, 7))
+    assert dut.read_register(usb) == (OKAY, 104 << 16 | 104)
+    assert dut.read_register(lsb) == (OKAY, 8 << 16 | 52)
+
+
+def test_active_thresholds_hold_and_resets():
+    dut = armed_model(SUB_CTRL=0x100, THRESH_USB=0x00070006)
+    usb = model.REGISTERS["THRESH_ACTIVE_USB"]
+    push_constant(dut, 1100, (100, 100), (100, 100))
+    push_constant(dut, 1100, (100, 100), (100, 100))
+    assert dut.read_register(usb)[1] == 0x00070006
+
+    # clk_samp and aclk resets leave them, a clk_sub reset restores 32
+    dut.reset_samp()
+    assert dut.read_register(usb)[1] == 0x00070006
+    dut.reset_aclk()
+    assert dut.read_register(usb)[1] == 0x00070006
+    assert dut.read_register(0x008)[1] == 0x1F00
+    dut.reset_sub()
+    assert dut.read_register(usb)[1] == 0x00200020
+
+    # group 4 is dirty after aresetn, so the clk_sub reset left it unarmed
+    push_constant(dut, 1100, (100, 100), (100, 100))
+    assert dut.read_register(usb)[1] == 0x00200020
+
+
+def test_active_thresholds_read_only():
+    dut = armed_model(THRESH_USB=0x00110022)
+    dut.push_subband(True, (0, 0), (0, 0))
+    for name in ("THRESH_ACTIVE_USB", "THRESH_ACTIVE_LSB"):
+        before = dut.read_register(model.REGISTERS[name])
+        assert dut.write(name, 0x12345678) == SLVERR
+        assert dut.read_register(model.REGISTERS[name]) == before
+    assert dut.read_register(0x074) == (OKAY, 0x00110022)
+    assert dut.read_register(0x07B) == (OKAY, 0x00200020)
+    assert dut.read_register(0x070) == (DECERR, 0)
+    assert dut.read_register(0x07C) == (DECERR, 0)
 
 
 # Vector set

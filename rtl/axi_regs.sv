@@ -68,7 +68,14 @@ module axi_regs #(
     input  logic        drop_usb_toggle,
     input  logic        drop_lsb_toggle,
     input  logic        credit_usb_toggle,
-    input  logic        credit_lsb_toggle
+    input  logic        credit_lsb_toggle,
+
+    // active thresholds, from clk_sub
+    input  logic        threshold_toggle,
+    input  logic [15:0] active_usb_re,
+    input  logic [15:0] active_usb_im,
+    input  logic [15:0] active_lsb_re,
+    input  logic [15:0] active_lsb_im
 );
 
     localparam logic [31:0] ID_VALUE = 32'h5342_0100;
@@ -99,6 +106,8 @@ module axi_regs #(
     localparam logic [9:0] WORD_SUB_CTRL        = 10'h018;
     localparam logic [9:0] WORD_THRESH_USB      = 10'h019;
     localparam logic [9:0] WORD_THRESH_LSB      = 10'h01A;
+    localparam logic [9:0] WORD_THRESH_ACTIVE_USB = 10'h01D;
+    localparam logic [9:0] WORD_THRESH_ACTIVE_LSB = 10'h01E;
 
     typedef enum logic [2:0] {
         WRITE_COLLECT,
@@ -177,6 +186,8 @@ module axi_regs #(
     logic [9:0]   read_word;
     logic [31:0]  read_value;
     logic [1:0]   read_response;
+    logic [31:0]  thresh_active_usb;
+    logic [31:0]  thresh_active_lsb;
 
     // Retime rst_n for the registers that clk_samp reads, so that an aclk reset takes
     // effect on a clock edge and never tears a copy or a coefficient write.
@@ -340,7 +351,8 @@ module axi_regs #(
         write_coef     = 1'b0;
         write_response = RESP_DECERR;
         case (write_word)
-            WORD_ID, WORD_CONFIG, WORD_DROP_COUNT_USB, WORD_DROP_COUNT_LSB, WORD_BANK_ACTIVE: begin
+            WORD_ID, WORD_CONFIG, WORD_DROP_COUNT_USB, WORD_DROP_COUNT_LSB, WORD_BANK_ACTIVE,
+            WORD_THRESH_ACTIVE_USB, WORD_THRESH_ACTIVE_LSB: begin
                 write_response = RESP_SLVERR;
             end
             WORD_ARM, WORD_STATUS: begin
@@ -663,6 +675,19 @@ module axi_regs #(
         end
     end
 
+    // take the thresholds in use from clk_sub
+    threshold_readback u_threshold_readback (
+        .clk                (clk),
+        .sub_reset_caught_n (sub_reset_caught_n),
+        .toggle             (threshold_toggle),
+        .usb_re             (active_usb_re),
+        .usb_im             (active_usb_im),
+        .lsb_re             (active_lsb_re),
+        .lsb_im             (active_lsb_im),
+        .active_usb         (thresh_active_usb),
+        .active_lsb         (thresh_active_lsb)
+    );
+
     // take the read address
     assign ar_take = s_axi_arvalid && s_axi_arready;
 
@@ -748,6 +773,12 @@ module axi_regs #(
             WORD_THRESH_LSB: begin
                 read_value[15:0]  = threshold_lsb_re;
                 read_value[31:16] = threshold_lsb_im;
+            end
+            WORD_THRESH_ACTIVE_USB: begin
+                read_value = thresh_active_usb;
+            end
+            WORD_THRESH_ACTIVE_LSB: begin
+                read_value = thresh_active_lsb;
             end
             default: begin
                 read_response = read_word[9:8] == 2'b10 ? RESP_SLVERR : RESP_DECERR;

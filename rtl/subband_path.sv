@@ -26,7 +26,12 @@ module subband_path (
     output logic        drop_usb_toggle,
     output logic        drop_lsb_toggle,
     output logic        credit_usb_toggle,
-    output logic        credit_lsb_toggle
+    output logic        credit_lsb_toggle,
+    output logic        threshold_toggle,
+    output logic [15:0] active_usb_re,
+    output logic [15:0] active_usb_im,
+    output logic [15:0] active_lsb_re,
+    output logic [15:0] active_lsb_im
 );
 
     localparam logic [15:0] LAST_INDEX = 16'd63999;
@@ -184,6 +189,21 @@ module subband_path (
 
     // apply the new thresholds from the sample with index 264
     assign apply = in_valid && !in_epoch && (sample_index == APPLY_INDEX - 16'd1) && compute && !hold;
+
+    // Flip the toggle at every edge that can load a threshold, for the readback in aclk.
+    // A copy comes only at an epoch sample and an update never does, so the two never meet.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_toggle <= 1'b0;
+        end else if (copy || apply) begin
+            threshold_toggle <= !threshold_toggle;
+        end
+    end
+
+    assign active_usb_re = usb_re_threshold;
+    assign active_usb_im = usb_im_threshold;
+    assign active_lsb_re = lsb_re_threshold;
+    assign active_lsb_im = lsb_im_threshold;
 
     // histograms
     magnitude_histogram u_histogram_usb_re (

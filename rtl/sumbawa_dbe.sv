@@ -101,6 +101,11 @@ module sumbawa_dbe #(
     logic        drop_lsb_toggle;
     logic        credit_usb_toggle;
     logic        credit_lsb_toggle;
+    logic        threshold_toggle;
+    logic [15:0] active_usb_re;
+    logic [15:0] active_usb_im;
+    logic [15:0] active_lsb_re;
+    logic [15:0] active_lsb_im;
 
     logic        resampled_valid;
     logic        resampled_epoch;
@@ -232,7 +237,12 @@ module sumbawa_dbe #(
         .drop_usb_toggle   (drop_usb_toggle),
         .drop_lsb_toggle   (drop_lsb_toggle),
         .credit_usb_toggle (credit_usb_toggle),
-        .credit_lsb_toggle (credit_lsb_toggle)
+        .credit_lsb_toggle (credit_lsb_toggle),
+        .threshold_toggle  (threshold_toggle),
+        .active_usb_re     (active_usb_re),
+        .active_usb_im     (active_usb_im),
+        .active_lsb_re     (active_lsb_re),
+        .active_lsb_im     (active_lsb_im)
     );
 
     // sample-rate path
@@ -316,7 +326,12 @@ module sumbawa_dbe #(
         .drop_usb_toggle   (drop_usb_toggle),
         .drop_lsb_toggle   (drop_lsb_toggle),
         .credit_usb_toggle (credit_usb_toggle),
-        .credit_lsb_toggle (credit_lsb_toggle)
+        .credit_lsb_toggle (credit_lsb_toggle),
+        .threshold_toggle  (threshold_toggle),
+        .active_usb_re     (active_usb_re),
+        .active_usb_im     (active_usb_im),
+        .active_lsb_re     (active_lsb_re),
+        .active_lsb_im     (active_lsb_im)
     );
 
     // Tie the scan outputs low until the chains are stitched after placement.

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size is about 38,000 placed cells; this ceiling is twice that
-cells = 76000
+# planned size: about 38,000 placed cells (sign-off allows 1.5 times it)
+cells = 38000
 
 [limits]
 ir_drop_pct = 3

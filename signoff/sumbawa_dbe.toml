@@ -1,16 +1,37 @@
 include = ["signoff/sumbawa_dbe.limits.toml", "signoff/sumbawa_dbe.common.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+# Crossings of the threshold readback
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_subband_path.threshold_toggle*"]
+reason = "the toggle that flips at each load of a threshold, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_subband_path.u_histogram_*.threshold*"]
+reason = "thresholds in use, taken at the aclk edge after the synchronized toggle shows a flip, three aclk edges after the toggle, and held for at least 264 subband samples"
 
 # Test-mode behaviour at the ports: the aclk domain on scan_clk, capture pulses and resets in capture
 [[extra_bench]]
 top = "sumbawa_dbe_test_tb"
 files = ["tb/sumbawa_dbe_test_tb.sv"]
 plusargs = ["+test=capture +sub_phase_ps=2500", "+test=test_resets +sub_phase_ps=9100"]
+
+# Active threshold readback
+[[extra_bench]]
+top = "threshold_readback_tb"
+files = ["bench/threshold_readback_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=updates +sub_phase_ps=3300", "+test=resets +sub_phase_ps=9100", "+test=updates +sub_phase_ps=14000", "+test=resets +sub_phase_ps=600"]
 
 [[mode]]
 name = "func"
@@ -48,25 +69,25 @@ min = 0.05
 
 [[fault]]
 name = "occ_gate_open"
-build = "python3 tests/faults/netlist_fault.py gate_open build/flow/6_final.v"
+build = "python3 tests/faults/netlist_fault.py gate_open $flow/6_final.v"
 command = "make own-occ-sim"
 says = "samp root capture pulses"
-needs = ["build/flow/6_final.v"]
+needs = ["$flow/6_final.v"]
 release = true
 
 [[fault]]
 patch = "tests/faults/occ_timed_gate_stretched.patch"
 command = "make own-occ-timed-slow"
 says = "samp root fast pulse cut short or stretched"
-needs = ["build/flow/6_final.v", "build/flow/6_final.odb", "build/flow/6_final_slow.spef"]
+needs = ["$flow/6_final.v", "$flow/6_final.odb", "$flow/6_final_slow.spef"]
 release = true
 
 [[fault]]
 name = "xcheck_controller_unreset"
-build = "python3 tests/faults/netlist_fault.py controller_unreset build/flow/6_final.v"
+build = "python3 tests/faults/netlist_fault.py controller_unreset $flow/6_final.v"
 command = "make own-xcheck-sim"
 says = "unknown control output"
-needs = ["build/flow/6_final.v"]
+needs = ["$flow/6_final.v"]
 release = true
 
 [[fault]]
@@ -107,24 +128,24 @@ release = true
 
 [[fault]]
 name = "scan_chain_list_moved"
-build = "python3 tests/faults/move_chain_flop.py build/flow/reports/scan_chains.txt"
+build = "python3 tests/faults/move_chain_flop.py $flow/reports/scan_chains.txt"
 command = "make own-scan-sim"
 says = "scan_sim: 6 passed, 2 failed"
-needs = ["build/flow/6_final.odb"]
+needs = ["$flow/6_final.odb"]
 release = true
 
 [[fault]]
 patch = "tests/faults/clock_capture_on_scan.patch"
 command = "make own-clock-report"
 says = "register clock pins have no clock"
-needs = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef"]
+needs = ["$flow/6_final.odb", "$flow/6_final_slow.spef"]
 release = true
 
 [[fault]]
 patch = "tests/faults/floorplan_pin_layer.patch"
 command = "make own-floorplan"
 says = "not on the south edge on met4"
-needs = ["build/flow/4_2_scan_stitch.odb"]
+needs = ["$flow/4_2_scan_stitch.odb"]
 release = true
 
 [[fault]]
@@ -132,5 +153,5 @@ name = "read_register_moved"
 build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/move_read_register.tcl"
 command = "make own-layout-figures"
 says = "read data pins with a register over"
-needs = ["build/flow/6_final.odb"]
+needs = ["$flow/6_final.odb"]
 release = true

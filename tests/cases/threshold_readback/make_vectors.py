@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-MODEL_DIR = "build/eco/src/model"
+MODEL_DIR = "model"
 OUT_DIR = "tests/cases/threshold_readback"
 
 SECOND = 1200
