@@ -25,11 +25,11 @@ module threshold_readback_tb;
     localparam int ACT_GROUP4_WRITE = 9;
 
     // Edges of clk_sub from the one that registers subband sample 8w into the subband
-    // path to the one new_value which fmt_*_valid shows word w, when the eight samples of the
+    // path to the one at which fmt_*_valid shows word w, when the eight samples of the
     // word come one per cycle: requantizer, packer, buffer write, SRAM read, port register.
     localparam int WORD_LATENCY = 11;
 
-    // aclk edges, counted from the clk_sub edge or reset that changes a threshold, old_value
+    // aclk edges, counted from the clk_sub edge or reset that changes a threshold, before
     // a read whose address handshake falls on that edge returns the new value
     localparam int UPDATE_EDGES = 3;
     localparam int RESET_EDGES = 1;
@@ -302,7 +302,7 @@ module threshold_readback_tb;
         bus_busy = 1'b0;
     endtask
 
-    // Read with the address handshake on the first aclk edge new_value not_before; returns
+    // Read with the address handshake on the first aclk edge at or after not_before; returns
     // the time of the handshake edge.
     task automatic axi_read(input bit [11:0] address, input realtime not_before, output realtime handshake,
                             output bit [31:0] data, output bit [1:0] response);
@@ -643,7 +643,7 @@ module threshold_readback_tb;
         read_value.push_back(data);
     endtask
 
-    // one program line per clk_samp cycle, presented half a cycle old_value its capture edge
+    // one program line per clk_samp cycle, presented half a cycle before its capture edge
     initial begin : stimulus
         bit [47:0] line;
         int action;

@@ -348,7 +348,7 @@ The outputs are timed into 10 fF only, so put a buffer next to each output pin. 
 Resets
 ------
 
-``samp_rst_n``, ``sub_rst_n`` and ``aresetn`` are active low, asserted asynchronously and released inside the block on the second rising edge of their own clock. You can assert each one alone at any time:
+``samp_rst_n``, ``sub_rst_n`` and ``aresetn`` are active low, asserted asynchronously and released inside the block on the second rising edge of their own clock. The third rising edge of a domain's clock after its reset pin rises is the first at which the domain takes a sample. ``fmt_ready`` rises at that ``clk_sub`` edge, and credits count from the next one. You can assert each reset alone at any time. Hold ``samp_rst_n`` low for at least 107 ns (four ``aclk`` cycles), so that the clean groups that it arms again are restored at the first epoch after it:
 
 .. list-table::
    :header-rows: 1

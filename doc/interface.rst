@@ -30,7 +30,7 @@ Clocks and resets
      - none
      - every register in scan shift, the ``aclk`` domain in capture
 
-``aclk`` is the divide-by-two of ``clk_samp`` with rising edges aligned. ``clk_sub`` is locked at 64:75 to ``clk_samp`` with unknown phase and is treated as asynchronous. Each reset may be asserted at any time and is released inside the block through a two-flop synchronizer of its own domain. In test mode the synchronizers are bypassed and the pins drive the resets directly.
+``aclk`` is the divide-by-two of ``clk_samp`` with rising edges aligned. ``clk_sub`` is locked at 64:75 to ``clk_samp`` with unknown phase and is treated as asynchronous. Each reset may be asserted at any time and is released inside the block through a two-flop synchronizer of its own domain. The third rising edge of a domain's clock after its reset pin rises is the first at which the domain takes a sample. ``fmt_ready`` rises at that ``clk_sub`` edge, and credits count from the next one. Hold ``samp_rst_n`` low for at least 107 ns (four ``aclk`` cycles), so that the groups it arms again are armed before the first epoch after it. In test mode the synchronizers are bypassed and the pins drive the resets directly.
 
 Ports
 -----
@@ -104,7 +104,7 @@ All ports are on the south edge except the test ports, which are on the west edg
 Input streams
 -------------
 
-A sample is accepted in a cycle in which ``in_i_valid`` and ``in_q_valid`` are both high. When only one of them is high, neither stream's sample is used and the sticky ``VALID_MISMATCH`` status bit is set. ``in_epoch`` is read only with an accepted sample, and marks it as sample 0 of a second. Epochs normally come once per second, that is every 75,000,000 samples. Any spacing that is a multiple of 75 accepted samples and at least 1,200 samples (128 packed words) is accepted. With any other spacing the resampler emits up to one extra output per epoch, which the subband side cannot drain, so the crossing FIFO overflows after a few such epochs. Samples are counted, not cycles, so gaps in ``valid`` delay the output and change no value. While ``clk_samp`` is in reset, samples are ignored.
+A sample is accepted in a cycle in which ``in_i_valid`` and ``in_q_valid`` are both high. When only one of them is high, neither stream's sample is used and the sticky ``VALID_MISMATCH`` status bit is set. ``in_epoch`` is read only with an accepted sample, and marks it as sample 0 of a second. Epochs normally come once per second, that is every 75,000,000 samples. Any spacing that is a multiple of 75 accepted samples and at least 1,200 samples (128 packed words) is accepted. With any other spacing the resampler emits up to one extra output per epoch, which the subband side cannot drain, so the crossing FIFO overflows after a few such epochs. Samples are counted, not cycles, so gaps in ``valid`` delay the output and change no value. Once the crossing FIFO has run empty it reads again only when it holds six samples, so after a gap up to five subband samples, and the open word, stay in the block until more input arrives. While ``clk_samp`` is in reset, samples are ignored and ``VALID_MISMATCH`` is not set.
 
 Arithmetic
 ----------
@@ -233,17 +233,17 @@ The register file answers at 12-bit byte addresses. Address bits [1:0] are ignor
      - ``STATUS``
      - RW1C
      - 
-     - sticky: [0] ``VALID_MISMATCH``, [1] ``FIFO_OVERFLOW``, [2] ``FIFO_UNDERFLOW``, [3] ``DROP_USB``, [4] ``DROP_LSB``, [5] ``CREDIT_OVERFLOW_USB``, [6] ``CREDIT_OVERFLOW_LSB``, [8] ``SAMP_RESET``, [9] ``SUB_RESET``; live, read only: [16] ``SAMP_IN_RESET``, [17] ``SUB_IN_RESET``
+     - sticky: [0] ``VALID_MISMATCH``, [1] ``FIFO_OVERFLOW``, [2] ``FIFO_UNDERFLOW``, [3] ``DROP_USB``, [4] ``DROP_LSB``, [5] ``CREDIT_OVERFLOW_USB``, [6] ``CREDIT_OVERFLOW_LSB``, [8] ``SAMP_RESET``, [9] ``SUB_RESET``; live, read only: [16] ``SAMP_IN_RESET``, [17] ``SUB_IN_RESET``. ``SAMP_RESET`` and ``SUB_RESET`` stay set while their reset lasts, and a clear takes effect when its write's response comes 7 ``aclk`` cycles or more after ``samp_rst_n`` rises (9 after ``sub_rst_n`` rises).
    * - 0x010
      - ``DROP_COUNT_USB``
      - RO
      - 
-     - words dropped by the USB output buffer, wraps
+     - words dropped by the USB output buffer, wraps. Only ``aresetn`` clears it.
    * - 0x014
      - ``DROP_COUNT_LSB``
      - RO
      - 
-     - words dropped by the LSB output buffer, wraps
+     - words dropped by the LSB output buffer, wraps. Only ``aresetn`` clears it.
    * - 0x018
      - ``BANK_ACTIVE``
      - RO
@@ -320,14 +320,47 @@ The register file answers at 12-bit byte addresses. Address bits [1:0] are ignor
      - 
      - coefficient word (offset - 0x800) / 4 of the inactive bank
 
-Other addresses answer DECERR to reads and writes. A write to a read-only register answers SLVERR and changes nothing. A read of ``COEF`` answers SLVERR with data 0. Byte strobes are honoured on every writable register and on ``COEF``.
+Bits outside the listed fields read 0, and writes to them are ignored. Other addresses answer DECERR to reads and writes. A write to a read-only register answers SLVERR and changes nothing. A read of ``COEF`` answers SLVERR with data 0. Byte strobes are honoured on every writable register and on ``COEF``.
+
+A read returns the state at the ``aclk`` rising edge of its address handshake. The table gives the first such edge at which a read is sure to show each change, counted from its event (edge 1 is the first ``aclk`` rising edge after it). Where a synchronizer carries the change, the figure allows one edge for each synchronizer whose first flop resolves late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Event
+     - Shown from edge
+   * - ``VALID_MISMATCH`` set
+     - ``clk_samp`` edge at which the mismatched valids are taken at the ports
+     - 3
+   * - ``FIFO_OVERFLOW`` set
+     - ``clk_samp`` edge at which the full crossing FIFO refuses a sample
+     - 2
+   * - ``FIFO_UNDERFLOW``, ``DROP_*`` or ``CREDIT_OVERFLOW_*`` set, ``DROP_COUNT`` incremented
+     - ``clk_sub`` edge of the event
+     - 5
+   * - ``ARM`` and ``DIRTY`` bits of groups 0 to 3 cleared, new ``BANK_ACTIVE``
+     - ``clk_samp`` edge at which the epoch sample of the copy is accepted at the ports
+     - 2
+   * - ``ARM`` bit 4 cleared
+     - ``clk_sub`` edge at which the epoch sample of the group 4 copy enters the requantizers
+     - 9
+   * - ``SAMP_IN_RESET`` or ``SUB_IN_RESET`` set
+     - fall of its reset pin
+     - 3
+   * - ``SAMP_IN_RESET`` cleared
+     - rise of ``samp_rst_n``
+     - 6
+   * - ``SUB_IN_RESET`` cleared
+     - rise of ``sub_rst_n``
+     - 8
 
 Configuration groups
 ~~~~~~~~~~~~~~~~~~~~
 
-The group registers are shadow registers in the ``aclk`` domain. Software writes a group and then sets its ``ARM`` bit. At the next epoch, the domain that uses the group copies all of its registers at once, and the ``ARM`` bit then clears. Groups 0 to 3 are copied by ``clk_samp`` at an epoch sample and apply from that sample on. Group 4 crosses into ``clk_sub`` by a four-phase request and acknowledge, and is copied at the next subband epoch sample, from which it applies. Its ``ARM`` bit stays 1 until the acknowledge has returned to 0.
+The group registers are shadow registers in the ``aclk`` domain. They are undefined after power-up until software writes them. Software writes a group and then sets its ``ARM`` bit. At the next epoch, the domain that uses the group copies all of its registers at once, and the ``ARM`` bit then clears. Groups 0 to 3 are copied by ``clk_samp`` at an epoch sample and apply from that sample on. Group 4 crosses into ``clk_sub`` by a four-phase request and acknowledge, and is copied at the next subband epoch sample, from which it applies. Its ``ARM`` bit stays 1 until the acknowledge has returned to 0.
 
-A write to a register of an armed group answers SLVERR and changes nothing, so a set is never torn. A group that is armed fewer than 4 ``clk_samp`` cycles (group 4: 8 ``clk_sub`` cycles) before an epoch reaches the block is copied at that epoch or at the next one. Writing 1 to an ``ARM`` bit that is already 1 has no effect.
+A write to a register of an armed group answers SLVERR and changes nothing, so a set is never torn. A group that is armed fewer than 4 ``clk_samp`` cycles (group 4: 8 ``clk_sub`` cycles) before an epoch reaches the block is copied at that epoch or at the next one. The time is counted from the ``aclk`` edge at which the ``ARM`` write's response is given to the ``clk_samp`` edge at which the epoch sample is accepted at the ports. Writing 1 to an ``ARM`` bit that is already 1 has no effect.
 
 ``DIRTY`` of a group is set by every accepted write to the group and by ``aresetn``, and cleared when the group is copied. It marks shadow values that may differ from the active set.
 
@@ -343,7 +376,7 @@ Active thresholds
 
 ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` show the four thresholds that the requantizers are using. They are copies in the ``aclk`` domain. The subband path marks every ``clk_sub`` edge that loads a threshold, and the register file takes all four thresholds at once a few ``aclk`` edges later. A read answers OKAY. A write answers SLVERR and changes nothing.
 
-A threshold takes effect at one ``clk_sub`` edge, the edge at which the first subband sample that uses it enters the requantizers. That is the sample with s = 264 for an update from the histograms and the epoch sample for a group 4 copy. A ``clk_sub`` reset sets every threshold to 32 when ``sub_rst_n`` falls. The table gives what a read returns, by the ``aclk`` rising edge of its address handshake (the edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are both high). Edge 1 is the first ``aclk`` rising edge after the change.
+A threshold takes effect at one ``clk_sub`` edge, the edge at which the first subband sample that uses it enters the requantizers. That is the sample with s = 264 for an update from the histograms and the epoch sample for a group 4 copy. The edge comes 11 ``clk_sub`` cycles before ``fmt_*_valid`` of the word that holds the sample, when the samples of that word came one per cycle, the output buffer was empty and a credit was held. A ``clk_sub`` reset sets every threshold to 32 when ``sub_rst_n`` falls. The table gives what a read returns, by the ``aclk`` rising edge of its address handshake (the edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are both high). Edge 1 is the first ``aclk`` rising edge after the change.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +398,7 @@ The middle column is the allowance for the two-flop synchronizer that carries th
 
 A read returns the whole word in use before or after a change. Apart from the reset hazard below, it never returns a value that was not in use, nor a word with fields from two different sets. The two registers change together on one ``aclk`` edge, so they always show the same set.
 
-Two reads do not form a consistent pair when a change falls between them. To get one, read ``THRESH_ACTIVE_USB``, ``THRESH_ACTIVE_LSB``, ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` in that order. Take the last two when the third read equals the first and the fourth equals the second, and otherwise repeat. This works when the four reads complete within 4.125 us (264 subband samples) and no ``clk_sub`` reset occurs during them. Copies come only at epoch samples, updates only at s = 264 and epochs at least 1,024 subband samples apart, so at most one change falls in the four reads. If it falls before the third read, the last two reads both come from the new set. If it falls between the third and the fourth read, the check passes only when the LSB word did not change, and the accepted pair is then the old set. ``SUB_RESET`` in ``STATUS`` tells you whether a ``clk_sub`` reset has occurred.
+Two reads do not form a consistent pair when a change falls between them. To get one, read ``THRESH_ACTIVE_USB``, ``THRESH_ACTIVE_LSB``, ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` in that order. Take the last two when the third read equals the first and the fourth equals the second, and otherwise repeat. This works when the four reads complete within 4.125 us (264 subband samples) and no ``clk_sub`` reset occurs during them. Copies come only at epoch samples and updates only at s = 264. An update after a wrap can come 56 subband samples before an epoch's copy, so up to two changes can fall in the four reads. The check then still passes only on a pair that was in use together. A single change before the third read leaves the last two reads both from the new set. A single change between the third and the fourth read lets the check pass only when the LSB word did not change, and the accepted pair is then the old set. ``SUB_RESET`` in ``STATUS`` tells you whether a ``clk_sub`` reset has occurred.
 
 The registers follow these rules of the threshold update:
 
@@ -392,11 +425,11 @@ Note that a ``clk_sub`` reset that begins within about 1 ns of an ``aclk`` edge 
 Formatter interface
 -------------------
 
-Each sideband has its own 512-word output buffer and credit count. The block sends a word, with ``fmt_*_valid`` high for one cycle, only while its credit count is above 0, and each word sent takes one credit. Each cycle with ``fmt_*_credit`` high returns one credit. The count saturates at 1023, and a credit that arrives at 1023 is lost and sets ``CREDIT_OVERFLOW``.
+Each sideband has its own 512-word output buffer and credit count. The block sends a word, with ``fmt_*_valid`` high for one cycle, only while its credit count is above 0, and each word sent takes one credit. Each cycle with ``fmt_*_credit`` high returns one credit. The count saturates at 1023. A credit that would raise the count above 1023 is lost and sets ``CREDIT_OVERFLOW``, so a credit in a cycle that sends a word at 1023 is counted.
 
 ``fmt_ready`` is low while the ``clk_sub`` domain is in reset, and the credit counts are then 0 and credits are ignored. When ``fmt_ready`` rises, the formatter returns one credit for each free slot of its input buffer. Each slot that still holds a word returns its credit once, when that word drains. The block's counts thus never exceed the formatter's free slots across a reset of ``clk_sub`` alone.
 
-Each output buffer marks up to four epoch words at a time, which the spacing rule for epochs guarantees. ``FIFO_UNDERFLOW`` is also set when gaps in the input valids leave the crossing FIFO empty, and no sample is lost then.
+Each output buffer marks up to four epoch words at a time, which the spacing rule for epochs guarantees. ``FIFO_UNDERFLOW`` is set whenever the subband side finds the crossing FIFO empty after it has started to read. Gaps in the input valids cause it, and it can also be set once just after the FIFO restarts. No sample is lost then.
 
 A packed word that finds its output buffer full is dropped, ``DROP_COUNT`` counts it and ``DROP`` is set. The buffer then drops every word until the next epoch word, which is written if there is room, so that the formatter sees a gap only at a second boundary.
 
@@ -411,11 +444,13 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts. Every sample not yet read from the crossing FIFO when ``samp_rst_n`` falls is lost, at most the last 23 accepted, and the open word after them is discarded. The subband side restarts at the next epoch.
    * - ``sub_rst_n``
-     - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes at the next epoch, and the first integration window only clears.
+     - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and credit counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes with the first epoch sample that reaches the crossing FIFO from the third ``clk_samp`` edge after ``sub_rst_n`` rises. A sample takes 11 ``clk_samp`` cycles from the ports to the FIFO, so an epoch accepted at the ports less than 8 cycles before ``sub_rst_n`` rises, and still in the sample path, restarts the output, and one accepted 8 to 9 cycles before may do so, depending on the synchronizer. The first integration window only clears.
    * - ``aresetn``
-     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. Shadow registers keep their values, and no active setting changes. A group 4 copy that was in flight is either completed whole or not made.
+     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. While ``aresetn`` is low, ``STATUS`` and the drop counts record nothing. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
+
+A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
 
 Requests that meet
 ------------------
