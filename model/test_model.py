@@ -288,6 +288,65 @@ def test_threshold_window_at_wrap():
     assert dut.sidebands["lsb"].thresholds == [61, 81]
 
 
+def test_threshold_window_runs_across_epoch():
+    for late in range(1, 5):
+        dut = armed_model(SUB_CTRL=0)
+        push_constant(dut, model.INTEGRATION + 64 * late, (20, 40), (60, 80))
+        assert dut.sidebands["usb"].thresholds == [32, 32]
+
+        # epoch at s = 64 j of the window, update at s = 264 of the new second
+        push_constant(dut, 264, (20, 40), (60, 80))
+        assert dut.index == 263
+        assert dut.sidebands["usb"].thresholds == [32, 32]
+        dut.push_subband(False, (20, 40), (60, 80))
+        assert dut.sidebands["usb"].thresholds == [21, 41], late
+        assert dut.sidebands["lsb"].thresholds == [61, 81], late
+
+        # the new second counts from s = 258 and updates at the next epoch
+        push_constant(dut, 1000, (5, 6), (7, 8), epoch_first=False)
+        push_constant(dut, 265, (5, 6), (7, 8))
+        assert dut.sidebands["usb"].thresholds == [6, 7]
+        assert dut.sidebands["lsb"].thresholds == [8, 9]
+
+
+def test_threshold_window_across_epoch_with_copy():
+    dut = armed_model(SUB_CTRL=1)
+    push_constant(dut, model.INTEGRATION + 128, (20, 40), (60, 80))
+
+    # copy at the epoch, then the update scaled by the shift it was counted with
+    assert dut.write("SUB_CTRL", 3) == OKAY
+    assert dut.write("THRESH_USB", 0x00090008) == OKAY
+    dut.arm(0x10)
+    push_constant(dut, 264, (20, 40), (60, 80))
+    assert dut.sidebands["usb"].thresholds == [8, 9]
+    dut.push_subband(False, (20, 40), (60, 80))
+    assert dut.sidebands["usb"].thresholds == [22, 42]
+    assert dut.sidebands["lsb"].thresholds == [62, 82]
+
+    # HOLD copied at the epoch keeps the copied thresholds
+    dut = armed_model(SUB_CTRL=1)
+    push_constant(dut, model.INTEGRATION + 256, (20, 40), (60, 80))
+    assert dut.write("SUB_CTRL", 0x101) == OKAY
+    assert dut.write("THRESH_LSB", 0x00070006) == OKAY
+    dut.arm(0x10)
+    push_constant(dut, 300, (20, 40), (60, 80))
+    assert dut.sidebands["usb"].thresholds == [32, 32]
+    assert dut.sidebands["lsb"].thresholds == [6, 7]
+
+
+def test_threshold_window_resumes_after_cut():
+    dut = armed_model(SUB_CTRL=0)
+    push_constant(dut, 1000, (20, 40), (60, 80))
+
+    # samples stop at s = 100 of the window, as at a clk_samp reset
+    push_constant(dut, 101, (3, 4), (5, 6))
+    push_constant(dut, 264, (3, 4), (5, 6))
+    assert dut.sidebands["usb"].thresholds == [32, 32]
+    dut.push_subband(False, (3, 4), (5, 6))
+    assert dut.sidebands["usb"].thresholds == [21, 41]
+    assert dut.sidebands["lsb"].thresholds == [61, 81]
+
+
 def test_threshold_not_updated_without_counts():
     dut = armed_model()
     push_constant(dut, 258, (5, 5), (5, 5))
