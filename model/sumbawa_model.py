@@ -336,6 +336,7 @@ class SumbawaModel:
     def reset_sub(self):
         self.subband_active = {name: RESET_VALUES.get(name, 0) for name in GROUPS[4]}
         self.index = 0
+        self.window = WINDOW
         self.first_window = True
         self.counted_shift = 0
         for sideband in self.sidebands.values():
@@ -429,12 +430,19 @@ class SumbawaModel:
         control = self.subband_active["SUB_CTRL"]
         shift = control & 7
         hold = control >> 8 & 1
-        if self.index == 0:
-            self._open_window(hold)
+
+        # An epoch in the open window does not restart it, so its update is kept.
+        if self.window < WINDOW - 1:
+            self.window += 1
+        elif self.index == 0:
+            self.window = 0
+            self._open_window()
+        else:
+            self.window = WINDOW
         if self.index == THRESHOLD_START:
             for sideband in self.sidebands.values():
                 for component in (0, 1):
-                    if sideband.pending[component] is not None:
+                    if sideband.pending[component] is not None and not hold:
                         sideband.thresholds[component] = sideband.pending[component]
                     sideband.pending[component] = None
 
@@ -447,11 +455,11 @@ class SumbawaModel:
         if self.index >= WINDOW:
             self.counted_shift = shift
 
-    def _open_window(self, hold):
+    def _open_window(self):
         for sideband in self.sidebands.values():
             for component, histogram in enumerate(sideband.histograms):
                 update = None
-                if not self.first_window and not hold:
+                if not self.first_window:
                     update = new_threshold(histogram, self.counted_shift)
                 sideband.pending[component] = update
             sideband.histograms = [[0] * 256, [0] * 256]
