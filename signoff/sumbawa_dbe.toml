@@ -33,6 +33,12 @@ files = ["bench/threshold_readback_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=updates +sub_phase_ps=3300", "+test=resets +sub_phase_ps=9100", "+test=updates +sub_phase_ps=14000", "+test=resets +sub_phase_ps=600"]
 
+# Epochs in the read-out window
+[[extra_bench]]
+top = "threshold_window_tb"
+files = ["bench/threshold_window_tb.sv"]
+plusargs = ["+test=late_64 +sub_phase_ps=2700", "+test=late_256 +sub_phase_ps=11900", "+test=hold +sub_phase_ps=6400", "+test=samp_reset +sub_phase_ps=13300"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
