@@ -201,6 +201,8 @@ Four histograms, one per sideband and component, each have 256 bins of 32-bit co
 
 From the bins read in that window, the new threshold of each histogram is (b + 1) << S, where b is the lowest bin for which 1000 times the sum of bins 0 to b is at least 673 N, N is the sum of all bins, and S is the ``SHIFT`` in force while the integration was counted. The new thresholds are used for samples from s = 264 on. No new threshold is set when N = 0, when ``HOLD`` is 1, or in the first window after a ``clk_sub`` reset, which only clears. Thresholds are 16 bits wide.
 
+An epoch can arrive while the read-out window is open. This happens when s wraps fewer than 258 subband samples before an epoch (for example with epochs 75,075 accepted samples apart, whose 64,064 subband samples put the epoch 64 samples after the wrap), and when a ``clk_samp`` reset stops the samples inside a window. The window is not restarted at such an epoch. Its read-out runs on across the epoch to bin 255, and the thresholds from the integration it reads are used from s = 264 of the new second, unless the ``HOLD`` copied at that epoch is 1. The new second has no read-out window of its own and counts from s = 258 as usual.
+
 Registers
 ---------
 
@@ -376,7 +378,7 @@ The registers follow these rules of the threshold update:
      - Readback
    * - ``HOLD`` = 1
      - the values of the group 4 copy at the epoch, with no update at s = 264
-   * - N = 0 (no sample counted, for example when a ``clk_samp`` reset cuts the second before s = 258)
+   * - N = 0 (no sample counted, for example when a ``clk_samp`` reset stops the samples after the read-out window has closed and before s = 258)
      - no update at s = 264, the previous thresholds stay
    * - after a ``clk_sub`` reset
      - 32 in every field until the group 4 copy at the first epoch. The first window only clears, so the first update comes at s = 264 of the second epoch. If group 4 was not armed at that epoch (its ``DIRTY`` was 1 at the reset), 32 stays until that update.

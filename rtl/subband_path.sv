@@ -37,6 +37,8 @@ module subband_path (
     localparam logic [15:0] LAST_INDEX = 16'd63999;
     localparam logic [15:0] WINDOW_END = 16'd257;
     localparam logic [15:0] APPLY_INDEX = 16'd264;
+    localparam logic [8:0]  WINDOW_LAST = 9'd257;
+    localparam logic [8:0]  WINDOW_CLOSED = 9'd258;
 
     logic        copy;
     logic [2:0]  shift;
@@ -47,6 +49,8 @@ module subband_path (
     logic        sample_epoch;
     logic [47:0] sample_data;
     logic [15:0] sample_index;
+    logic [8:0]  next_window;
+    logic [8:0]  window_index;
     logic [11:0] usb_re;
     logic [11:0] usb_im;
     logic [11:0] lsb_re;
@@ -117,18 +121,32 @@ module subband_path (
         end
     end
 
-    // Reset the index past the read-out window, so that the first window opens at the
-    // first epoch.
+    // An epoch that falls in the open read-out window does not restart it, because the
+    // bins already read and cleared could not be summed again.
+    always_comb begin
+        if (window_index < WINDOW_LAST) begin
+            next_window = window_index + 9'd1;
+        end else if (next_index == 16'd0) begin
+            next_window = 9'd0;
+        end else begin
+            next_window = WINDOW_CLOSED;
+        end
+    end
+
+    // Reset the index past the read-out window and the window closed, so that the first
+    // window opens at the first epoch.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
             sample_epoch <= 1'b0;
             sample_index <= WINDOW_END + 16'd1;
+            window_index <= WINDOW_CLOSED;
         end else begin
             sample_valid <= in_valid;
             sample_epoch <= in_valid && in_epoch;
             if (in_valid) begin
                 sample_index <= next_index;
+                window_index <= next_window;
             end
         end
     end
@@ -144,34 +162,32 @@ module subband_path (
 
     // split the integration into read-out window and counting
     assign count = sample_valid && (sample_index > WINDOW_END);
-    assign clear = sample_valid && (sample_index >= 16'd2) && (sample_index <= WINDOW_END);
-    assign clear_bin = sample_index[7:0] - 8'd2;
-    assign window_begin = sample_valid && (sample_index == 16'd0);
-    assign window_end = sample_valid && (sample_index == WINDOW_END);
+    assign clear = sample_valid && (window_index >= 9'd2) && (window_index <= WINDOW_LAST);
+    assign clear_bin = window_index[7:0] - 8'd2;
+    assign window_begin = sample_valid && (window_index == 9'd0);
+    assign window_end = sample_valid && (window_index == WINDOW_LAST);
 
-    // Take the shift as the sample with index 0 enters, before a copy at that epoch can
-    // change it, because the threshold is scaled by the shift the bins were counted with.
+    // Take the shift as the sample that opens a window enters, before a copy at that epoch
+    // can change it, because the threshold is scaled by the shift the bins were counted with.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_shift <= 3'd0;
-        end else if (in_valid && (next_index == 16'd0)) begin
+        end else if (in_valid && (next_window == 9'd0)) begin
             window_shift <= shift;
         end
     end
 
-    // A window that an epoch cut short leaves bins uncleared, so the window after it
-    // only clears, as does the first window after a reset.
+    // The first window after a reset only clears, because the bins hold counts from before it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counted <= 16'd0;
             cleared <= 1'b0;
             compute <= 1'b0;
-        end else if (window_begin) begin
-            counted <= 16'd0;
-            cleared <= 1'b0;
-            compute <= cleared && (counted != 16'd0);
         end else begin
-            if (count) begin
+            if (window_begin) begin
+                counted <= 16'd0;
+                compute <= cleared && (counted != 16'd0);
+            end else if (count) begin
                 counted <= counted + 16'd1;
             end
             if (window_end) begin
