@@ -239,7 +239,7 @@ def hold_case():
 def samp_reset_case():
     return [
         Second(2400, (300, 200)),
-        Second(2400, (180, 330)).check(700),
+        Second(2400, (180, 330)).check(700).arm(1200, 0, False, pair(51, 52), pair(53, 54)),
         Second(2400, (410, 140)).reset_at(60, 30, 16),
         Second(2400, (250, 260)).check(150).check(700),
     ]
