@@ -117,10 +117,10 @@ module threshold_window_tb;
 
     // run settings
     real       samp_period = 13.333;
-    real       aclk_period = 26.666;
     int        sub_phase_ps = 0;
     string     test_name = "late_64";
     int        error_count = 0;
+    int        errors_printed = 0;
     bit        setup_done = 1'b0;
 
     // case file: counts, power-up writes, events, expectations per second
@@ -159,8 +159,6 @@ module threshold_window_tb;
     function automatic void note(string message);
         $display("[%10.3f us] %s", $realtime / 1000.0, message);
     endfunction
-
-    int        errors_printed = 0;
 
     function automatic void bench_error(string message);
         error_count++;
@@ -584,7 +582,6 @@ module threshold_window_tb;
         if ($value$plusargs("period_ns=%f", period)) samp_period = period;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("sub_phase_ps=%d", sub_phase_ps));
-        aclk_period = 2.0 * samp_period;
 
         path = {"tests/cases/threshold_window/", test_name, ".hex"};
         for (int j = 0; j < 6; j++) case_words[j] = 64'h0;
