@@ -28,6 +28,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (input clk0, input csb0, input web0, in
 endmodule
 module sky130_fd_sc_hd__dlclkp_4 (input CLK, input GATE, output GCLK);
 endmodule
+module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);
+endmodule
 module sky130_fd_sc_hd__inv_2 (input A, output Y);
 endmodule
 module sky130_fd_sc_hd__nand2_8 (input A, input B, output Y);
@@ -40,14 +42,15 @@ module path_harness (input clk, input rst_n, input in_valid, input in_epoch);
     wire        gold_compute, mutant_compute, gold_cleared, mutant_cleared;
     wire        gold_sample_valid, mutant_sample_valid;
     wire [15:0] gold_counted, mutant_counted, gold_sample_index, mutant_sample_index;
+    wire [8:0]  gold_window_index, mutant_window_index;
     reg         started;
 
     gold u_gold (.clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_epoch(in_epoch), .compute(gold_compute),
                  .cleared(gold_cleared), .counted(gold_counted), .sample_valid(gold_sample_valid),
-                 .sample_index(gold_sample_index));
+                 .sample_index(gold_sample_index), .window_index(gold_window_index));
     mutant u_mutant (.clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_epoch(in_epoch), .compute(mutant_compute),
                      .cleared(mutant_cleared), .counted(mutant_counted), .sample_valid(mutant_sample_valid),
-                     .sample_index(mutant_sample_index));
+                     .sample_index(mutant_sample_index), .window_index(mutant_window_index));
 
     // epoch seen since reset
     always @(posedge clk or negedge rst_n)
@@ -62,16 +65,21 @@ module path_harness (input clk, input rst_n, input in_valid, input in_epoch);
         assert (gold_counted == mutant_counted);
         assert (gold_sample_valid == mutant_sample_valid);
         assert (gold_sample_index == mutant_sample_index);
+        assert (gold_window_index == mutant_window_index);
         assert (started || !gold_sample_valid);
-        assert (gold_cleared == mutant_cleared || (gold_counted == 16'd0
-                && (!started || (gold_sample_valid && gold_sample_index == 16'd0))));
+
+        // Until the first window after a reset ends, nothing is counted.
+        assert (gold_cleared == mutant_cleared || (!gold_cleared && gold_counted == 16'd0
+                && (!started ? (gold_window_index == 9'd258 && gold_sample_index == 16'd258)
+                    : (gold_sample_index <= {7'd0, gold_window_index}
+                       && (gold_window_index < 9'd257 || (gold_window_index == 9'd257 && gold_sample_valid))))));
     end
 endmodule
 EOT
 
 units="rtl/synchronizer.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/subband_config.sv rtl/requantizer.sv"
 units="$units rtl/magnitude_histogram.sv rtl/sample_packer.sv rtl/output_buffer.sv"
-state="w:compute w:cleared w:counted w:sample_valid w:sample_index"
+state="w:compute w:cleared w:counted w:sample_valid w:sample_index w:window_index"
 # Check that cleared reaches no output except through compute, then compare compute alone.
 echo "step 1: subband_path and its mutant, cut to the cone of compute"
 yosys -q -l "$work/path.log" -p "
