@@ -33,6 +33,13 @@ files = ["bench/threshold_readback_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=updates +sub_phase_ps=3300", "+test=resets +sub_phase_ps=9100", "+test=updates +sub_phase_ps=14000", "+test=resets +sub_phase_ps=600"]
 
+# Epoch marks in the output buffers after drops and short seconds
+[[extra_bench]]
+top = "epoch_marks_tb"
+files = ["bench/epoch_marks_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=drops +sub_phase_ps=3100 +seed=13", "+test=short_seconds +sub_phase_ps=9100 +seed=14"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
