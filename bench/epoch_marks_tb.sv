@@ -155,7 +155,7 @@ module epoch_marks_tb;
     function automatic int epoch_run_limit_us(string name);
         case (name)
             "drops": return 500;
-            "short_seconds": return 400;
+            "short_seconds": return 500;
             default: return 100;
         endcase
     endfunction
@@ -294,7 +294,10 @@ module epoch_marks_tb;
             set_samp_reset(1'b0);
             wait_cycles(20);
             set_samp_reset(1'b1);
-            start_epochs(25, SPACING);
+
+            // Hold the restart epoch back by more than the reference's lag of 1,000 cycles, so
+            // that the reference takes the reset before the checker meets the words after it.
+            start_epochs(1100, SPACING);
             wait_epochs(1);
         end
         wait_into_second(300);
