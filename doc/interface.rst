@@ -396,7 +396,7 @@ Each sideband has its own 512-word output buffer and credit count. The block sen
 
 ``fmt_ready`` is low while the ``clk_sub`` domain is in reset, and the credit counts are then 0 and credits are ignored. When ``fmt_ready`` rises, the formatter returns one credit for each free slot of its input buffer. Each slot that still holds a word returns its credit once, when that word drains. The block's counts thus never exceed the formatter's free slots across a reset of ``clk_sub`` alone.
 
-Each output buffer marks up to four epoch words at a time, which the spacing rule for epochs guarantees. ``FIFO_UNDERFLOW`` is also set when gaps in the input valids leave the crossing FIFO empty, and no sample is lost then.
+Each output buffer stores an epoch flag beside each word that it holds, so an epoch word keeps its ``fmt_*_epoch`` however many epoch words the buffer holds, as when drops or ``clk_samp`` resets leave short seconds in it. ``FIFO_UNDERFLOW`` is also set when gaps in the input valids leave the crossing FIFO empty, and no sample is lost then.
 
 A packed word that finds its output buffer full is dropped, ``DROP_COUNT`` counts it and ``DROP`` is set. The buffer then drops every word until the next epoch word, which is written if there is room, so that the formatter sees a gap only at a second boundary.
 

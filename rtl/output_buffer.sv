@@ -24,13 +24,7 @@ module output_buffer (
     logic        write;
     logic        drop;
 
-    logic [8:0]  marker_address [4];
-    logic [1:0]  marker_write_index;
-    logic [1:0]  marker_read_index;
-    logic [2:0]  marker_count;
-    logic        marker_hit;
-    logic        marker_push;
-    logic        marker_pop;
+    logic        epoch_flags [512];
 
     logic        credit;
     logic [9:0]  credits;
@@ -50,9 +44,6 @@ module output_buffer (
 
     // send while a word and a credit are held
     assign send = !empty && (credits != 10'd0);
-    assign marker_hit = (marker_count != 3'd0) && (marker_address[marker_read_index] == read_address);
-    assign marker_push = write && word_epoch && (marker_count != 3'd4);
-    assign marker_pop = send && marker_hit;
 
     // Lose a credit only when the count would pass 1023.
     assign credit_lost = credit && !send && (credits == 10'd1023);
@@ -100,31 +91,11 @@ module output_buffer (
         end
     end
 
-    // Mark each epoch word by its address in a queue of four, since the SRAM word has no
-    // spare bit. Four marks cover epochs down to 128 words apart in a full buffer.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            marker_write_index <= 2'd0;
-            marker_read_index <= 2'd0;
-            marker_count <= 3'd0;
-        end else begin
-            if (marker_push) begin
-                marker_write_index <= marker_write_index + 2'd1;
-            end
-            if (marker_pop) begin
-                marker_read_index <= marker_read_index + 2'd1;
-            end
-            if (marker_push && !marker_pop) begin
-                marker_count <= marker_count + 3'd1;
-            end else if (marker_pop && !marker_push) begin
-                marker_count <= marker_count - 3'd1;
-            end
-        end
-    end
-
+    // Keep the epoch flag of each entry in a flop beside the SRAM, whose word has no spare
+    // bit. The flags have no reset, because an entry is read only after a write since reset.
     always_ff @(posedge clk) begin
-        if (marker_push) begin
-            marker_address[marker_write_index] <= write_address;
+        if (write) begin
+            epoch_flags[write_address] <= word_epoch;
         end
     end
 
@@ -161,7 +132,7 @@ module output_buffer (
             fmt_data <= 32'd0;
         end else begin
             sending <= send;
-            sending_epoch <= send && marker_hit;
+            sending_epoch <= send && epoch_flags[read_address];
             fmt_valid <= sending;
             fmt_epoch <= sending_epoch;
             if (sending) begin
