@@ -316,6 +316,7 @@ module epoch_marks_tb;
         wait_epochs(1);
         wait_into_second(300);
     endtask
+
     // clk_samp and aclk from one process, so that their rising edges coincide
     task automatic run_samp_clock();
         real high;
