@@ -561,7 +561,8 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # Build the leaf trees under the taps. The taps are balanced below, so the tree builder's
 # dummy loads would only add capacitance.
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_enable \
+# Pass the names as plain text, since a list would brace those with escaped brackets.
+clock_tree_synthesis -clk_nets [join [lmap net $tap_nets {$net getName}] " "] -sink_clustering_enable \
     -apply_ndr none -dont_use_dummy_load -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_buffer [lindex $::env(CTS_BUFFERS) 0]
 

@@ -3,6 +3,7 @@
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        ready,
     input  logic        word_valid,
     input  logic        word_epoch,
@@ -24,7 +25,13 @@ module output_buffer (
     logic        write;
     logic        drop;
 
-    logic        epoch_flags [512];
+    localparam int BANKS = 32;
+    localparam int BANK_SIZE = 16;
+
+    logic [BANKS-1:0][BANK_SIZE-1:0] flag_bank;
+    logic [BANKS-1:0]     flag_clk;
+    logic [3:0]           flag_newest;
+    logic [3:0]           flag_position;
 
     logic        credit;
     logic [9:0]  credits;
@@ -91,13 +98,28 @@ module output_buffer (
         end
     end
 
-    // Keep the epoch flag of each entry in a flop beside the SRAM, whose word has no spare
-    // bit. The flags have no reset, because an entry is read only after a write since reset.
-    always_ff @(posedge clk) begin
-        if (write) begin
-            epoch_flags[write_address] <= word_epoch;
+    // Keep the epoch flag of each entry beside the SRAM, whose word has no spare bit. The
+    // entries of a bank are written in address order, so each bank is a shift register
+    // clocked only by the writes into it, and needs neither a reset nor a hold path. An entry
+    // is read only after it has been written since reset.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_flag_bank
+        test_clock_gate u_flag_gate (
+            .clk         (clk),
+            .enable      (write && (write_address[8:4] == bank)),
+            .test_enable (scan_en),
+            .gated_clk   (flag_clk[bank])
+        );
+
+        always_ff @(posedge flag_clk[bank]) begin
+            flag_bank[bank] <= {flag_bank[bank][BANK_SIZE-2:0], word_epoch};
         end
     end
+
+    // Find the read entry's place in its bank: the newest write of a bank that the write
+    // pointer has left is its last entry, and the bank being written is counted from the
+    // write pointer.
+    assign flag_newest = (read_address[8:4] == write_address[8:4]) ? write_address[3:0] - 4'd1 : 4'd15;
+    assign flag_position = flag_newest - read_address[3:0];
 
     // count credits taken while ready
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,7 +154,7 @@ module output_buffer (
             fmt_data <= 32'd0;
         end else begin
             sending <= send;
-            sending_epoch <= send && epoch_flags[read_address];
+            sending_epoch <= send && flag_bank[read_address[8:4]][flag_position];
             fmt_valid <= sending;
             fmt_epoch <= sending_epoch;
             if (sending) begin

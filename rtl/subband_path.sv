@@ -3,6 +3,7 @@
 module subband_path (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic        in_epoch,
     input  logic [47:0] in_data,
@@ -330,6 +331,7 @@ module subband_path (
     output_buffer u_buffer_usb (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .ready         (fmt_ready),
         .word_valid    (usb_word_valid),
         .word_epoch    (usb_word_epoch),
@@ -345,6 +347,7 @@ module subband_path (
     output_buffer u_buffer_lsb (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .ready         (fmt_ready),
         .word_valid    (lsb_word_valid),
         .word_epoch    (lsb_word_epoch),

@@ -303,6 +303,7 @@ module sumbawa_dbe #(
     subband_path u_subband_path (
         .clk               (sub_clk),
         .rst_n             (sub_rst_sync_n),
+        .scan_en           (scan_en),
         .in_valid          (subband_valid),
         .in_epoch          (subband_epoch),
         .in_data           (subband_data),
