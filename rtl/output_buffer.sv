@@ -3,6 +3,7 @@
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        ready,
     input  logic        word_valid,
     input  logic        word_epoch,
@@ -24,13 +25,13 @@ module output_buffer (
     logic        write;
     logic        drop;
 
-    logic [8:0]  marker_address [4];
-    logic [1:0]  marker_write_index;
-    logic [1:0]  marker_read_index;
-    logic [2:0]  marker_count;
-    logic        marker_hit;
-    logic        marker_push;
-    logic        marker_pop;
+    localparam int BANKS = 32;
+    localparam int BANK_SIZE = 16;
+
+    logic [BANKS-1:0][BANK_SIZE-1:0] flag_bank;
+    logic [BANKS-1:0]     flag_clk;
+    logic [3:0]           flag_newest;
+    logic [3:0]           flag_position;
 
     logic        credit;
     logic [9:0]  credits;
@@ -50,9 +51,6 @@ module output_buffer (
 
     // send while a word and a credit are held
     assign send = !empty && (credits != 10'd0);
-    assign marker_hit = (marker_count != 3'd0) && (marker_address[marker_read_index] == read_address);
-    assign marker_push = write && word_epoch && (marker_count != 3'd4);
-    assign marker_pop = send && marker_hit;
 
     // Lose a credit only when the count would pass 1023.
     assign credit_lost = credit && !send && (credits == 10'd1023);
@@ -100,33 +98,28 @@ module output_buffer (
         end
     end
 
-    // Mark each epoch word by its address in a queue of four, since the SRAM word has no
-    // spare bit. Four marks cover epochs down to 128 words apart in a full buffer.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            marker_write_index <= 2'd0;
-            marker_read_index <= 2'd0;
-            marker_count <= 3'd0;
-        end else begin
-            if (marker_push) begin
-                marker_write_index <= marker_write_index + 2'd1;
-            end
-            if (marker_pop) begin
-                marker_read_index <= marker_read_index + 2'd1;
-            end
-            if (marker_push && !marker_pop) begin
-                marker_count <= marker_count + 3'd1;
-            end else if (marker_pop && !marker_push) begin
-                marker_count <= marker_count - 3'd1;
-            end
+    // Keep the epoch flag of each entry beside the SRAM, whose word has no spare bit. The
+    // entries of a bank are written in address order, so each bank is a shift register
+    // clocked only by the writes into it, and needs neither a reset nor a hold path. An entry
+    // is read only after it has been written since reset.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_flag_bank
+        test_clock_gate u_flag_gate (
+            .clk         (clk),
+            .enable      (write && (write_address[8:4] == bank)),
+            .test_enable (scan_en),
+            .gated_clk   (flag_clk[bank])
+        );
+
+        always_ff @(posedge flag_clk[bank]) begin
+            flag_bank[bank] <= {flag_bank[bank][BANK_SIZE-2:0], word_epoch};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (marker_push) begin
-            marker_address[marker_write_index] <= write_address;
-        end
-    end
+    // Find the read entry's place in its bank: the newest write of a bank that the write
+    // pointer has left is its last entry, and the bank being written is counted from the
+    // write pointer.
+    assign flag_newest = (read_address[8:4] == write_address[8:4]) ? write_address[3:0] - 4'd1 : 4'd15;
+    assign flag_position = flag_newest - read_address[3:0];
 
     // count credits taken while ready
     always_ff @(posedge clk or negedge rst_n) begin
@@ -161,7 +154,7 @@ module output_buffer (
             fmt_data <= 32'd0;
         end else begin
             sending <= send;
-            sending_epoch <= send && marker_hit;
+            sending_epoch <= send && flag_bank[read_address[8:4]][flag_position];
             fmt_valid <= sending;
             fmt_epoch <= sending_epoch;
             if (sending) begin

@@ -39,6 +39,13 @@ top = "threshold_window_tb"
 files = ["bench/threshold_window_tb.sv"]
 plusargs = ["+test=late_64 +sub_phase_ps=2700", "+test=late_256 +sub_phase_ps=11900", "+test=hold +sub_phase_ps=6400", "+test=samp_reset +sub_phase_ps=13300"]
 
+# Epoch marks in the output buffers after drops and short seconds
+[[extra_bench]]
+top = "epoch_marks_tb"
+files = ["bench/epoch_marks_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=drops +sub_phase_ps=3100 +seed=13", "+test=short_seconds +sub_phase_ps=9100 +seed=14"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
