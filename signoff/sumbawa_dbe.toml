@@ -33,6 +33,12 @@ files = ["bench/threshold_readback_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=updates +sub_phase_ps=3300", "+test=resets +sub_phase_ps=9100", "+test=updates +sub_phase_ps=14000", "+test=resets +sub_phase_ps=600"]
 
+# Register file at the fall of a fast domain reset: COEF writes, re-arms and drop counts
+[[extra_bench]]
+top = "register_resets_tb"
+files = ["bench/register_resets_tb.sv"]
+plusargs = ["+test=coef_reset +sub_phase_ps=2300", "+test=rearm +sub_phase_ps=6100", "+test=drop_reset +sub_phase_ps=4700", "+test=drop_reset +sub_phase_ps=12900"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
