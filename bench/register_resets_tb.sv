@@ -674,13 +674,14 @@ module register_resets_tb;
         fall = target - delay;
         fork
             reset_pulse(sub, fall, 300.0);
-        join_none
-        axi_write_at(group_register(group, 0), value[0], target, response[0], handshake);
+            begin
+                axi_write_at(group_register(group, 0), value[0], target, response[0], handshake);
+                for (int r = 1; r < group_writes(group); r++) axi_write(group_register(group, r), value[r], response[r]);
+            end
+        join
         if (handshake - target > 0.01 || target - handshake > 0.01) begin
             bench_error($sformatf("bench: handshake at %0.3f ns, planned at %0.3f ns", handshake, target));
         end
-        for (int r = 1; r < group_writes(group); r++) axi_write(group_register(group, r), value[r], response[r]);
-        wait fork;
         wait_running(sub ? ST_SUB_IN_RESET : ST_SAMP_IN_RESET);
 
         // judge the responses, ARM and the shadows together
@@ -795,7 +796,7 @@ module register_resets_tb;
         // Words dropped at least 54 ns before the fall must be counted. Closer ones may be
         // missed, never counted twice.
         for (int j = 0; j < 8; j++) begin
-            delays.push_back(56.0 + 8.0 * j + 0.37);
+            delays.push_back(56.0 + 6.0 * j + 0.37);
             exact.push_back(1'b1);
         end
         for (int j = 0; j < 4; j++) begin
@@ -839,6 +840,7 @@ module register_resets_tb;
             // reset a short time after the last drop, with the toggle high at the fall in one pass and low in the other
             later = 3 + trial / delays.size();
             fall = word_edge(epoch_edge[0], lateness[0], reference_word + later) + delays[trial % delays.size()];
+            if (fall >= word_edge(epoch_edge[0], lateness[0], reference_word + later + 1)) bench_error("bench: reset after the next drop");
             width = (trial % 5 == 4) ? 6.0 : 500.0;
             direction = ((41 + later) % 2 == 1) ? "rose" : "fell";
             reset_pulse(1'b1, fall, width);
