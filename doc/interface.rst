@@ -417,6 +417,8 @@ Resets of one domain
    * - ``aresetn``
      - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. Shadow registers keep their values, and no active setting changes. A group 4 copy that was in flight is either completed whole or not made.
 
+A fast domain reset reaches the register file through a synchronizer. A write to a clean group of that domain whose handshake comes less than one ``aclk`` cycle after the reset falls is therefore still taken, and one whose handshake comes up to 3.5 cycles after the fall can be (up to 2 cycles in a zero-delay simulation). The group is then dirty and stays unarmed. A write handshaken later answers SLVERR and changes nothing, because the group has been armed again.
+
 Requests that meet
 ------------------
 

@@ -254,9 +254,11 @@ module axi_regs #(
 
     // Re-arm every clean group while its domain is in reset. The copy clears no arm
     // bit until the reset has been seen to end, because a copy can be made in the
-    // cycles between the end of the reset and the end of its retimed copy.
-    assign samp_rearm = ~dirty[3:0] & {4{!samp_running}};
-    assign sub_rearm  = !dirty[4] && !group_armed[4] && !sub_running;
+    // cycles between the end of the reset and the end of its retimed copy. A group
+    // written in this cycle is dirty from the next edge on, so it is left out here;
+    // otherwise the write and the re-arm would both take effect at that edge.
+    assign samp_rearm = ~dirty[3:0] & ~group_written[3:0] & {4{!samp_running}};
+    assign sub_rearm  = !dirty[4] && !group_written[4] && !group_armed[4] && !sub_running;
 
     always_ff @(posedge clk) begin
         if (!sync_rst_n) begin
