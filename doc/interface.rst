@@ -336,7 +336,7 @@ The active values after a reset of their domain are: both separator coefficients
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
-A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset. Otherwise the response is given after the word has been written. Coefficient memories are not cleared by any reset.
+A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
 
 Active thresholds
 ~~~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, from the handshake given in Coefficient writes. The subband side restarts at the next epoch.
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes at the next epoch, and the first integration window only clears.
    * - ``aresetn``

@@ -411,18 +411,12 @@ module axi_regs #(
                 end
             end
             WRITE_COEF_WAIT: begin
-                if (!samp_running) begin
-                    write_state_next = WRITE_RESPOND;
-                    bresp_next       = RESP_SLVERR;
-                end else if (coef_toggle && coef_done_toggle) begin
+                if (coef_toggle && coef_done_toggle) begin
                     write_state_next = WRITE_COEF_CONFIRM;
                 end
             end
             WRITE_COEF_CONFIRM: begin
-                if (!samp_running) begin
-                    write_state_next = WRITE_RESPOND;
-                    bresp_next       = RESP_SLVERR;
-                end else if (confirm_count == 2'd2) begin
+                if (confirm_count == 2'd2) begin
                     write_state_next = WRITE_RESPOND;
                     bresp_next       = RESP_OKAY;
                 end
@@ -435,9 +429,9 @@ module axi_regs #(
         endcase
     end
 
-    // The clk_samp side can also echo a toggle when its reset drops the word. Hold the
-    // OKAY for three cycles after the echo, until the retimed reset has caught up with
-    // any reset that came before it, and answer SLVERR if it has.
+    // A write that has been issued is always written, in or out of a clk_samp reset, so
+    // the reset is judged only at the issue. The OKAY is held three cycles after the echo
+    // to keep the response time of a COEF write at six aclk cycles.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             confirm_count <= 2'd0;
@@ -530,13 +524,13 @@ module axi_regs #(
     end
 
     // Write each coefficient word with one toggle, then toggle back with mask 0, which
-    // writes nothing. Between writes the pair rests at 0, so that a reset on either
-    // side can leave at most a mask-0 request behind. A clk_samp reset clears the pair
-    // here too, together with the mask.
+    // writes nothing. Between writes the pair rests at 0, so that an aclk reset can leave
+    // at most a mask-0 request behind. The bank answers every request, also while
+    // clk_samp is in reset, so a clk_samp reset leaves the pair alone.
     assign coef_idle   = !coef_toggle && !coef_done_toggle;
     assign coef_issue  = write_state == WRITE_COEF_ISSUE && write_state_next == WRITE_COEF_WAIT;
     assign coef_return = coef_toggle && coef_done_toggle;
-    assign coef_clear  = !sync_rst_n || !samp_running;
+    assign coef_clear  = !sync_rst_n;
 
     always_ff @(posedge clk) begin
         if (coef_clear) begin

@@ -25,7 +25,7 @@ module coef_bank #(
     logic        read_bank;
     logic        data_bank;
     logic        bank_settled;
-    logic        write_ready;
+    logic        out_of_reset;
     logic        write_issue;
     logic [1:0]  reading;
     logic [7:0]  even_address;
@@ -55,22 +55,24 @@ module coef_bank #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_ready <= 1'b0;
+            out_of_reset <= 1'b0;
         end else begin
-            write_ready <= 1'b1;
+            out_of_reset <= 1'b1;
         end
     end
 
-    assign write_issue = write_ready && (coef_toggle != coef_done_toggle) && bank_settled;
+    // Write a request also in reset, where the bank stages all hold 0, because the aclk
+    // side answers OKAY for every request that it has issued.
+    assign write_issue = (coef_toggle != coef_done_toggle) && bank_settled;
 
     // words 2p and 2p+1 of the phase
     assign even_address = {1'b0, read_phase, 1'b0};
     assign odd_address = {1'b0, read_phase, 1'b1};
 
-    // The echo follows the request toggle throughout a reset, so that a reset of this
-    // domain alone leaves no stale request behind and needs no reset of its own.
+    // Let the echo follow the request toggle throughout a reset, so that the echo, which
+    // has no reset of its own, is known once the toggle is.
     always_ff @(posedge clk) begin
-        if (!write_ready || write_issue) begin
+        if (!out_of_reset || write_issue) begin
             coef_done_toggle <= coef_toggle;
         end
     end
