@@ -35,8 +35,9 @@ set event_syncs [get_cells {u_axi_regs.u_drop_*_sync.stage1* u_axi_regs.u_credit
 set_max_delay 15.625 -ignore_clock_latency -from $events -to $event_syncs
 set_false_path -hold -from $events -to $event_syncs
 
-# Synchronized clk_sub reset. It clears the aclk side of each clk_sub event, as its own
-# side is cleared, and is caught asynchronously for the SUB_RESET bit.
+# Synchronized clk_sub reset. It clears the aclk side of the credit and underflow events,
+# as its own side is cleared, and is caught asynchronously for the SUB_RESET bit. The drop
+# synchronizers have no reset.
 set sub_resets [get_cells u_sub_reset.stage2*]
 set_max_delay 15.625 -ignore_clock_latency -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]
 set_false_path -hold -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]

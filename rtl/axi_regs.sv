@@ -165,6 +165,10 @@ module axi_regs #(
     logic         underflow_synced;
     logic         drop_usb_synced;
     logic         drop_lsb_synced;
+    logic [1:0]   drop_delayed;
+    logic [1:0]   drop_seen;
+    logic [1:0]   sub_running_history;
+    logic         sub_reset_guard;
     logic         credit_usb_synced;
     logic         credit_lsb_synced;
     logic         mismatch_event;
@@ -549,8 +553,8 @@ module axi_regs #(
         end
     end
 
-    // Reset each event path with the domain that drives the toggle, so that the fall
-    // of a toggle at that reset is never taken for an event. The crossing FIFO is
+    // Reset each status event path with the domain that drives the toggle, so that the
+    // fall of a toggle at that reset is never taken for an event. The crossing FIFO is
     // reset by either fast domain reset.
     assign fifo_rst_n = samp_rst_n && sub_rst_n;
 
@@ -584,34 +588,6 @@ module axi_regs #(
         .detected (underflow_event)
     );
 
-    synchronizer u_drop_usb_sync (
-        .clk   (clk),
-        .rst_n (sub_rst_n),
-        .d     (drop_usb_toggle),
-        .q     (drop_usb_synced)
-    );
-
-    toggle_detector u_drop_usb_detector (
-        .clk      (clk),
-        .rst_n    (sub_rst_n),
-        .toggle   (drop_usb_synced),
-        .detected (drop_usb_event)
-    );
-
-    synchronizer u_drop_lsb_sync (
-        .clk   (clk),
-        .rst_n (sub_rst_n),
-        .d     (drop_lsb_toggle),
-        .q     (drop_lsb_synced)
-    );
-
-    toggle_detector u_drop_lsb_detector (
-        .clk      (clk),
-        .rst_n    (sub_rst_n),
-        .toggle   (drop_lsb_synced),
-        .detected (drop_lsb_event)
-    );
-
     synchronizer u_credit_usb_sync (
         .clk   (clk),
         .rst_n (sub_rst_n),
@@ -639,6 +615,36 @@ module axi_regs #(
         .toggle   (credit_lsb_synced),
         .detected (credit_lsb_event)
     );
+
+    // Take the drop toggles with no reset, so that a clk_sub reset never clears a drop on
+    // its way and never clears a flop near the aclk edge at which it enables a drop
+    // counter. That reset returns the toggle to 0, so a fall of the toggle that reaches the
+    // compare while the reset is caught, or within two edges after, is not counted. The
+    // extra stage keeps such a fall from reaching the compare before the caught reset. A
+    // rise is always a drop.
+    synchronizer u_drop_usb_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (drop_usb_toggle),
+        .q     (drop_usb_synced)
+    );
+
+    synchronizer u_drop_lsb_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (drop_lsb_toggle),
+        .q     (drop_lsb_synced)
+    );
+
+    always_ff @(posedge clk) begin
+        drop_delayed        <= {drop_lsb_synced, drop_usb_synced};
+        drop_seen           <= drop_delayed;
+        sub_running_history <= {sub_running_history[0], sub_running};
+    end
+
+    assign sub_reset_guard = !sub_running || sub_running_history != 2'b11;
+    assign drop_usb_event  = (drop_delayed[0] != drop_seen[0]) && (drop_delayed[0] || !sub_reset_guard);
+    assign drop_lsb_event  = (drop_delayed[1] != drop_seen[1]) && (drop_delayed[1] || !sub_reset_guard);
 
     // hold sticky status, set wins over clear
     assign event_clear = write_data[6:0] & strobe_mask[6:0] & {7{write_okay && write_word == WORD_STATUS}};
