@@ -773,7 +773,7 @@ module register_resets_tb;
     // run drop_reset: clk_sub resets shortly after a word dropped by each full output buffer
     task automatic run_drop_reset();
         real delays[$];
-        bit exact[$];
+        bit exact;
         longint epoch_edge[2];
         int lateness[2][8];
         int reference_word;
@@ -782,7 +782,6 @@ module register_resets_tb;
         realtime width;
         bit [31:0] count_before[2];
         bit [31:0] count_after[2];
-        bit [31:0] data;
         bit [1:0] response;
         int later;
         int expected[2];
@@ -793,16 +792,11 @@ module register_resets_tb;
         write_okay(REG_ARM, 32'h1F);
         start_stream();
 
-        // Words dropped at least 54 ns before the fall must be counted. Closer ones may be
+        // Words dropped at least two aclk cycles before the fall must be counted, and so must
+        // those that raised the toggle at least one cycle before it. Closer ones may be
         // missed, never counted twice.
-        for (int j = 0; j < 8; j++) begin
-            delays.push_back(56.0 + 6.0 * j + 0.37);
-            exact.push_back(1'b1);
-        end
-        for (int j = 0; j < 4; j++) begin
-            delays.push_back(8.0 + 12.0 * j + 0.37);
-            exact.push_back(1'b0);
-        end
+        for (int j = 0; j < 8; j++) delays.push_back(56.0 + 6.0 * j + 0.37);
+        for (int j = 0; j < 7; j++) delays.push_back(12.0 + 6.0 * j + 0.37);
 
         missed = 0;
         cycle = 0;
@@ -822,8 +816,9 @@ module register_resets_tb;
             end
             if (epoch_edge[0] != epoch_edge[1] || lateness[0] != lateness[1]) bench_error("the two buffers write on different grids");
 
-            // count drops up to a word well into the dropping, read where no drop is on its way
-            reference_word = FIRST_DROP + 40;
+            // Count drops up to a word well into the dropping, read where no drop is on its way.
+            // The word moves from trial to trial, so that the drops meet aclk at other phases.
+            reference_word = FIRST_DROP + 40 + trial % 6;
             for (int sb = 0; sb < 2; sb++) begin
                 axi_read_at(sb ? REG_DROP_LSB : REG_DROP_USB, word_edge(epoch_edge[0], lateness[0], reference_word + sb) + 110.0,
                             handshake, count_before[sb], response);
@@ -831,18 +826,20 @@ module register_resets_tb;
                     bench_error("bench: drop count read too late");
                 end
                 if (response != OKAY) bench_error($sformatf("DROP_COUNT read: %s", response_name(response)));
-                if (count_before[sb] - count_after[sb] != 32'(41 + sb)) begin
-                    bench_error($sformatf("%s: %0d words dropped since the reset, 41 + %0d expected", sb ? "LSB" : "USB",
-                                          count_before[sb] - count_after[sb], sb));
+                if (count_before[sb] - count_after[sb] != 32'(reference_word + sb - FIRST_DROP + 1)) begin
+                    bench_error($sformatf("%s: %0d words dropped since the reset, %0d expected", sb ? "LSB" : "USB",
+                                          count_before[sb] - count_after[sb], reference_word + sb - FIRST_DROP + 1));
                 end
             end
 
-            // reset a short time after the last drop, with the toggle high at the fall in one pass and low in the other
-            later = 3 + trial / delays.size();
+            // reset a short time after the last drop; the toggle rose there in every other trial
+            later = 3;
             fall = word_edge(epoch_edge[0], lateness[0], reference_word + later) + delays[trial % delays.size()];
             if (fall >= word_edge(epoch_edge[0], lateness[0], reference_word + later + 1)) bench_error("bench: reset after the next drop");
             width = (trial % 5 == 4) ? 6.0 : 500.0;
-            direction = ((41 + later) % 2 == 1) ? "rose" : "fell";
+            direction = ((reference_word + later - FIRST_DROP + 1) % 2 == 1) ? "rose" : "fell";
+            exact = delays[trial % delays.size()] >= 2.0 * aclk_period
+                    || (direction == "rose" && delays[trial % delays.size()] >= aclk_period);
             reset_pulse(1'b1, fall, width);
             clear_received();
             wait_running(ST_SUB_IN_RESET);
@@ -859,7 +856,7 @@ module register_resets_tb;
                 if (count_after[sb] - count_before[sb] > expected[sb]) begin
                     bench_error($sformatf("%s: %0d drops counted, %0d made", sb ? "LSB" : "USB", count_after[sb] - count_before[sb], expected[sb]));
                 end else if (count_after[sb] - count_before[sb] != expected[sb]) begin
-                    if (exact[trial % delays.size()] || count_after[sb] - count_before[sb] + 1 != expected[sb]) begin
+                    if (exact || count_after[sb] - count_before[sb] + 1 != expected[sb]) begin
                         bench_error($sformatf("%s: reset %0.2f ns after a drop: %0d drops counted, %0d made", sb ? "LSB" : "USB",
                                               delays[trial % delays.size()], count_after[sb] - count_before[sb], expected[sb]));
                     end else begin
@@ -869,7 +866,7 @@ module register_resets_tb;
             end
             cycle++;
         end
-        note($sformatf("%0d resets; %0d drops missed less than 54 ns before the fall", cycle, missed));
+        note($sformatf("%0d resets; %0d drops missed close before the fall", cycle, missed));
     endtask
 
     initial begin : main
