@@ -411,7 +411,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, from the handshake given in Coefficient writes. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, as given in Coefficient writes. The subband side restarts at the next epoch.
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes at the next epoch, and the first integration window only clears.
    * - ``aresetn``
