@@ -371,7 +371,7 @@ The active values after a reset of their domain are: both separator coefficients
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
-A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset. Otherwise the response is given after the word has been written. Coefficient memories are not cleared by any reset.
+A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
 
 Active thresholds
 ~~~~~~~~~~~~~~~~~
@@ -446,13 +446,15 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts. Every sample not yet read from the crossing FIFO when ``samp_rst_n`` falls is lost, at most the last 23 accepted, and the open word after them is discarded. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, as given in Coefficient writes. Every sample not yet read from the crossing FIFO when ``samp_rst_n`` falls is lost, at most the last 23 accepted, and the open word after them is discarded. The subband side restarts at the next epoch.
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and credit counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes with the first epoch sample that reaches the crossing FIFO from the third ``clk_samp`` edge after ``sub_rst_n`` rises. A sample takes 11 ``clk_samp`` cycles from the ports to the FIFO, so an epoch accepted at the ports less than 8 cycles before ``sub_rst_n`` rises, and still in the sample path, restarts the output, and one accepted 8 to 9 cycles before may do so, depending on the synchronizer. The first integration window only clears.
    * - ``aresetn``
      - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. While ``aresetn`` is low, ``STATUS`` and the drop counts record nothing. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
 
 A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
+
+A fast domain reset reaches the register file through a synchronizer. A write to a clean group of that domain whose handshake comes less than one ``aclk`` cycle after the reset falls is therefore still taken, and one whose handshake comes up to 3.5 cycles after the fall can be (up to 2 cycles in a zero-delay simulation). The group is then dirty and stays unarmed. A write handshaken later answers SLVERR and changes nothing, because the group has been armed again.
 
 Requests that meet
 ------------------

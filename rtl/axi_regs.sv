@@ -165,6 +165,10 @@ module axi_regs #(
     logic         underflow_synced;
     logic         drop_usb_synced;
     logic         drop_lsb_synced;
+    logic [1:0]   drop_delayed;
+    logic [1:0]   drop_seen;
+    logic [1:0]   sub_running_history;
+    logic         sub_reset_guard;
     logic         credit_usb_synced;
     logic         credit_lsb_synced;
     logic         mismatch_event;
@@ -254,9 +258,11 @@ module axi_regs #(
 
     // Re-arm every clean group while its domain is in reset. The copy clears no arm
     // bit until the reset has been seen to end, because a copy can be made in the
-    // cycles between the end of the reset and the end of its retimed copy.
-    assign samp_rearm = ~dirty[3:0] & {4{!samp_running}};
-    assign sub_rearm  = !dirty[4] && !group_armed[4] && !sub_running;
+    // cycles between the end of the reset and the end of its retimed copy. A group
+    // written in this cycle is dirty from the next edge on, so it is left out here;
+    // otherwise the write and the re-arm would both take effect at that edge.
+    assign samp_rearm = ~dirty[3:0] & ~group_written[3:0] & {4{!samp_running}};
+    assign sub_rearm  = !dirty[4] && !group_written[4] && !group_armed[4] && !sub_running;
 
     always_ff @(posedge clk) begin
         if (!sync_rst_n) begin
@@ -409,18 +415,12 @@ module axi_regs #(
                 end
             end
             WRITE_COEF_WAIT: begin
-                if (!samp_running) begin
-                    write_state_next = WRITE_RESPOND;
-                    bresp_next       = RESP_SLVERR;
-                end else if (coef_toggle && coef_done_toggle) begin
+                if (coef_toggle && coef_done_toggle) begin
                     write_state_next = WRITE_COEF_CONFIRM;
                 end
             end
             WRITE_COEF_CONFIRM: begin
-                if (!samp_running) begin
-                    write_state_next = WRITE_RESPOND;
-                    bresp_next       = RESP_SLVERR;
-                end else if (confirm_count == 2'd2) begin
+                if (confirm_count == 2'd2) begin
                     write_state_next = WRITE_RESPOND;
                     bresp_next       = RESP_OKAY;
                 end
@@ -433,9 +433,9 @@ module axi_regs #(
         endcase
     end
 
-    // The clk_samp side can also echo a toggle when its reset drops the word. Hold the
-    // OKAY for three cycles after the echo, until the retimed reset has caught up with
-    // any reset that came before it, and answer SLVERR if it has.
+    // A write that has been issued is always written, in or out of a clk_samp reset, so
+    // the reset is judged only at the issue. The OKAY is held three cycles after the echo
+    // to keep the response time of a COEF write at six aclk cycles.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             confirm_count <= 2'd0;
@@ -528,13 +528,13 @@ module axi_regs #(
     end
 
     // Write each coefficient word with one toggle, then toggle back with mask 0, which
-    // writes nothing. Between writes the pair rests at 0, so that a reset on either
-    // side can leave at most a mask-0 request behind. A clk_samp reset clears the pair
-    // here too, together with the mask.
+    // writes nothing. Between writes the pair rests at 0, so that an aclk reset can leave
+    // at most a mask-0 request behind. The bank answers every request, also while
+    // clk_samp is in reset, so a clk_samp reset leaves the pair alone.
     assign coef_idle   = !coef_toggle && !coef_done_toggle;
     assign coef_issue  = write_state == WRITE_COEF_ISSUE && write_state_next == WRITE_COEF_WAIT;
     assign coef_return = coef_toggle && coef_done_toggle;
-    assign coef_clear  = !sync_rst_n || !samp_running;
+    assign coef_clear  = !sync_rst_n;
 
     always_ff @(posedge clk) begin
         if (coef_clear) begin
@@ -553,8 +553,8 @@ module axi_regs #(
         end
     end
 
-    // Reset each event path with the domain that drives the toggle, so that the fall
-    // of a toggle at that reset is never taken for an event. The crossing FIFO is
+    // Reset each status event path with the domain that drives the toggle, so that the
+    // fall of a toggle at that reset is never taken for an event. The crossing FIFO is
     // reset by either fast domain reset.
     assign fifo_rst_n = samp_rst_n && sub_rst_n;
 
@@ -588,34 +588,6 @@ module axi_regs #(
         .detected (underflow_event)
     );
 
-    synchronizer u_drop_usb_sync (
-        .clk   (clk),
-        .rst_n (sub_rst_n),
-        .d     (drop_usb_toggle),
-        .q     (drop_usb_synced)
-    );
-
-    toggle_detector u_drop_usb_detector (
-        .clk      (clk),
-        .rst_n    (sub_rst_n),
-        .toggle   (drop_usb_synced),
-        .detected (drop_usb_event)
-    );
-
-    synchronizer u_drop_lsb_sync (
-        .clk   (clk),
-        .rst_n (sub_rst_n),
-        .d     (drop_lsb_toggle),
-        .q     (drop_lsb_synced)
-    );
-
-    toggle_detector u_drop_lsb_detector (
-        .clk      (clk),
-        .rst_n    (sub_rst_n),
-        .toggle   (drop_lsb_synced),
-        .detected (drop_lsb_event)
-    );
-
     synchronizer u_credit_usb_sync (
         .clk   (clk),
         .rst_n (sub_rst_n),
@@ -643,6 +615,36 @@ module axi_regs #(
         .toggle   (credit_lsb_synced),
         .detected (credit_lsb_event)
     );
+
+    // Take the drop toggles with no reset, so that a clk_sub reset never clears a drop on
+    // its way and never clears a flop near the aclk edge at which it enables a drop
+    // counter. That reset returns the toggle to 0, so a fall of the toggle that reaches the
+    // compare while the reset is caught, or within two edges after, is not counted. The
+    // extra stage keeps such a fall from reaching the compare before the caught reset. A
+    // rise is always a drop.
+    synchronizer u_drop_usb_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (drop_usb_toggle),
+        .q     (drop_usb_synced)
+    );
+
+    synchronizer u_drop_lsb_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (drop_lsb_toggle),
+        .q     (drop_lsb_synced)
+    );
+
+    always_ff @(posedge clk) begin
+        drop_delayed        <= {drop_lsb_synced, drop_usb_synced};
+        drop_seen           <= drop_delayed;
+        sub_running_history <= {sub_running_history[0], sub_running};
+    end
+
+    assign sub_reset_guard = !sub_running || sub_running_history != 2'b11;
+    assign drop_usb_event  = (drop_delayed[0] != drop_seen[0]) && (drop_delayed[0] || !sub_reset_guard);
+    assign drop_lsb_event  = (drop_delayed[1] != drop_seen[1]) && (drop_delayed[1] || !sub_reset_guard);
 
     // hold sticky status, set wins over clear
     assign event_clear = write_data[6:0] & strobe_mask[6:0] & {7{write_okay && write_word == WORD_STATUS}};
