@@ -773,7 +773,6 @@ module register_resets_tb;
     // run drop_reset: clk_sub resets shortly after a word dropped by each full output buffer
     task automatic run_drop_reset();
         real delays[$];
-        bit exact;
         longint epoch_edge[2];
         int lateness[2][8];
         int reference_word;
@@ -785,20 +784,17 @@ module register_resets_tb;
         bit [1:0] response;
         int later;
         int expected[2];
-        int missed;
         int cycle;
         string direction;
 
         write_okay(REG_ARM, 32'h1F);
         start_stream();
 
-        // Words dropped at least two aclk cycles before the fall must be counted, and so must
-        // those that raised the toggle at least one cycle before it. Closer ones may be
-        // missed, never counted twice.
+        // Every word dropped before the fall must be counted once, however close to it.
         for (int j = 0; j < 8; j++) delays.push_back(56.0 + 6.0 * j + 0.37);
         for (int j = 0; j < 7; j++) delays.push_back(12.0 + 6.0 * j + 0.37);
+        for (int j = 0; j < 4; j++) delays.push_back(0.5 + 2.5 * j);
 
-        missed = 0;
         cycle = 0;
         count_after = '{32'h0, 32'h0};
         for (int trial = 0; trial < 2 * delays.size(); trial++) begin
@@ -838,8 +834,6 @@ module register_resets_tb;
             if (fall >= word_edge(epoch_edge[0], lateness[0], reference_word + later + 1)) bench_error("bench: reset after the next drop");
             width = (trial % 5 == 4) ? 6.0 : 500.0;
             direction = ((reference_word + later - FIRST_DROP + 1) % 2 == 1) ? "rose" : "fell";
-            exact = delays[trial % delays.size()] >= 2.0 * aclk_period
-                    || (direction == "rose" && delays[trial % delays.size()] >= aclk_period);
             reset_pulse(1'b1, fall, width);
             clear_received();
             wait_running(ST_SUB_IN_RESET);
@@ -853,20 +847,14 @@ module register_resets_tb;
                 note($sformatf("%s: reset %0.2f ns after a drop (toggle %s), %0.0f ns low: %0d of %0d drops counted",
                                sb ? "LSB" : "USB", delays[trial % delays.size()], direction, width,
                                count_after[sb] - count_before[sb], expected[sb]));
-                if (count_after[sb] - count_before[sb] > expected[sb]) begin
-                    bench_error($sformatf("%s: %0d drops counted, %0d made", sb ? "LSB" : "USB", count_after[sb] - count_before[sb], expected[sb]));
-                end else if (count_after[sb] - count_before[sb] != expected[sb]) begin
-                    if (exact || count_after[sb] - count_before[sb] + 1 != expected[sb]) begin
-                        bench_error($sformatf("%s: reset %0.2f ns after a drop: %0d drops counted, %0d made", sb ? "LSB" : "USB",
-                                              delays[trial % delays.size()], count_after[sb] - count_before[sb], expected[sb]));
-                    end else begin
-                        missed++;
-                    end
+                if (count_after[sb] - count_before[sb] != expected[sb]) begin
+                    bench_error($sformatf("%s: reset %0.2f ns after a drop: %0d drops counted, %0d made", sb ? "LSB" : "USB",
+                                          delays[trial % delays.size()], count_after[sb] - count_before[sb], expected[sb]));
                 end
             end
             cycle++;
         end
-        note($sformatf("%0d resets; %0d drops missed close before the fall", cycle, missed));
+        note($sformatf("%0d resets, every drop counted", cycle));
     endtask
 
     initial begin : main

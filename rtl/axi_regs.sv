@@ -167,8 +167,6 @@ module axi_regs #(
     logic         drop_lsb_synced;
     logic [1:0]   drop_delayed;
     logic [1:0]   drop_seen;
-    logic [1:0]   sub_running_history;
-    logic         sub_reset_guard;
     logic         credit_usb_synced;
     logic         credit_lsb_synced;
     logic         mismatch_event;
@@ -616,12 +614,9 @@ module axi_regs #(
         .detected (credit_lsb_event)
     );
 
-    // Take the drop toggles with no reset, so that a clk_sub reset never clears a drop on
-    // its way and never clears a flop near the aclk edge at which it enables a drop
-    // counter. That reset returns the toggle to 0, so a fall of the toggle that reaches the
-    // compare while the reset is caught, or within two edges after, is not counted. The
-    // extra stage keeps such a fall from reaching the compare before the caught reset. A
-    // rise is always a drop.
+    // Take the drop toggles with no reset. A clk_sub reset leaves the toggles as they are,
+    // so every change is a drop, and no asynchronous clear reaches a flop that enables a
+    // drop counter.
     synchronizer u_drop_usb_sync (
         .clk   (clk),
         .rst_n (1'b1),
@@ -637,14 +632,12 @@ module axi_regs #(
     );
 
     always_ff @(posedge clk) begin
-        drop_delayed        <= {drop_lsb_synced, drop_usb_synced};
-        drop_seen           <= drop_delayed;
-        sub_running_history <= {sub_running_history[0], sub_running};
+        drop_delayed <= {drop_lsb_synced, drop_usb_synced};
+        drop_seen    <= drop_delayed;
     end
 
-    assign sub_reset_guard = !sub_running || sub_running_history != 2'b11;
-    assign drop_usb_event  = (drop_delayed[0] != drop_seen[0]) && (drop_delayed[0] || !sub_reset_guard);
-    assign drop_lsb_event  = (drop_delayed[1] != drop_seen[1]) && (drop_delayed[1] || !sub_reset_guard);
+    assign drop_usb_event = drop_delayed[0] != drop_seen[0];
+    assign drop_lsb_event = drop_delayed[1] != drop_seen[1];
 
     // hold sticky status, set wins over clear
     assign event_clear = write_data[6:0] & strobe_mask[6:0] & {7{write_okay && write_word == WORD_STATUS}};

@@ -3,6 +3,7 @@
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        drop_rst_n,
     input  logic        scan_en,
     input  logic        ready,
     input  logic        word_valid,
@@ -76,7 +77,6 @@ module output_buffer (
             read_address <= 9'd0;
             stored <= 10'd0;
             dropping <= 1'b0;
-            drop_toggle <= 1'b0;
         end else begin
             if (write) begin
                 write_address <= write_address + 9'd1;
@@ -91,10 +91,19 @@ module output_buffer (
             end
             if (drop) begin
                 dropping <= 1'b1;
-                drop_toggle <= !drop_toggle;
             end else if (write) begin
                 dropping <= 1'b0;
             end
+        end
+    end
+
+    // Keep the drop toggle through a clk_sub reset, so that a drop just before it still
+    // reaches the drop count. Its reset holds only while the aclk side is reset as well.
+    always_ff @(posedge clk or negedge drop_rst_n) begin
+        if (!drop_rst_n) begin
+            drop_toggle <= 1'b0;
+        end else if (drop) begin
+            drop_toggle <= !drop_toggle;
         end
     end
 

@@ -3,6 +3,7 @@
 module subband_path (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        drop_rst_n,
     input  logic        scan_en,
     input  logic        in_valid,
     input  logic        in_epoch,
@@ -347,6 +348,7 @@ module subband_path (
     output_buffer u_buffer_usb (
         .clk           (clk),
         .rst_n         (rst_n),
+        .drop_rst_n    (drop_rst_n),
         .scan_en       (scan_en),
         .ready         (fmt_ready),
         .word_valid    (usb_word_valid),
@@ -363,6 +365,7 @@ module subband_path (
     output_buffer u_buffer_lsb (
         .clk           (clk),
         .rst_n         (rst_n),
+        .drop_rst_n    (drop_rst_n),
         .scan_en       (scan_en),
         .ready         (fmt_ready),
         .word_valid    (lsb_word_valid),

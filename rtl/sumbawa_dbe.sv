@@ -65,6 +65,7 @@ module sumbawa_dbe #(
     logic        fifo_write_rst_n;
     logic        fifo_read_rst_n;
     logic        fast_rst_n;
+    logic        drop_rst_n;
 
     logic [3:0]  samp_arm;
     logic [3:0]  samp_copied;
@@ -162,6 +163,10 @@ module sumbawa_dbe #(
         .test_mode  (test_mode),
         .rst_sync_n (ctrl_rst_sync_n)
     );
+
+    // Reset the drop toggles only while both clk_sub and aclk are reset, as at power-up, so
+    // that neither reset alone loses a drop on its way to the count.
+    assign drop_rst_n = sub_rst_sync_n | ctrl_rst_sync_n;
 
     // Reset both sides of the crossing FIFO when either fast domain is reset.
     assign fast_rst_n = samp_rst_n & sub_rst_n;
@@ -303,6 +308,7 @@ module sumbawa_dbe #(
     subband_path u_subband_path (
         .clk               (sub_clk),
         .rst_n             (sub_rst_sync_n),
+        .drop_rst_n        (drop_rst_n),
         .scan_en           (scan_en),
         .in_valid          (subband_valid),
         .in_epoch          (subband_epoch),

@@ -120,6 +120,12 @@ to = ["u_axi_regs.*"]
 reason = "the synchronized clk_sub reset asserts at any time against aclk. In u_axi_regs it clears the SUB_RESET catch and the credit, underflow and overflow status paths together with the toggle that each follows. The catch output is used only through two more aclk flops, except by the threshold readback, which loads 32 into every field while the catch is low and so can hold a torn copy for the one aclk cycle after a clear close to an edge (interface specification, section Active thresholds). A clear of a status path close to an aclk edge can only decide whether one sticky STATUS bit is set at that edge, and that bit has a full aclk cycle to settle before a read or the bit itself samples it. The drop synchronizers, the drop compare and the drop counters have no clk_sub reset. At the release every flop that it clears holds its reset value at its input, except the catch, which is a two-flop synchronizer of the release itself"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ctrl_reset.stage2*"]
+to = ["u_subband_path.u_buffer_*.drop_toggle*"]
+reason = "the synchronized aclk reset clears a drop toggle only while the clk_sub reset also clears it, since the two are ORed into the toggle's reset. The aclk reset therefore asserts and releases there only while the subband path is held in reset and drops nothing, so the toggle holds its value at its input through both"
+
+[[crossing]]
 scheme = "reset"
 from = ["samp_rst_n", "sub_rst_n", "aresetn"]
 modes = ["func"]
