@@ -42,6 +42,13 @@ set sub_resets [get_cells u_sub_reset.stage2*]
 set_max_delay 15.625 -ignore_clock_latency -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]
 set_false_path -hold -from $sub_resets -to [get_pins u_axi_regs.*/RESET_B]
 
+# Synchronized aclk reset into the drop toggles. It can change their reset only while the
+# clk_sub reset holds it too, when the toggles do not change, so a bound of one clk_sub
+# period is enough.
+set drop_toggles [get_pins u_subband_path.u_buffer_*.drop_toggle*/RESET_B]
+set_max_delay 15.625 -ignore_clock_latency -from [get_cells u_ctrl_reset.stage2*] -to $drop_toggles
+set_false_path -hold -from [get_cells u_ctrl_reset.stage2*] -to $drop_toggles
+
 # Threshold readback. The toggle that flips at each threshold load goes one level into a
 # synchronizer, and the thresholds are taken at the aclk edge after the synchronized toggle
 # shows a flip, so a bound equal to the toggle's leaves them settled in time.
