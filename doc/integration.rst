@@ -358,7 +358,7 @@ Resets
      - What the block does
      - What the chip must do
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart. Groups 0 to 3 take their reset values and are armed again if clean, and ``SAMP_RESET`` is set. ``COEF`` writes answer SLVERR while the reset lasts. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart. Groups 0 to 3 take their reset values and are armed again if clean, and ``SAMP_RESET`` is set. ``COEF`` writes answer SLVERR while the reset lasts (interface specification, section Coefficient writes). The subband side restarts at the next epoch.
      - Keep ``clk_samp`` running, and expect no formatter words until the next epoch.
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, the credit counts are 0 and credits are ignored. Group 4 takes its reset values and is armed again if clean, and ``SUB_RESET`` is set. Output resumes at the next epoch.

@@ -235,7 +235,7 @@ The gates' test enable is ``scan_en``. They are open throughout ``shift``, so th
 Clock skew of the gated registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register gates raised ``clk_samp`` skew on the final layout from 0.254 ns (run of 596360a) to 0.484 ns (release 1.1), for 1.06 mW of power at the clock pins. The cause is the branch behind each gate. A gated register sees the gate and a one-level leaf tree, where a free register sees the root's inverter pair and its leaf tree, and the tree builder balances the gated branches against the free ones only coarsely. The clock balance on global routes moves the designed trunk's taps and leaves the gate branches alone. The skew stays within the 0.6 ns limit, and the ECO of release 1.2 may not change the tree, so it stands as an open item.
+The register gates raised ``clk_samp`` skew on the final layout from 0.254 ns (run of 596360a) to 0.484 ns (release 1.1), for 1.06 mW of power at the clock pins. The cause is the branch behind each gate. A gated register sees the gate and a one-level leaf tree, where a free register sees the root's inverter pair and its leaf tree, and the tree builder balances the gated branches against the free ones only coarsely. The clock balance on global routes moves the designed trunk's taps and leaves the gate branches alone. The skew stays within the 0.6 ns limit, so it stands as an open item.
 
 A full build would balance the gate branches in the tree itself. The gate outputs are then listed among the nets that ``clock_tree_synthesis`` builds and balances (``-clk_nets``), each gate is placed at the tap of its registers so that its leaf tree is no deeper than a free one, and any lead that remains is taken out by a delay on the free leaves of the same tap with ``insert_buffer -load_pins`` ahead of timing repair.
 
@@ -369,7 +369,11 @@ Memories
 
 Every macro sits behind ``sram_256x32`` or ``sram_512x32``, and both of its ports run on one clock, each through a gate of its own that passes only the cycles in which the port is enabled (Clocking, Macro clock gates). The macro registers address and controls at the rising edge, writes at the falling edge and drives read data after the falling edge (3 ns after it in the simulation model). Every read is therefore registered at the next rising edge before any arithmetic, and that register is placed within about 150 um of the macro's data pins.
 
-The histogram update is a three-stage pipeline: the bin address is presented on port 1 at one edge, the read data is registered at the next edge and incremented in that cycle, and the sum is written on port 0 at the following edge. Hits on the bins of the two writes in flight are forwarded from them. Both ports are then busy in every counting cycle, so each integration starts with a read-out window of 258 cycles (two to drain the pipeline and 256 to read and clear the bins).
+The histogram update is a three-stage pipeline: the bin address is presented on port 1 at one edge, the read data is registered at the next edge and incremented in that cycle, and the sum is written on port 0 at the following edge. Hits on the bins of the two writes in flight are forwarded from them. Both ports are then busy in every counting cycle, so each integration starts with a read-out window of 258 cycles (two to drain the pipeline and 256 to read and clear the bins). The window has a counter of its own, because an epoch can come while it is open (a second of 75 x 1001 accepted samples puts the epoch 64 subband samples after the wrap). The window then runs on to its end, and the update it computes applies from s = 264 of the new second. Restarting it would lose the bins that it had already read and cleared.
+
+The output buffer word has no spare bit, so the epoch flag of each entry is a flop beside the macro. Drops and ``clk_samp`` resets can leave an epoch word in every entry, so all 512 flags are needed. Entries are written in address order, so the flags of 16 consecutive entries form a shift register that takes the epoch bit of each word written into it. Each such bank is clocked through a test-enabled gate that opens only on writes into it, like the register gates (Clocking, Register clock gates), so the flags need neither a hold path, an address decode nor a reset. The read takes the flag of the read entry from its bank, at the place that the write pointer gives (the last place for a bank that the write pointer has left). The 1,024 flags, their 64 gates and the read multiplexers add 1,489 cells to the synthesized netlist and about 101,000 um to the routed wire.
+
+Each drop toggle keeps its value through a ``clk_sub`` reset and is cleared only while the ``aclk`` reset holds as well, so that every change of it is a drop and the count never loses one in flight.
 
 Floorplan
 ---------
@@ -486,7 +490,7 @@ The split is the intent of the placement, not a fence. In the trial clock tree, 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 adds about 1% of the placed cells as spare cells to the routed database, so that a later logic change can be made in the metal layers alone. The ECO makes them with ``flow/eco/spares.tcl`` after its functional patch and places them on fill like every other new cell of the release, within ``ECO_PLACE_REACH`` (300 um) of where they are wanted. Every spare is dont_touch, its inputs are tied low and its outputs are open.
+The current layout has no spare cells. The ECO that was planned for release 1.2 on the routed database of release 1.1 (its scripts run at commit d2aa1b9) adds about 1% of the placed cells as spare cells, so that a later logic change can be made in the metal layers alone. The ECO makes them with ``flow/eco/spares.tcl`` after its functional patch and places them on fill like every other new cell of the release, within ``ECO_PLACE_REACH`` (300 um) of where they are wanted. Every spare is dont_touch, its inputs are tied low and its outputs are open.
 
 .. list-table::
    :header-rows: 1
