@@ -44,12 +44,19 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+# The core is held at the outline of the RTL freeze, so a later netlist may fill it up to
+# one point more than the setting that sized it.
 set synth_area [record_value synth_cell_area_um2]
 set utilization [expr {100.0 * ($synth_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - 46.0) > 0.5 || $target != 46} {
-    fail [format "starting utilization %.2f%% with a setting of %s%%, target 46%%" $utilization $target]
+lassign $::env(CORE_SIZE) held_width held_height
+if {$target != 46} {
+    fail [format "utilization setting %s%%, target 46%%" $target]
+} elseif {abs($core_width - $held_width) > 0.005 || abs($core_height - $held_height) > 0.005} {
+    fail [format "core %.2f x %.2f um, not the held %s um" $core_width $core_height $::env(CORE_SIZE)]
+} elseif {$utilization < $target - 0.5 || $utilization > $target + 1.0} {
+    fail [format "starting utilization %.2f%% outside %.1f%% to %.1f%%" $utilization [expr {$target - 0.5}] [expr {$target + 1.0}]]
 } else {
-    pass [format "starting utilization %.2f%%" $utilization]
+    pass [format "starting utilization %.2f%% of the held core" $utilization]
 }
 
 # aspect

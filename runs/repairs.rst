@@ -1,0 +1,99 @@
+Five repairs and a new layout (release 1.3)
+===========================================
+
+Five defects were found in the design as delivered for release 1.2, that is the frozen RTL with the threshold readback patch applied. Each was run at rated clocks with inputs that the interface specification allows. The repairs change ``output_buffer``, ``subband_path``, ``axi_regs``, ``coef_bank`` and ``sumbawa_dbe``, and the model. They were made in one step, together with the threshold readback, which is now part of ``rtl/``. The block was laid out again by a new run of the flow from synthesis, because the epoch flags add about 1,500 cells and a metal-only change had no spare cells to use. The ECO of release 1.2 (``eco/``, ``flow/eco/``, ``signoff/sumbawa_dbe_eco.toml``) stays in the tree outside the build and CI, and runs at commit d2aa1b9.
+
+Each repair has a test in a bench of its own. The test was committed first and seen to fail on the design as delivered, then to pass after the repair.
+
+Epoch flags in the output buffers
+---------------------------------
+
+The output buffer kept the epoch marks as addresses in a queue of four, and a fifth buffered epoch word was written without a mark. Drops and ``clk_samp`` resets leave seconds of fewer than 128 words in the buffer, so five or more epoch words can be held at once. Every entry now has a flag. A first trial gave each of the 512 flags an enable. At global route that cost 4,288 synthesized cells and 274,633 um of global-route wire over the design without the flags (run of the patched RTL, below). Entries are written in address order, so the flags of 16 consecutive entries were made a shift register behind a test-enabled clock gate that opens on writes into the bank. That cost 1,489 cells and 141,788 um of global-route wire, and 101,468 um of routed wire (1,820,860 um against 1,719,392 um). The names of the generated banks carry escaped brackets, and ``clock_tree_synthesis -clk_nets`` did not find them in a Tcl list (CTS-0056), so the CTS stage now passes the names as plain text.
+
+``bench/epoch_marks_tb.sv`` runs input A of the fault (drops up to epoch words 640 and 896 with 200 credits and then one) and input B (seven ``clk_samp`` resets that cut seconds to 200 to 300 samples while the formatter takes nothing), on both sidebands. On the design as delivered::
+
+    [   222.774 us] ERROR USB: 8 epoch words delivered since the clk_sub reset, expected 9
+    BENCH FAIL (4 errors in drops)
+    [   213.695 us] USB: 4 epoch words delivered since the formatter stopped, 7 expected
+    BENCH FAIL (364 errors in short_seconds)
+
+Input B first cut seconds to as many as 350 samples. Once the read-out window repair was in, that run failed on the data of word 33 of a 330-sample second, because the locked reference of the testbench restarts the read-out window at every epoch and so applies other thresholds from s = 264 of such a second. The run now keeps every second below s = 264, where both agree, and the window bench covers the rest against the mended model.
+
+Threshold update at an epoch in the read-out window
+---------------------------------------------------
+
+With epochs 75 x (1000 + j) accepted samples apart (j = 1 to 4), the epoch falls 64 j subband samples after the wrap of s, inside the read-out window of the integration just counted. The epoch set the index back to 0 and opened the window a second time, whose start discarded the pending update. The window now has its own counter and runs to its end across the epoch, and the update applies from s = 264 of the new second. The model had the same defect and was mended with it. Its three new tests failed before. The readback vectors were generated again from the mended model, and only the ``resets`` case changed.
+
+``bench/threshold_window_tb.sv`` (runs ``late_64``, ``late_256``, ``hold`` and ``samp_reset``) checks the readback and the first formatter words of each second against the model. Before the repair::
+
+    ERROR second 1: USB word 33 is 0x0_04cff28e, the model has 0x0_15dee29e
+    ERROR second 1, line 76075: THRESH_ACTIVE_USB 0x005a0046 response 0, the model has 0x00680134
+    BENCH FAIL (134 errors in late_64)
+    BENCH FAIL (66 errors in samp_reset)
+
+``hold`` passed before the repair as well and guards the ``HOLD`` rule.
+
+COEF writes at a clk_samp reset
+-------------------------------
+
+A ``COEF`` write waited three ``aclk`` cycles after the echo of its toggle and answered SLVERR if the retimed ``clk_samp`` reset fell meanwhile, although the word had been written. The reset is now judged once, when the write is issued, two ``aclk`` edges after the handshake, and an issued word is always written, in reset too. ``bench/register_resets_tb.sv`` run ``coef_reset`` sweeps the fall of ``samp_rst_n`` from two cycles before to 4.5 cycles after the handshake and compares the resampler output with the model for the old and the new word. Before the repair::
+
+    ERROR fall 67.565 ns after the handshake: SLVERR, yet the resampler shows word 70 written
+
+Write and re-arm in one cycle
+-----------------------------
+
+The re-arm of a clean group at a domain reset was formed from the registered ``DIRTY``, which a write taken in the same cycle sets only at the next edge, so the write and the re-arm both took effect. The re-arm now leaves out every group written in that cycle. Run ``rearm`` writes four registers of a clean group back to back from 0.22 to 3.22 ``aclk`` cycles after the fall, for groups 1 and 4 over the whole window and groups 0, 2 and 3 around its middle. Before the repair::
+
+    ERROR group 1, handshake 45.766 ns after the fall: responses OKAY SLVERR SLVERR SLVERR
+    ERROR group 1 taken 45.766 ns after the fall, yet ARM 0x0000020f
+
+Drop counts at a clk_sub reset
+------------------------------
+
+The drop synchronizers and detectors were cleared by the synchronized ``clk_sub`` reset, which asserts with no relation to ``aclk``. An event in flight was lost, and the clear could meet the edge at which the event enables the 32-bit counter. The first repair took the drop toggles into ``aclk`` with no reset, and left out of the count the fall of the toggle that the reset itself caused, for two edges after the reset was seen to end. The aclk side cannot tell that fall from a drop just before the reset, so a drop in the last two ``aclk`` cycles before the fall could still be lost. The output buffers now keep their drop toggles through a ``clk_sub`` reset, and clear them only while the ``aclk`` reset holds as well, so every change of a toggle is a drop. No asynchronous clear reaches a flop that enables a drop counter.
+
+Runs ``drop_reset`` (two ``clk_sub`` phases) reset the subband side 0.5 to 98 ns after a dropped word, at six ``aclk`` phases, with pulses of 500 ns and 6 ns, and require every drop to be counted once. Before the repair::
+
+    ERROR USB: reset 86.37 ns after a drop: 2 drops counted, 3 made
+
+The path from the synchronized ``aclk`` reset to the drop toggles' reset pins was at first unconstrained, and was timed as a recovery check from ``aclk`` to ``clk_sub``. The repair at global route then stalled on it at -1.269 ns until the router stopped with GRT-0228. It is now bounded by one ``clk_sub`` period in ``constraints/crossings.sdc``, with a crossing entry and its reason in the sign-off configuration.
+
+Interface figures
+-----------------
+
+The figures that the interface specification gives for reset, FIFO and register timing come from the probe ``tests/cases/interface_figures/run.sh``, a zero-delay simulation at four ``clk_sub`` phases, with one edge added for each synchronizer that carries an asynchronous change. The probe printed, on the RTL of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Probe result
+     - Specified
+   * - accepted samples lost at a ``samp_rst_n`` fall
+     - 20 to 23
+     - at most 23
+   * - ``clk_samp`` cycles from the ports to the crossing FIFO
+     - 11
+     - 11
+   * - ``samp_rst_n`` pulse that restores every clean group at the next epoch (40 trials each)
+     - 40.0 ns: 23 of 40; 53.4 ns and more: 40 of 40
+     - at least 107 ns (with the synchronizer allowance, 80 ns is the worst case)
+   * - ``aclk`` edges from a copy of groups 0 to 3 to ``ARM``, ``DIRTY`` and ``BANK_ACTIVE``
+     - 1 to 2
+     - 2
+   * - ``aclk`` edges from the group 4 copy to ``ARM`` bit 4
+     - 6
+     - 9
+   * - ``aclk`` edges from a clk_sub event to ``STATUS`` and ``DROP_COUNT``
+     - 4
+     - 5
+   * - ``aclk`` edges to ``VALID_MISMATCH`` and ``FIFO_OVERFLOW``
+     - 3 and 2
+     - 3 and 2
+   * - ``aclk`` edges to ``SAMP_IN_RESET`` and ``SUB_IN_RESET``, set and cleared
+     - 2 and 2 set, 5 and 4 to 6 cleared
+     - 3 and 3, 6 and 8
+   * - time from ``aresetn`` falling to the last copy of an armed group
+     - 53 to 80 ns
+     - 8 ``clk_samp`` cycles (106.7 ns)
