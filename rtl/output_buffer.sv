@@ -29,8 +29,7 @@ module output_buffer (
     localparam int BANKS = 32;
     localparam int BANK_SIZE = 16;
 
-    logic [BANKS-1:0][BANK_SIZE-1:0] flag_bank;
-    logic [BANKS-1:0]     flag_clk;
+    logic [BANKS*BANK_SIZE-1:0] epoch_flags;
     logic [3:0]           flag_newest;
     logic [3:0]           flag_position;
 
@@ -111,17 +110,24 @@ module output_buffer (
     // entries of a bank are written in address order, so each bank is a shift register
     // clocked only by the writes into it, and needs neither a reset nor a hold path. An entry
     // is read only after it has been written since reset.
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_flag_bank
+    genvar bank;
+
+    for (bank = 0; bank < BANKS; bank++) begin : g_flag_bank
+        wire                  bank_clk;
+        logic [BANK_SIZE-1:0] flags;
+
         test_clock_gate u_flag_gate (
             .clk         (clk),
             .enable      (write && (write_address[8:4] == bank)),
             .test_enable (scan_en),
-            .gated_clk   (flag_clk[bank])
+            .gated_clk   (bank_clk)
         );
 
-        always_ff @(posedge flag_clk[bank]) begin
-            flag_bank[bank] <= {flag_bank[bank][BANK_SIZE-2:0], word_epoch};
+        always_ff @(posedge bank_clk) begin
+            flags <= {flags[BANK_SIZE-2:0], word_epoch};
         end
+
+        assign epoch_flags[bank*BANK_SIZE +: BANK_SIZE] = flags;
     end
 
     // Find the read entry's place in its bank: the newest write of a bank that the write
@@ -163,7 +169,7 @@ module output_buffer (
             fmt_data <= 32'd0;
         end else begin
             sending <= send;
-            sending_epoch <= send && flag_bank[read_address[8:4]][flag_position];
+            sending_epoch <= send && epoch_flags[{read_address[8:4], flag_position}];
             fmt_valid <= sending;
             fmt_epoch <= sending_epoch;
             if (sending) begin
