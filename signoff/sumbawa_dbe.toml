@@ -67,16 +67,19 @@ sdc = ["constraints/capture.sdc"]
 # Own checks, each made to fail by a bad netlist, chain list, delay file, setting or
 # constraint. A patch of a built file applies only while the lines around it are unchanged,
 # so a new layout may need the patch made again.
-# Release 1.1 goals on the sign-off figures, against release 1.0 (run of 9ea1d78): power
-# 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns, hold +0.094 ns. The power goal
-# was 135.0 mW until the SRAM ports were gated.
+# Goals on the sign-off figures. Power, setup and hold are those of release 1.1, set against
+# release 1.0 (run of 9ea1d78): power 140.05 mW, routed wire 1,937,828 um, setup +0.418 ns,
+# hold +0.094 ns. The wire goal of release 1.1 was 1,745,000 um. Release 1.3 raises it by
+# 105,000 um for the 1,024 epoch flags of the output buffers and their read multiplexers,
+# which the repair of the epoch marks needs: they took the routed wire from 1,719,392 um
+# (layout of the readback alone) to 1,820,860 um in the trials of runs/repairs.rst.
 [[goal]]
 figure = "power_mw"
 max = 130.0
 
 [[goal]]
 figure = "wire_length_um"
-max = 1745000
+max = 1850000
 
 [[goal]]
 figure = "setup_slack_ns"
