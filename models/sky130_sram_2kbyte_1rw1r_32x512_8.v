@@ -63,16 +63,23 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     // wordline on for as long as its clock stays low after an access, with the bitlines
     // floating, so the write drives against them. A row holds 4 words, and a port that
     // has had no edge since power-up may hold any row. The scan simulation leaves the check
-    // out, since shifting drives the chip selects from the chains.
+    // out, since shifting drives the chip selects from the chains. The first edge of port 0 is
+    // left out too: from a random start, its inputs can come from flops that a reset held low
+    // from time 0 has not cleared yet, because a simulator applies such a reset only at its
+    // first event, a clock edge at the latest.
 `ifndef NO_HELD_ROW_CHECK
     realtime edge0 = -1.0;
+    int      edges0 = 0;
     realtime edge1 = -1.0;
 
-    always @(posedge clk0) edge0 = $realtime;
+    always @(posedge clk0) begin
+        edge0 = $realtime;
+        edges0++;
+    end
     always @(posedge clk1) edge1 = $realtime;
 
     always @(negedge clk0) begin
-        if (!csb0_reg && !web0_reg && edge0 >= 0.0 && (edge1 < 0.0 || (!csb1_reg && edge1 < edge0
+        if (!csb0_reg && !web0_reg && edges0 >= 2 && (edge1 < 0.0 || (!csb1_reg && edge1 < edge0
                 && addr0_reg[8:2] == addr1_reg[8:2]))) begin
             $display("ERROR: %m: write to row %0d, which port 1 still selects", addr0_reg[8:2]);
             $fatal(1);
