@@ -240,3 +240,45 @@ The plan for the macro clock gates (Clocking, Macro clock gates, in the design p
      - The circuit-level result of G1 and G2 needs a SPICE simulation of the kit's netlist, the power check's handling of activity was not read, and the hand-off timing views were not looked at.
      - Open. The fix removes the condition whether or not a cell would flip.
      - none
+
+Repairs of release 1.3
+----------------------
+
+The repairs of release 1.3 (``runs/repairs.rst``) were given, with the interface specification, the plan and the RTL before and after them, to one independent pass that had no part in the change. It worked the cases that the repairs put at risk through the RTL with small simulations of its own, comparing the RTL before the repairs (32d5008) with the repaired RTL, and reported T1 to T5. It did not run the flow, timing, power or the gate-level simulations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Fault
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - The USB drop toggle is at 1, the input is stopped and ``aresetn`` is low for 20 ``aclk`` cycles. ``sub_rst_n`` falls from 1.0 cycle before to 1.5 cycles after ``aresetn`` rises. The drop toggle's reset, which holds while both resets hold, clears it, and that change reaches the reset-free drop compare after the counters have left reset: ``DROP_COUNT_USB`` reads 1 and ``DROP_USB`` is set, with no word dropped. A one-cycle ``aresetn`` pulse with ``sub_rst_n`` low does the same.
+     - Open in the layout of release 1.3. Mask the drop events for three ``aclk`` edges after the ``aclk`` reset ends, so that a clear of the toggle always lands inside the mask.
+     - open
+   * - T2
+     - medium
+     - Bank 1 is active and group 3 is clean. ``samp_rst_n`` falls 0.3 to 66.3 ns after the handshake of a ``COEF`` write. The write answers OKAY and writes the word into bank 1, which is active in reset as bank 0 and becomes active again at the next epoch, when the re-armed group 3 is copied. The live coefficients change, and bank 0, which software fills, lacks the word.
+     - Open in the layout of release 1.3. Take the write's bank when its request arrives in ``coef_bank``, in a flop that the ``clk_samp`` reset leaves, and write that bank in reset too.
+     - open
+   * - T3
+     - medium
+     - The four-state simulation of the RTL (``scripts/xcheck_sim.sh rtl``) did not compile the epoch flag banks in Icarus: a bit select by the generate index as a port connection and a variable index into a packed two-dimensional array.
+     - A local bank clock and flags in each generate block, read from one flat vector (907b8a3).
+     - ``make ci`` (``ci-own``)
+   * - T4
+     - low
+     - ``sub_rst_n`` is asserted and released at power-up before ``aresetn`` is asserted. The drop toggles, cleared only while both resets hold, stay unknown in a four-state simulation, and so do ``DROP_USB``, ``DROP_LSB`` and the drop counts. Silicon counts only changes of the toggles and is not affected.
+     - The integration notes, section Resets, ask for ``sub_rst_n`` and ``aresetn`` low together at power-up.
+     - integration notes
+   * - T5
+     - low
+     - With drops going on and ``aresetn`` low for 20 cycles, a drop 0.2 to 43 ns before ``aresetn`` rises is counted. The specification had said that nothing is recorded while ``aresetn`` is low. The design before the repairs behaves the same.
+     - The interface specification, section Resets of one domain, allows an event less than 2 ``aclk`` cycles before ``aresetn`` rises to be recorded.
+     - interface specification
+
+The pass also found sound the epoch flags against a reference queue over about 120,000 writes per seed with drops, resets in the middle of a bank, sends from a full buffer and reads in the bank being written; the flag gates in scan shift; the read-out window against a reference written from the specification with an epoch at every place 0 to 299 after a wrap, short seconds, ``HOLD`` and ``SHIFT`` copies, gaps, ``clk_sub`` resets and N = 0; the re-arm against writes at both fast resets, swept in 2 ns steps; and the ``COEF`` responses on each side of the handshake. It did not check gate-level or delay-annotated simulation, the timing of the flag gates and flops, scan stitching, or the other new figures of the interface specification.

@@ -367,7 +367,7 @@ Resets
      - Every AXI ready and valid output is low. ``ARM``, ``STATUS`` and the drop counts clear and every ``DIRTY`` bit is set. Shadow registers and active settings keep their values.
      - Start no AXI transfer until ``aresetn`` is high, then write and arm again the groups that must change.
 
-At power-up, assert all three with ``test_mode`` at 0 and release them with the clocks running. The root controllers are reset only in functional mode, through their own synchronizers, and a controller that was never reset can leave its domain without a clock. In test mode the synchronizers are bypassed and the pins drive the domains directly, so the tester controls the resets and must hold them high through every change of ``test_mode`` or ``scan_en``.
+At power-up, assert all three with ``test_mode`` at 0, hold ``sub_rst_n`` and ``aresetn`` low together for at least one ``clk_sub`` and one ``aclk`` edge, and release them with the clocks running. The drop toggles are cleared only while both are low. The root controllers are reset only in functional mode, through their own synchronizers, and a controller that was never reset can leave its domain without a clock. In test mode the synchronizers are bypassed and the pins drive the domains directly, so the tester controls the resets and must hold them high through every change of ``test_mode`` or ``scan_en``.
 
 Test
 ----

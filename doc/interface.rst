@@ -450,7 +450,7 @@ Resets of one domain
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and credit counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes with the first epoch sample that reaches the crossing FIFO from the third ``clk_samp`` edge after ``sub_rst_n`` rises. A sample takes 11 ``clk_samp`` cycles from the ports to the FIFO, so an epoch accepted at the ports less than 8 cycles before ``sub_rst_n`` rises, and still in the sample path, restarts the output, and one accepted 8 to 9 cycles before may do so, depending on the synchronizer. The first integration window only clears.
    * - ``aresetn``
-     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. While ``aresetn`` is low, ``STATUS`` and the drop counts record nothing. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
+     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. ``STATUS`` and the drop counts record no event of the time that ``aresetn`` is low, except one less than 2 ``aclk`` cycles before it rises, which may still be recorded. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
 
 A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
 

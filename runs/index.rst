@@ -19,9 +19,13 @@ Releases are named by commit, and the repository holds no tags:
      - clean checkout of 1152f1c
      - ``signoff.rst``
    * - 1.2
-     - not released
+     - not released, set aside for the repairs
      - none
      - ``eco_release12.rst`` (ECO trials)
+   * - 1.3
+     - @RECORD@
+     - clean checkout of bbfb8cc
+     - ``repairs.rst``
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
 
@@ -316,3 +320,48 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 937 cells added, none moved; trials 1 to 5 left 3 to 27 met1 shorts at the register file's read multiplexer, trials 6 and 7 none
      - not measured
+   * - ``repairs.rst``, trials
+     - 32d5008 (readback alone), development build
+     - GDS, whole sign-off
+     - +0.479 ns (sign-off)
+     - 0 ns
+     - +0.075 ns
+     - 0
+     - SIGNOFF FAIL only on ``rtl`` (the RTL had moved on) and ``record``; wire 1,719,392 um, power 123.85 mW
+     - 415,880 um\ :sup:`2` placed (sign-off figure)
+   * - ``repairs.rst``, trials
+     - eca4340 (epoch flag banks alone), development build
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations; wire 1,820,860 um
+     - 361,562 um\ :sup:`2` synthesized
+   * - ``repairs.rst``, development run
+     - layout of 1c7db2f, sign-off configuration of ebe5240, development build
+     - GDS, whole sign-off
+     - +0.487 ns (sign-off)
+     - 0 ns
+     - +0.067 ns
+     - 0
+     - SIGNOFF FAIL on ``electrical`` (two pins of one ECO buffer chain at 1.613 ns) and ``record``; wire 1,835,412 um, power 124.26 mW
+     - 454,393 um\ :sup:`2` placed (sign-off figure)
+   * - ``repairs.rst``, first record run
+     - ebe5240 (clean checkout), stopped
+     - GDS, sign-off up to ``rtl``
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - ``gatesim`` failed on the held-row check of the SRAM model at the first edge; run stopped
+     - not recorded
+   * - ``repairs.rst``, record run
+     - bbfb8cc (clean checkout)
+     - GDS, whole sign-off with ``--record``, own checks
+     - @SETUP@
+     - 0 ns
+     - @HOLD@
+     - 0
+     - @RESULT13@
+     - @AREA@
