@@ -23,7 +23,7 @@ Releases are named by commit, and the repository holds no tags:
      - none
      - ``eco_release12.rst`` (ECO trials)
    * - 1.3
-     - @RECORD@
+     - not released
      - clean checkout of bbfb8cc
      - ``repairs.rst``
 
@@ -359,9 +359,9 @@ Each run that decided something has a record in this folder. Slack is at the slo
    * - ``repairs.rst``, record run
      - bbfb8cc (clean checkout)
      - GDS, whole sign-off with ``--record``, own checks
-     - @SETUP@
+     - +0.300 ns (sign-off)
      - 0 ns
-     - @HOLD@
+     - +0.078 ns (shift)
      - 0
-     - @RESULT13@
-     - @AREA@
+     - SIGNOFF PASS, 29 passed; own checks 2 of 9 failed (clock report: clk_sub skew 0.843 ns, scan_clk insertion 3.591 ns; four-state simulation of the final netlist); power 124.36 mW, wire 1,816,925 um
+     - 455,428 um\ :sup:`2` placed (sign-off figure)

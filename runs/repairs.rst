@@ -97,3 +97,74 @@ The figures that the interface specification gives for reset, FIFO and register 
    * - time from ``aresetn`` falling to the last copy of an armed group
      - 53 to 80 ns
      - 8 ``clk_samp`` cycles (106.7 ns)
+
+Layout runs
+-----------
+
+Three development builds came first, each in a build folder of the project's checkout with 8 threads. The layout of the readback alone (the RTL of 32d5008) passed every sign-off check but ``rtl``, which had already moved on to the repaired RTL, and ``record``. It gave 1,719,392 um of routed wire and 123.85 mW. The epoch flag trials (section Epoch flags above) were run to global route, and the banks to detailed route.
+
+The development run of all five repairs (layout of 1c7db2f, sign-off configuration of ebe5240) ended ``SIGNOFF FAIL`` on ``electrical`` and ``record``. One chain of two buffers that the ECO stage had put on a long net in the row channel read over its limits at the slow corner::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst wire553/A 1.613 ns (at most 1.5), wire554/X 1.611 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire554/X 87.43 fF (at most 81.49)
+
+The ECO's repair had put a ``buf_1`` on a new net of 410 um, which it had estimated within its 10% margin. The flow was not changed for it, since the next layout, of other netlist names, did not meet it: its ECO ended with no violation before or after (``eco kept: 3 cells changed``). A buffer chosen on an estimated new net stays a weakness of the ECO stage. Its figures were 1,835,412 um of wire, 124.26 mW, setup +0.487 ns and hold +0.067 ns, with every goal met.
+
+The first clean-checkout record run, of ebe5240, stopped after ``gatesim`` failed on the final netlist from one random start::
+
+    ERROR: sumbawa_dbe_tb.dut.u_u_subband_path.u_histogram_lsb_im.u_sram.u_macro: write to row 112, which port 1 still selects
+    [8000] %Fatal: sky130_sram_1kbyte_1rw1r_32x256_8.v:78: Assertion failed
+
+The write came at the first ``clk_sub`` edge, 8 ns after time 0, from flops whose reset had been low since time 0 but had had no event yet, so they still held their random start. The held-row check of the SRAM models now leaves out the first edge of port 0 (bbfb8cc). On that run's final netlist, ``gatesim`` then passed 24 of 24, and the planted fault ``sram_release_removed`` still stops the four-state simulation.
+
+Record run
+----------
+
+``make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`` ran once, without a break, in a fresh clone of commit bbfb8cc beside the project's checkout, with an empty build folder, from 11:58 to 13:08. ``runs/signoff.csv`` holds the figures that it wrote. The sign-off ended::
+
+    SIGNOFF PASS sumbawa_dbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    power_mw         124.36 (at most 130)
+    wire_length_um   1,816,925 (at most 1,850,000)
+    setup_slack_ns   0.300 (at least 0.2)
+    hold_slack_ns    0.078 (at least 0.05)
+
+``make own-final`` beside it ended ``own_final: 2 failed``, so ``make signoff`` failed and the release is not signed off::
+
+    FAIL func_clk_sub_skew_ns 0.843 > 0.600
+    FAIL capture_clk_sub_skew_ns 0.843 > 0.600
+    FAIL shift_scan_clk_insertion_max_ns 3.591 > 3.500
+    xcheck: FAIL at 1840.592 ns: unknown control output 1100010000000101 0 01x00010
+    ERROR: xcheck_tb.dut.u_subband_path.u_buffer_lsb.u_sram.u_macro: write to row 0, which port 1 still selects
+
+The skew and the insertion come from the 64 clock gates of the flag banks in ``clk_sub``, which the tree builder balances against the free leaves only coarsely, as it does the register gates in ``clk_samp`` (design plan, section Clock skew of the gated registers). The four-state failure was not traced in the time of this run. The RTL's four-state simulation passes, and sign-off's gate simulation of the same netlist passes from three random starts and from all ones. The occ simulations, the scan flush (eight chains of 721 to 722 flops), the floorplan check, the layout figures (14 macro inputs buffered, 4 long nets with ten diodes, farthest read register 93.5 um) and the ``aclk`` window (0.089 ns early, 0.132 ns late, fast corner) passed.
+
+The record was not committed as a release, and no ``--release`` run was made. The independent review of the repairs (design review, section Repairs of release 1.3) left T1 and T2 open in this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (1152f1c)
+     - Readback alone (32d5008)
+     - Release 1.3 (bbfb8cc)
+   * - power
+     - 123.96 mW
+     - 123.85 mW
+     - 124.36 mW
+   * - routed wire
+     - 1,712,216 um
+     - 1,719,392 um
+     - 1,816,925 um
+   * - setup, hold
+     - +0.400 ns, +0.067 ns
+     - +0.479 ns, +0.075 ns
+     - +0.300 ns, +0.078 ns
+   * - synthesized cells
+     - 36,664
+     - 36,980
+     - 38,491
+   * - clk_sub skew
+     - 0.295 ns
+     - not measured
+     - 0.843 ns

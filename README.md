@@ -4,13 +4,28 @@ Sumbawa-DBE is a sideband-separating VLBI subband back end for one coarse channe
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of release 1.1, from the clean-checkout run of commit 1152f1c in `runs/signoff.rst` (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_596360a.png` shows the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
+The picture shows the routed layout of release 1.3, from the clean-checkout run of commit bbfb8cc in `runs/repairs.rst`, which is not released (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_1152f1c.png` shows release 1.1, `runs/routed_596360a.png` the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
 
 ## Status
 
-**Release 1.1 is signed off** from the clean-checkout run of commit 1152f1c, whose record is commit 1d2a6fd. `make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"` ran once, without a break, in a fresh clone of commit 1152f1c beside the project's checkout and ended `SIGNOFF PASS sumbawa_dbe: 29 passed`. The record was committed on top, and the release run in the same build, `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`, ended `SIGNOFF PASS sumbawa_dbe: 31 passed`, with every fault of the configuration caught. `make own-final` ended `own_final: 0 failed` in both. Every goal of release 1.1 is met: power 123.96 mW against 130 mW, routed wire 1,712,216 um, setup +0.400 ns and hold +0.067 ns. `runs/signoff.rst` records both runs.
+**Release 1.3 is not signed off at the specification's targets.** The clean-checkout run of commit bbfb8cc (`make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"`, 11:58 to 13:08, once without a break) ended `SIGNOFF PASS sumbawa_dbe: 29 passed`, with every goal met: power 124.36 mW, routed wire 1,816,925 um, setup +0.300 ns and hold +0.078 ns. Its own checks on the final layout failed in two of nine (`own_final: 2 failed`):
 
-**Release 1.2 is not signed off.** It adds two read-only registers, `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB`, which show the thresholds that the requantizers use, widens the `aclk` phase window and adds spare cells. All three are made as one ECO on the routed database of release 1.1, with no new synthesis, placement or clock tree of the block. Its RTL, bench, constraints, ECO scripts and sign-off configuration are in place, and its function checks pass in CI. Its ECO edits run on the rebuilt start database with no start cell moved, and on those edits, finished without a route, sign-off's equiv, rtl, structure, crossings, frozen and gatesim checks and the scan flush pass. In five trials the route of the patch, the padding and the spares left met1 shorts at pins of the register file's read multiplexer, against the held wires of unchanged nets. The sixth and seventh trials freed the six nets of the start that those shorts named (`ECO_FREE_NETS`) and routed clean, with no router, antenna or new design-rule violation and no other net of the start rewired. Their own extraction timed them short: setup -1.258 ns and hold -0.026 ns in the seventh, on padding delay cells placed far from their loads (`runs/eco_release12.rst`, and the one row of `signoff/pending`). No sign-off run of release 1.2 has been made, so none of its goals is claimed here.
+- The clock report read `clk_sub` skew of 0.843 ns in func and capture, against the 0.6 ns target, and `scan_clk` insertion of 3.591 ns in shift, against 3.5 ns. The 64 clock gates of the epoch flag banks sit in `clk_sub` and on `scan_clk` in shift, and the tree builder balances gated branches only coarsely (`doc/plan.rst`, section Clock skew of the gated registers).
+- The four-state simulation of the final netlist stopped at 1,840.592 ns on an unknown control output, with a write into a row that port 1 of the LSB output buffer still selected. The four-state simulation of the RTL passes; the cause in the netlist is not yet found.
+
+No release run was made and the record is not committed as a release. Release 1.1 (1d2a6fd) stays the signed-off release.
+
+Release 1.3 holds the threshold readback, two read-only registers `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB` that show the thresholds in use (interface specification, section Active thresholds), and the repair of five defects that legal inputs showed in it:
+
+- An epoch word lost its `fmt_*_epoch` flag once the output buffer held four epoch words. Every entry now has an epoch flag.
+- An epoch that fell in the histogram read-out window after a wrap of s lost the threshold update. The window now runs to its end across the epoch.
+- A `COEF` write could answer SLVERR after its word had been written. The reset is now judged once, when the write is issued, and an issued word is always written.
+- A write taken in the cycle in which a domain reset armed its group again left the group armed with a torn set. That re-arm now leaves out every group written in the cycle.
+- A `clk_sub` reset lost the drop in flight and could tear the drop count. The drop toggles now keep their value through that reset, and no `clk_sub` reset reaches the drop count's inputs.
+
+The block was laid out again by a new run of the flow from synthesis, on the outline and pin plan of the RTL freeze. Each repair has a test in a bench of its own that failed on the design before the repair (`runs/repairs.rst`).
+
+Release 1.2 was planned as an ECO on the routed database of release 1.1: the readback, a wider `aclk` phase window and spare cells. It was set aside for the repairs and not released. Its readback is part of release 1.3, and its window padding and spare cells are not in this layout. The ECO's scripts, patch and configuration (`eco/`, `flow/eco/`, `signoff/sumbawa_dbe_eco.toml`, `scripts/build_start.sh`, `scripts/eco_source.sh`, `scripts/list_spares.tcl`, `tests/cases/spares/`) stay in the tree, outside the build and CI, and run at commit d2aa1b9 (`runs/eco_release12.rst`).
 
 ### Releases
 
@@ -23,63 +38,53 @@ Releases are named by commit. The repository holds no tags. Build a release from
 |---|---|---|---|---|
 | 1.0 | d0118cf | clean checkout of 9ea1d78 | `runs/signoff_9ea1d78.rst` | SIGNOFF PASS |
 | 1.1 | 1d2a6fd | clean checkout of 1152f1c | `runs/signoff.rst` | SIGNOFF PASS, 29 checks (record) and 31 with 13 of 13 faults caught (release) |
-| 1.2 | not released | none | `runs/eco_release12.rst` (ECO trials) | open |
+| 1.2 | not released | none | `runs/eco_release12.rst` (ECO trials) | set aside |
+| 1.3 | not released | clean checkout of bbfb8cc | `runs/repairs.rst` | SIGNOFF PASS, 29 checks (record); own checks 2 of 9 failed, not released |
 
 The clean-checkout run of f6da2be (`runs/signoff_f6da2be.rst`, record 9e93360) signed off release 1.1 without the register gates at 125.27 mW. It is not a release. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`, and the run of 596360a, which met every goal and missed one slew limit by 2 ps, `runs/signoff_596360a.rst`.
 
-**RTL freeze** was declared at commit 75f54c7. Release 1.1 changed the RTL after the freeze twice, each time for a power report, and release 1.2 changes it once more, as a patch:
+**RTL freeze** was declared at commit 75f54c7. The RTL has changed after the freeze four times:
 
-- Commit 47a8a70, for the power report of the clean-checkout run of 602ecd0: the SRAM view gives each clock pin 9.59 pJ (256x32) or 13.81 pJ (512x32) on every edge whether its port is selected or not, 22.64 mW of the 136.35 mW. The wrappers `sram_256x32` and `sram_512x32` now clock each port through a gate of its own, open in the cycles in which the port is enabled and the cycle after, and `coef_bank`, `magnitude_histogram` and `output_buffer` pass their reset to them (`doc/plan.rst`, section Macro clock gates).
-- Commit 7ab31f4, for the power report of the clean-checkout run of 596360a: the 321 flops of `u_sample_config` took 1.136 mW and none of them toggled on more than 1% of its clock edges. Its ten configuration words are now `gated_register` instances, each clocked through two test-enabled gates (`test_clock_gate`) that its group's copy flop opens and `scan_en` holds open in shift, and `sample_path` and `sumbawa_dbe` pass `scan_en` to it. `gated_register.sv` and `test_clock_gate.sv` are new, and `design.json` lists them (`doc/plan.rst`, section Register clock gates).
-- Release 1.2, `eco/threshold_readback.patch`, for the review of release 1.1 as the block's operators would use it: no register showed the thresholds in use. It adds `threshold_readback.sv` and changes `axi_regs`, `subband_path`, `sumbawa_dbe` and `design.json` in the copy only (section Release 1.2 below).
+- Commit 47a8a70, for the power report of the clean-checkout run of 602ecd0: the SRAM view gives each clock pin 9.59 pJ (256x32) or 13.81 pJ (512x32) on every edge whether its port is selected or not, 22.64 mW of the 136.35 mW. The wrappers `sram_256x32` and `sram_512x32` now clock each port through a gate of its own (`doc/plan.rst`, section Macro clock gates).
+- Commit 7ab31f4, for the power report of the clean-checkout run of 596360a: the ten configuration words of `u_sample_config` are `gated_register` instances behind test-enabled gates (`doc/plan.rst`, section Register clock gates).
+- Commit 32d5008, for the review of release 1.1 as the block's operators would use it: no register showed the thresholds in use. The readback patch of release 1.2 is applied to `rtl/` and `model/`. It adds `threshold_readback.sv` and changes `axi_regs`, `subband_path`, `sumbawa_dbe` and `design.json`.
+- Commits 221d101, 3bfbd8d and 08aacfb (the merges of the repairs), 320e6fe and 907b8a3, for the five defects above. They change `output_buffer`, `subband_path`, `axi_regs`, `coef_bank` and `sumbawa_dbe`, and the model.
 
-No other file under `rtl/`, and no other line of `design.json`, has changed since the freeze. The testbench (`tb/`) and the model's vectors (`tests/cases/model/`) are locked copies and did not change.
+No other file under `rtl/` has changed since the freeze. The testbench (`tb/`) and the model's vectors (`tests/cases/model/`) are locked copies and did not change. The benches of the readback and of the repairs are in `bench/`.
 
 The SRAM macros have typical-corner views only, so the timing of paths through them, the power and the IR drop are estimates (`doc/integration.rst`).
 
-### Release 1.2
+### Release 1.3 targets
 
-An ECO leaves the frozen design's RTL and scripts as they are, so that make rebuilds its database. The RTL change is therefore a patch, `eco/threshold_readback.patch`, which `scripts/eco_source.sh` applies to a copy of `rtl/` and `model/` in `build/eco/src`, together with the model's change and its tests. `signoff/sumbawa_dbe_eco.toml` is the release's sign-off configuration: the same limits, the patched design, a `[frozen]` table against the start database, the crossings of the readback and the goal `cells_moved` of 0. The tables that both configurations share are in `signoff/sumbawa_dbe.common.toml`.
+Release 1.3 keeps the outline and every limit of release 1.0 and the power, setup and hold goals of release 1.1. Its goals are `[[goal]]` entries of `signoff/sumbawa_dbe.toml`, except the two own figures, which `scripts/layout_figures.tcl` measures on the final layout. The wire goal of release 1.1 (1,745,000 um) is not met: the 1,024 epoch flags and their read multiplexers, which the repair of the epoch marks needs, took the routed wire from 1,719,392 um to 1,820,860 um in their trial (`runs/repairs.rst`, section Epoch flags). Release 1.3 sets that goal 105,000 um higher.
 
-**RTL freeze line.** Release 1.2 changes the RTL after the freeze a third time, for the review of release 1.1 as the block's operators would use it: the requantizer sets its thresholds after every 1 ms integration and no register showed them, so software could not see the levels in use or tell a stuck histogram from a quiet input. `subband_path` flips a toggle at each edge that can load a threshold, and the new module `threshold_readback` in `axi_regs` takes the four thresholds into `aclk` as data qualified by that toggle through a two-flop synchronizer (interface specification, section Active thresholds). The release 1.1 bench runs unchanged on the patched RTL and passes all twelve runs, and the readback has a bench of its own, `eco/tb/threshold_readback_tb.sv`, whose expectations come from the model. Its four runs pass on the patched RTL. Sign-off's gate simulation runs only the design's own bench, so the readback bench has not yet run on the synthesized and final netlists, and that needs an own check.
-
-**Start.** `make start` rebuilds the routed database of release 1.1 from commit 1d2a6fd with 9 threads in `build/start` (`scripts/build_start.sh`). The rebuild of this session gave 40,599 placed cells, 1,712,216 um of routed wire and 316,382 vias, equal to the record of 1d2a6fd, read by the sign-off of release 1.1 (`make start-figures`, `--only placement,routing`).
-
-**ECO.** `flow/eco/edits.tcl`, run by the ECO stage of `flow/eco.tcl` on the start, makes the patch by query (`flow/eco/patch.tcl`, 190 cells of which 68 are scan flops), stitches the new flops into the eight chains, which stay equal within one flop (`flow/eco/scan.tcl`), adds 411 spares and 18 tie cells in 18 clusters (`flow/eco/spares.tcl`, listed by `scripts/list_spares.tcl`), repairs design rules and setup with every start cell held, and pads the transfers between `aclk` and `clk_samp` against a hold uncertainty of 0.32 ns between the two clocks, which exists only in the ECO session. New cells take the nearest fill clear of the kept wires (`flow/eco/place.tcl`), and no start cell moves. The route holds every unchanged net as it was.
-
-### Release 1.1 targets
-
-Release 1.1 keeps the outline and every limit of release 1.0. Its goals are `[[goal]]` entries of `signoff/sumbawa_dbe.toml`, except the two own figures, which `scripts/layout_figures.tcl` measures on the final layout.
-
-| Figure | Release 1.1 target | Run of 1152f1c | Result |
+| Figure | Release 1.3 target | Run of bbfb8cc | Result |
 |---|---|---|---|
-| Power on the sustained workload (estimate, typical-only SRAM view) | 130.0 mW or less | 123.96 mW | met |
-| Routed wire | 1,745,000 um or less | 1,712,216 um | met |
-| Setup slack, slow corner, every mode | +0.2 ns or more | +0.400 ns | met |
-| Hold slack, fast corner, every mode | +0.05 ns or more | +0.067 ns | met |
+| Power on the sustained workload (estimate, typical-only SRAM view) | 130.0 mW or less | 124.36 mW | met |
+| Routed wire | 1,850,000 um or less (release 1.1: 1,745,000 um) | 1,816,925 um | met (release 1.1 goal missed) |
+| Setup slack, slow corner, every mode | +0.2 ns or more | +0.300 ns | met |
+| Hold slack, fast corner, every mode | +0.05 ns or more | +0.078 ns | met |
 | Macro inputs buffered beside the pin (own figure) | 60 or fewer | 14 | met |
-| Nets over 600 um with ten diodes or more (own figure) | 20 or fewer | 7 | met |
-| Every locked limit, own check, SIGNOFF PASS | as in release 1.0 | SIGNOFF PASS, 29 checks (record) and 31 checks with 13 of 13 faults caught (release); every own check | met |
+| Nets over 600 um with ten diodes or more (own figure) | 20 or fewer | 4 | met |
+| Every locked limit, own check, SIGNOFF PASS | as in release 1.0 | SIGNOFF PASS, 29 checks; own checks 7 of 9 | not met |
 
 ### Before and after
 
-| Figure | Release 1.0 (run of 9ea1d78) | Run of 602ecd0 | Run of f6da2be | Run of 1152f1c |
-|---|---|---|---|---|
-| Power | 140.05 mW | 136.35 mW | 125.27 mW | 123.96 mW |
-| of it `macro_mw` of the limits | 68.00 mW | 68.00 mW | 68.00 mW | 68.00 mW |
-| SRAM clock pins (the macros' Liberty power) | 22.76 mW | 22.76 mW | 12.19 mW | 12.19 mW |
-| Clock network | 15.11 mW | 12.12 mW | 11.54 mW | 11.40 mW |
-| Sequential cells | not recorded | 17.19 mW | 17.26 mW | 16.19 mW |
-| Combinational cells | not recorded | 16.28 mW | 16.28 mW | 16.19 mW |
-| `u_sample_config` | not recorded | not recorded | 1.136 mW (run of 596360a) | 0.073 mW |
-| Routed wire | 1,937,828 um | 1,712,586 um | 1,713,264 um | 1,712,216 um |
-| Setup, hold | +0.418 ns, +0.094 ns | +0.388 ns, +0.097 ns | +0.445 ns, +0.071 ns | +0.400 ns, +0.067 ns |
-| Macro inputs buffered, long nets with ten diodes | 269, 59 | 17, 8 | 14, 4 | 14, 7 |
-| Placed cells, cell area | 42,375, 430,764 um² | 40,916, 414,335 um² | 40,688, 413,313 um² | 40,599, 411,876 um² |
-| Clock edge at the registers, worst at typical | 140 ps | 146 ps | 103 ps | 101 ps |
-| Skew clk_samp, clk_sub | 0.215 ns, 0.289 ns | 0.266 ns, 0.280 ns | 0.254 ns, 0.292 ns (run of 596360a) | 0.484 ns, 0.295 ns |
-| Insertion delay, worst | 2.841 ns (shift) | 2.734 ns (shift) | 2.771 ns (shift, run of 596360a) | 2.954 ns (shift) |
-| Static IR drop, VPWR | 0.10% | 0.10% | 0.08% | 0.08% |
+| Figure | Release 1.0 (run of 9ea1d78) | Release 1.1 (run of 1152f1c) | Release 1.3 (run of bbfb8cc) |
+|---|---|---|---|
+| Power | 140.05 mW | 123.96 mW | 124.36 mW |
+| Clock network | 15.11 mW | 11.40 mW | 11.53 mW |
+| Sequential cells | not recorded | 16.19 mW | 16.09 mW |
+| Combinational cells | not recorded | 16.19 mW | 16.56 mW |
+| Routed wire | 1,937,828 um | 1,712,216 um | 1,816,925 um |
+| Setup, hold | +0.418 ns, +0.094 ns | +0.400 ns, +0.067 ns | +0.300 ns, +0.078 ns |
+| Macro inputs buffered, long nets with ten diodes | 269, 59 | 14, 7 | 14, 4 |
+| Synthesized cells | not recorded | 36,664 | 38,491 |
+| Placed cells, cell area | 42,375, 430,764 um² | 40,599, 411,876 um² | 42,901, 455,428 um² |
+| Skew clk_samp, clk_sub | 0.215 ns, 0.289 ns | 0.484 ns, 0.295 ns | 0.493 ns, 0.843 ns |
+| Insertion delay, worst | 2.841 ns (shift) | 2.954 ns (shift) | 3.591 ns (shift) |
+| `aclk` phase window, fast corner | not recorded | 0.095 ns early, 0.134 ns late | 0.089 ns early, 0.132 ns late |
+| Static IR drop, VPWR | 0.10% | 0.08% | 0.08% |
 
 ### Specification targets
 
@@ -87,62 +92,58 @@ Release 1.1 keeps the outline and every limit of release 1.0. Its goals are `[[g
 |---|---|---|---|
 | Throughput, smaller sideband | at least 64 subband samples per 75 inputs | 64 | sign-off goal |
 | Testbench, 12 runs and the test-mode bench | all pass | pass, also on the synthesized and final netlists (gatesim) | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20; survivor 109 is proven equivalent at the ports, survivors 24 and 25 are caught by unit tests | sign-off |
-| Coverage | 90% lines and branches | 98.5% lines, 98.3% branches (97.2% and 96.0% by the design's own bench) | sign-off, CI |
-| Cells | about 38,000 placed | 36,664 synthesized, 40,599 placed | sign-off |
-| Outline at RTL freeze | die area at most 4,543,000 um² | die 3003.80 x 1512.32 um (4,542,707 um²), core 2983.56 x 1490.56 um, held since the freeze | sign-off |
-| Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.400 ns at ss_100C_1v60 (func and capture), +3.457 ns (shift) | sign-off |
-| Hold, fast corner | slack of 0 or more | +0.082 ns (func), +0.067 ns (shift), +0.079 ns (capture) | sign-off |
-| Clock edges at the registers | 150 ps or less at typical | 101 ps worst | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 | sign-off |
+| Coverage | 90% lines and branches | 99.2% lines, 98.9% branches | sign-off, CI |
+| Cells | about 38,000 placed; sign-off allows 1.5 times the plan | 38,491 synthesized (at most 57,000), 42,901 placed | sign-off |
+| Outline at RTL freeze | die area at most 4,543,000 um² | die 3003.80 x 1512.32 um (4,542,707 um²), held since the freeze | sign-off |
+| Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.300 ns at ss_100C_1v60, +4.696 ns (shift) | sign-off |
+| Hold, fast corner | slack of 0 or more | +0.091 ns (func), +0.078 ns (shift), +0.104 ns (capture) | sign-off |
 | Slew and capacitance | Liberty and SDC limits | met, 28 of 28 items | sign-off |
 | DRC, routing, LVS, antennas | clean | clean (density not checked; SRAM macros as the kit's black boxes) | sign-off |
-| Static IR drop per rail | 3% or less | 0.08% at 123.96 mW (estimates, typical-only SRAM view) | sign-off |
-| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.484 ns, clk_sub 0.295 ns | own clock report |
-| Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 2.954 ns worst (shift), 2.881 ns (func) | own clock report |
+| Static IR drop per rail | 3% or less | 0.08% (estimate, typical-only SRAM view) | sign-off |
+| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.493 ns, clk_sub 0.843 ns | own clock report, **not met** |
+| Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 3.591 ns (shift, scan_clk), 3.478 ns (func) | own clock report, **not met** |
 | Capture insertion against functional | within 0.2 ns | 0.000 ns | own clock report |
 | Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on the final netlist with zero delay and with the layout's delays at both corners | own checks |
-| Four-state reset simulation | no control output or clock unknown after reset | passes, every macro clock pin, gated register clock and scan output known too | own checks |
-| Scan chains | eight, equal within one flop | flush passes on the final netlist | own checks |
+| Four-state reset simulation | no control output or clock unknown after reset | fails on the final netlist at 1,840.592 ns; passes on the RTL | own checks, **not met** |
+| Scan chains | eight, equal within one flop | flush passes on the final netlist (chains of 721 to 722 flops) | own checks |
 
-Every figure in these tables comes from the clean-checkout run of commit 1152f1c (`runs/signoff.rst`), except where another record or run is named. `runs/index.rst` lists every run with its commit.
+Every figure in these tables comes from the clean-checkout run of commit bbfb8cc (`runs/repairs.rst`), except where another record or run is named. `runs/index.rst` lists every run with its commit.
 
 ### Closed
 
 - Interface specification, plan, design review and integration notes in `doc/`.
 - Bit-exact reference model (`model/`) with its tests and a vector set that the testbench plays.
-- The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed twice after the freeze, for the SRAM port clock gates (47a8a70) and the register clock gates (7ab31f4).
-- Self-checking testbench of twelve runs and a test-mode bench; coverage in CI.
+- The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed four times after the freeze (above).
+- Self-checking testbench of twelve runs and a test-mode bench; benches of the readback (four runs), the epoch flags (two), the read-out window (four) and the register resets (four); coverage in CI.
 - Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
-- Release 1.0 (commit d0118cf), signed off from the clean-checkout run of 9ea1d78.
-- Release 1.1 (commit 1d2a6fd), signed off from the clean-checkout run of 1152f1c, with every goal met.
+- Releases 1.0 (d0118cf) and 1.1 (1d2a6fd), each signed off from its clean-checkout run.
+- The size check of sign-off against the locked plan of 38,000 cells passes with 38,491 synthesized cells, against at most 57,000.
+- The five defects of the delivered readback design, each with a test that failed before its repair; the interface specification states the repaired behaviour.
+- The rules that a reader verifying from the ports needs: reset release and the minimum `samp_rst_n` pulse, the reference points of the arm window, the edges at which each register shows a change, samples lost or held back at resets and gaps, `FIFO_UNDERFLOW`, credit saturation, copies after `aresetn`, and the epoch that restarts the output after `sub_rst_n`. The figures come from the probe `tests/cases/interface_figures/run.sh` (`runs/repairs.rst`, section Interface figures).
 - A release table by commit, here and in `runs/index.rst`, in place of tags, which the repository does not hold.
-- The placement of release 1.1 (`runs/placement_dataflow.rst`), with its independent review (`doc/design_review.rst`, section Floorplan of release 1.1).
-- SRAM port clock gates with a release edge after each access, planned and given one independent review pass before the change (G1 to G8, `doc/design_review.rst`, section Macro clock gates of release 1.1). The two high faults, a wordline left on by a stopped clock and a port that never gets an edge, changed the design, and the models of the macros now stop any simulation that would meet them. Power went from 136.35 to 125.27 mW, measured first at the clock tree (`runs/signoff_596360a.rst`, section Power at the clock tree).
-- Register clock gates on `u_sample_config`, the one register group that held its value and cost more than 1 mW, chosen from the power report's figures (`runs/signoff.rst`, section Register clock gates). Power went from 125.27 to 123.96 mW. `u_axi_regs` (0.968 mW) stays under 1 mW and is not gated.
-- The ECO stage's stops of release 1.1, RSZ-0074, DPL-0036 and DPL-0033, fixed at their causes: routes made from the routed wires, new cells placed on fill clear of the kept wires, and the placement checked once the held nets are released (`runs/signoff_596360a.rst` and `runs/signoff.rst`, sections ECO).
-- Own checks of the read register distance (at most 150 um, 87.6 um on the final layout) and of the `aclk` phase window (0.095 ns early to 0.134 ns late, both limits hold checks at the fast corner), each seen to fail on a bad input (`runs/own_checks.rst`).
+- The placement of release 1.1 (`runs/placement_dataflow.rst`), with its independent review (`doc/design_review.rst`, section Floorplan of release 1.1), and the SRAM port clock gates and register clock gates of release 1.1 with theirs.
 - Own checks, each seen to fail on a bad input (`runs/own_checks.rst`). Each bad input is a `[[fault]]` that a release run plants.
-- Release 1.2, function: the readback registers in the interface specification (section Active thresholds), the RTL patch and the model, the readback bench of four runs, which fails on two planted faults (`eco/tests/faults/`), and the release 1.1 bench passing unchanged on the patched RTL. The sign-off configuration's design, bench, coverage and mutants checks pass in CI on the patched RTL; the one mutant drawn in the new logic is caught.
-- Release 1.2, start: `make start` rebuilds the routed database of release 1.1 from 1d2a6fd, equal to its record in cells, wire and vias.
-- Release 1.2, ECO edits: the patch by query, its scan stitching into eight chains equal within one flop, 411 spares in 18 clusters (`doc/plan.rst`, section Spare cells) with their list script, and the window padding, all placed on fill with no start cell moved. On the edits finished without a route, equiv, rtl, structure, crossings, frozen and gatesim pass, and the scan flush passes (`runs/eco_release12.rst`).
 
 ### Open
 
-- Mutant 25 of the sign-off draw (`u_fifo_read_reset.stage2` without reset, 23 in the draw of 596360a) survives the sign-off benches. The interface specification leaves the samples lost at a `samp_rst_n` open, so no test at the ports can fail on it; a unit test of the reset synchronizer does.
-- Mutant 24 (the lowest bit of `u_usb_phase` loaded inverted) survives the sign-off benches and is not proven equivalent at the ports; the unit test of the configuration copy fails on it.
-- The register gates raised `clk_samp` skew from 0.254 ns (596360a) to 0.484 ns and narrowed the `aclk` phase window from 0.166 ns early to 0.095 ns early. Both stay within their limits. Release 1.2 pads the window's transfers, and its result is not yet measured on a routed layout.
-- `u_axi_regs` holds 97% of its 623 flops through the workload at 0.968 mW and is not gated.
+- **Release 1.3 misses three specification targets on its own checks** (Status above): `clk_sub` skew 0.843 ns, `scan_clk` insertion 3.591 ns in shift, and the four-state simulation of the final netlist. A new layout must balance the 64 flag gates in the tree (`doc/plan.rst`, section Clock skew of the gated registers, gives what a full build would do) and find the unknown output in the netlist.
+- Review faults T1 (a drop counted that never happened when `sub_rst_n` falls around the end of `aresetn`) and T2 (a `COEF` write answered OKAY that lands in the bank that goes live again after a `clk_samp` reset) are open in RTL and layout (`doc/design_review.rst`, section Repairs of release 1.3).
+- Mutant 26 of the sign-off draw (`u_fifo_read_reset.stage2` without reset) survives the sign-off benches; a unit test of the reset synchronizer fails on it. Mutant 25 (the lowest bit of `u_usb_phase` loaded inverted) survives and is not proven equivalent at the ports; the unit test of the configuration copy fails on it.
+- The locked reference of the testbench restarts the read-out window at every epoch, as the design did before its repair. No run of the locked bench puts an epoch in a window, and the window bench checks that case against the repaired model, but the locked reference would disagree with the design there.
+- The credit, underflow and overflow status paths still lose an event in flight at their domain's reset, as the specification allows for sticky status bits; only the drop count was required to count every event.
+- A `clk_sub` reset that begins within about a nanosecond of an `aclk` edge can leave the readback with a mix of the old value and 32 for one `aclk` cycle (interface specification, section Active thresholds). Zero-delay simulation cannot show it.
+- The benches of the readback and of the repairs run on the RTL only: sign-off's gate simulation runs the design's own bench alone, and no own check runs them on the netlists yet.
+- The register gates' `clk_samp` skew stays, and the `aclk` phase window is that of this layout, not the 0.25 ns on each side that release 1.2 aimed at (`doc/plan.rst`, section Clock skew of the gated registers). The layout has no spare cells.
+- The wire goal of release 1.1 is missed, as stated above.
+- `u_axi_regs` is not gated.
 - The circuit-level effect of a held wordline (review G1 and G2) was not simulated in SPICE; the design avoids the condition.
-- The histogram gates save nothing on a stream without gaps; the 0.8 mW that they save comes from the gaps of the workload.
-- The second repair at global route uses the platform's wire values, because `repair_timing` stops with RSZ-2011 on the extraction rules' resistance, and the global-route estimate of setup stays about 0.4 ns pessimistic against sign-off.
+- The second repair at global route uses the platform's wire values, because `repair_timing` stops with RSZ-2011 on the extraction rules' resistance.
 - 14 of the 16 `scan_in` and `scan_out` wires run over 1 mm to the west edge, and the USB output buffer's 34 formatter nets run 1.4 mm to the south pins.
 - Timing-driven global placement is not used.
 - The check of the hand-off SDCs needs root and `unshare` to hide the sign-off installation, and fails without them.
 - The SRAM views are typical only; timing through the macros, power and IR drop are estimates. drc does not check density.
-- Most figures of `doc/integration.rst` outside power, hold, the `aclk` window and the four-state simulation come from the run of 602ecd0 (S4) or release 1.0. Each names its run, and none is renewed for release 1.2, which has no sign-off run.
-- Release 1.2 is not signed off. Its ECO routes clean only with six nets of the start freed beside the register file's read multiplexer (`ECO_FREE_NETS`, against the rule that unchanged nets keep their wires), and its routed layout has not yet met timing (`runs/eco_release12.rst`). Each padded net is a shadow register's output, which also drives that multiplexer, so the padding reroutes it whole. No clean-checkout record or release run of release 1.2 has been made, so its goals (power, wire, setup, hold, macro input buffers, long nets, the `aclk` window of 0.25 ns each side, `cells_moved` of 0 and the `[frozen]` check) are unmeasured. The readback bench has run on the RTL only, since sign-off's gate simulation runs the design's own bench alone; an own check that runs it on the synthesized and final netlists is still to be written.
-- A clk_sub reset that begins within about a nanosecond of an `aclk` edge can leave the readback with a mix of the old value and 32 for one `aclk` cycle (interface specification, section Active thresholds). Zero-delay simulation cannot show it, and nothing tests the synchronizer allowance of the stated latency.
-- The `clk_samp` skew of the register gates (0.484 ns) stays, since an ECO may not change the clock tree; `doc/plan.rst`, section Clock skew of the gated registers, gives the cause and what a full build would do.
+- Most figures of `doc/integration.rst` outside power, hold, the `aclk` window and the four-state simulation come from runs of release 1.1 (602ecd0 and 1152f1c) or release 1.0, each named; they are not renewed for release 1.3.
 
 ## Tools
 
@@ -160,17 +161,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It applies the release 1.2 patch to a copy of the RTL and model (`scripts/eco_source.sh`), then runs the model tests of the frozen model and of the patched copy, `signoff run signoff/sumbawa_dbe_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL, the flow through global placement of the patched RTL with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It took about 5 minutes on 15 cores for a clean clone of 14319b4.
+It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It passed in a clean clone of bbfb8cc with an empty environment.
 
 The whole sign-off is:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--record -j 12"
 
-For release 1.2 it first rebuilds the routed database of release 1.1 from commit 1d2a6fd in `build/start` (`make start`, 54 minutes on 15 cores) and reads its figures (`make start-figures`), synthesises the patched RTL for `files.synth`, and runs the release's ECO on the start (`make eco`), which fails on any router or design-rule violation. From the ECO on it works as for release 1.1: it finishes the layout to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe_eco.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 74 minutes on 15 cores in the record run of 1152f1c (detailed route 1,527 s, ECO 487 s), and the release run in the same build 32 minutes. A clean checkout of release 1.0 on another machine of this kind took 3 hours 17 minutes, its detailed route 4,123 s against 2,066 s here, so allow for that. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
+It builds the layout from synthesis to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 70 minutes on 15 cores in the record run of bbfb8cc. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release
 
-The stages rebuild only where the content of their inputs changed, so this runs the sign-off, which plants each `[[fault]]` of `signoff/sumbawa_dbe_eco.toml` in a copy of the project, and the own checks again.
+The stages rebuild only where the content of their inputs changed, so this runs the sign-off, which plants each `[[fault]]` of `signoff/sumbawa_dbe.toml` in a copy of the project, and the own checks again.
 
 Stage targets: `make synth`, `make floorplan`, `make place` (through detailed placement and the timing report), `make cts` and `make clock-report`, `make global_route`, `make route`, `make eco`, `make finish` (fill, DEF, netlist and GDS), `make spef`, `make views-handoff` and `make sdf`. Each stage writes its database under `build/flow/` and reruns only when the content of its inputs changes.
 
@@ -192,15 +193,16 @@ Stage targets: `make synth`, `make floorplan`, `make place` (through detailed pl
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `sumbawa_dbe`, as frozen for release 1.1 |
-| `eco/` | release 1.2: the RTL and model patch, its bench and bench faults, and the readback constraints |
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_dbe` |
+| `bench/` | benches of the readback and of the repairs, beside the locked testbench |
 | `tb/` | self-checking testbench, a locked copy |
 | `model/` | reference model and its tests |
 | `constraints/` | SDC by mode, arranged by clock and interface |
-| `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/settings.mk`; `flow/eco/` holds the edits of release 1.2 |
+| `flow/` | Yosys and OpenROAD scripts by stage, settings in `flow/settings.mk`; `flow/eco/` holds the edits of the ECO planned for release 1.2 (run at d2aa1b9) |
+| `eco/` | the readback patch and constraints of that ECO (run at d2aa1b9) |
 | `scripts/` | own checks and small scripts that the flow calls |
-| `tests/` | inputs of the own checks; `tests/cases/` holds the model's vector set and the bad hand-off SDCs |
+| `tests/` | inputs of the own checks and benches; `tests/cases/` holds vector sets, the interface probe and the bad hand-off SDCs |
 | `models/` | simulation models of the two SRAM macros |
-| `signoff/` | the locked limits, the configuration of the frozen design (`sumbawa_dbe.toml`) and of release 1.2 (`sumbawa_dbe_eco.toml`), the tables that both share, and `pending`, whose one row is the ECO route of release 1.2 |
+| `signoff/` | the locked limits, the configuration of the design (`sumbawa_dbe.toml`), that of the release 1.2 ECO (`sumbawa_dbe_eco.toml`), the tables that both share, and `pending` |
 | `doc/` | interface, plan, design review, integration notes |
-| `runs/` | run records, their table and the layout picture |
+| `runs/` | run records, their table and the layout pictures |
