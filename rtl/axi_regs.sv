@@ -167,6 +167,7 @@ module axi_regs #(
     logic         drop_lsb_synced;
     logic [1:0]   drop_delayed;
     logic [1:0]   drop_seen;
+    logic [4:0]   drop_guard;
     logic         credit_usb_synced;
     logic         credit_lsb_synced;
     logic         mismatch_event;
@@ -636,8 +637,19 @@ module axi_regs #(
         drop_seen    <= drop_delayed;
     end
 
-    assign drop_usb_event = drop_delayed[0] != drop_seen[0];
-    assign drop_lsb_event = drop_delayed[1] != drop_seen[1];
+    // Ignore drop changes for five edges after the aclk reset. A clk_sub reset that
+    // overlaps its end clears a toggle, and that change takes up to five edges to reach
+    // the compare.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_guard <= '0;
+        end else begin
+            drop_guard <= {drop_guard[3:0], 1'b1};
+        end
+    end
+
+    assign drop_usb_event = drop_guard[4] && drop_delayed[0] != drop_seen[0];
+    assign drop_lsb_event = drop_guard[4] && drop_delayed[1] != drop_seen[1];
 
     // hold sticky status, set wins over clear
     assign event_clear = write_data[6:0] & strobe_mask[6:0] & {7{write_okay && write_word == WORD_STATUS}};

@@ -27,7 +27,9 @@ module coef_bank #(
     logic        bank_settled;
     logic        out_of_reset;
     logic        write_issue;
+    logic        write_bank;
     logic [1:0]  reading;
+    logic [1:0]  writing;
     logic [7:0]  even_address;
     logic [7:0]  odd_address;
     logic [31:0] even_data [2];
@@ -61,8 +63,18 @@ module coef_bank #(
         end
     end
 
-    // Write a request also in reset, where the bank stages all hold 0, because the aclk
-    // side answers OKAY for every request that it has issued.
+    // Take the write's bank while no request is waiting, so that a request keeps the bank
+    // that was inactive when it arrived. This flop has no reset because a clk_samp reset
+    // falling after the request makes bank 0 active, and the word must still go to the bank
+    // that software is filling.
+    always_ff @(posedge clk) begin
+        if (coef_toggle == coef_done_toggle) begin
+            write_bank <= !bank;
+        end
+    end
+
+    // Write a request also in reset, where the bank stages all hold 0 and nothing is read,
+    // because the aclk side answers OKAY for every request that it has issued.
     assign write_issue = (coef_toggle != coef_done_toggle) && bank_settled;
 
     // words 2p and 2p+1 of the phase
@@ -79,14 +91,15 @@ module coef_bank #(
 
     // Read port 0 and port 1 of the active bank, write port 0 of the other one
     assign reading = {read_bank, !read_bank};
+    assign writing = {write_bank, !write_bank} & {2{write_issue}};
 
     sram_256x32 u_bank0 (
         .clk              (clk),
         .rst_n            (rst_n),
-        .port0_enable     (reading[0] ? read_enable : write_issue),
-        .port0_write      (!reading[0]),
+        .port0_enable     (writing[0] || (reading[0] && read_enable)),
+        .port0_write      (writing[0]),
         .port0_mask       (coef_mask),
-        .port0_address    (reading[0] ? even_address : coef_address),
+        .port0_address    (writing[0] ? coef_address : even_address),
         .port0_write_data (coef_data),
         .port0_read_data  (even_data[0]),
         .port1_enable     (READ_ODD && reading[0] && read_enable),
@@ -97,10 +110,10 @@ module coef_bank #(
     sram_256x32 u_bank1 (
         .clk              (clk),
         .rst_n            (rst_n),
-        .port0_enable     (reading[1] ? read_enable : write_issue),
-        .port0_write      (!reading[1]),
+        .port0_enable     (writing[1] || (reading[1] && read_enable)),
+        .port0_write      (writing[1]),
         .port0_mask       (coef_mask),
-        .port0_address    (reading[1] ? even_address : coef_address),
+        .port0_address    (writing[1] ? coef_address : even_address),
         .port0_write_data (coef_data),
         .port0_read_data  (even_data[1]),
         .port1_enable     (READ_ODD && reading[1] && read_enable),
