@@ -258,13 +258,13 @@ The repairs of release 1.3 (``runs/repairs.rst``) were given, with the interface
    * - T1
      - medium
      - The USB drop toggle is at 1, the input is stopped and ``aresetn`` is low for 20 ``aclk`` cycles. ``sub_rst_n`` falls from 1.0 cycle before to 1.5 cycles after ``aresetn`` rises. The drop toggle's reset, which holds while both resets hold, clears it, and that change reaches the reset-free drop compare after the counters have left reset: ``DROP_COUNT_USB`` reads 1 and ``DROP_USB`` is set, with no word dropped. A one-cycle ``aresetn`` pulse with ``sub_rst_n`` low does the same.
-     - Open in the layout of release 1.3. Mask the drop events for three ``aclk`` edges after the ``aclk`` reset ends, so that a clear of the toggle always lands inside the mask.
-     - open
+     - The drop counts and the ``DROP_*`` bits ignore drop changes for five ``aclk`` edges after the ``aclk`` reset ends, so that a clear of the toggle always lands inside the mask (2dd84cf). The interface specification, section Resets of one domain, gives the drops that this leaves uncounted.
+     - ``register_resets_tb``, run ``drop_guard``
    * - T2
      - medium
      - Bank 1 is active and group 3 is clean. ``samp_rst_n`` falls 0.3 to 66.3 ns after the handshake of a ``COEF`` write. The write answers OKAY and writes the word into bank 1, which is active in reset as bank 0 and becomes active again at the next epoch, when the re-armed group 3 is copied. The live coefficients change, and bank 0, which software fills, lacks the word.
-     - Open in the layout of release 1.3. Take the write's bank when its request arrives in ``coef_bank``, in a flop that the ``clk_samp`` reset leaves, and write that bank in reset too.
-     - open
+     - ``coef_bank`` takes the write's bank while no request waits, in a flop that the ``clk_samp`` reset leaves, and writes that bank in reset too (2dd84cf).
+     - ``register_resets_tb``, run ``coef_clean``
    * - T3
      - medium
      - The four-state simulation of the RTL (``scripts/xcheck_sim.sh rtl``) did not compile the epoch flag banks in Icarus: a bit select by the generate index as a port connection and a variable index into a packed two-dimensional array.

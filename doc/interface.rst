@@ -371,7 +371,7 @@ The active values after a reset of their domain are: both separator coefficients
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
-A write to ``COEF`` goes to the bank that is not active at the ``clk_samp`` edge at which it is issued. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
+A write to ``COEF`` goes to the bank that is inactive when its request reaches the ``clk_samp`` domain, which is the bank that software is filling. A ``clk_samp`` reset that falls after that leaves the word in that bank, even though the reset makes bank 0 active. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
 
 Active thresholds
 ~~~~~~~~~~~~~~~~~
@@ -450,7 +450,7 @@ Resets of one domain
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and credit counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes with the first epoch sample that reaches the crossing FIFO from the third ``clk_samp`` edge after ``sub_rst_n`` rises. A sample takes 11 ``clk_samp`` cycles from the ports to the FIFO, so an epoch accepted at the ports less than 8 cycles before ``sub_rst_n`` rises, and still in the sample path, restarts the output, and one accepted 8 to 9 cycles before may do so, depending on the synchronizer. The first integration window only clears.
    * - ``aresetn``
-     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. ``STATUS`` and the drop counts record no event of the time that ``aresetn`` is low, except one less than 2 ``aclk`` cycles before it rises, which may still be recorded. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
+     - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. ``STATUS`` records no event of the time that ``aresetn`` is low, except one less than 2 ``aclk`` cycles before it rises, which may still be recorded. The drop counts and the ``DROP_*`` bits of ``STATUS`` also ignore every word dropped before the fourth ``aclk`` rising edge after ``aresetn`` rises, and count every word dropped after the fifth. This covers a ``sub_rst_n`` fall that overlaps the end of ``aresetn``. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
 
 A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
 
@@ -471,7 +471,7 @@ Requests that meet
    * - ``COEF`` write while group 3 is armed
      - SLVERR, no change, so a word never lands in the bank going live
    * - ``COEF`` write at an epoch that changes the bank
-     - the word goes to the bank inactive at its issue edge, which is never the bank that is or becomes active while group 3 is not armed
+     - the word goes to the bank inactive when its request reaches ``clk_samp``, which becomes active while group 3 is not armed only when a ``clk_samp`` reset makes bank 0 active
    * - two hits on one histogram bin in consecutive samples, or at a distance of 2 or 3
      - every hit is counted
    * - credit returned in the first cycle after ``fmt_ready`` rises

@@ -355,7 +355,7 @@ Memories
      - 2
      - coefficient banks
      - ``clk_samp``
-     - Each resampler output reads the even word of its phase from the active bank on port 0 (at ``TAPS`` = 2 the odd word is not read, and port 1 is held deselected). Coefficient writes go to the inactive bank on port 0. Words 0 to 127 are used.
+     - Each resampler output reads the even word of its phase from the active bank on port 0 (at ``TAPS`` = 2 the odd word is not read, and port 1 is held deselected). Coefficient writes go on port 0 to the bank that was inactive when the write's request arrived. A flop without reset holds that bank, so that a ``clk_samp`` reset falling after the request leaves the word in the bank that software is filling. Words 0 to 127 are used.
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 4
      - histograms
@@ -373,7 +373,7 @@ The histogram update is a three-stage pipeline: the bin address is presented on 
 
 The output buffer word has no spare bit, so the epoch flag of each entry is a flop beside the macro. Drops and ``clk_samp`` resets can leave an epoch word in every entry, so all 512 flags are needed. Entries are written in address order, so the flags of 16 consecutive entries form a shift register that takes the epoch bit of each word written into it. Each such bank is clocked through a test-enabled gate that opens only on writes into it, like the register gates (Clocking, Register clock gates), so the flags need neither a hold path, an address decode nor a reset. The read takes the flag of the read entry from its bank, at the place that the write pointer gives (the last place for a bank that the write pointer has left). The 1,024 flags, their 64 gates and the read multiplexers add 1,489 cells to the synthesized netlist and about 101,000 um to the routed wire.
 
-Each drop toggle keeps its value through a ``clk_sub`` reset and is cleared only while the ``aclk`` reset holds as well, so that every change of it is a drop and the count never loses one in flight.
+Each drop toggle keeps its value through a ``clk_sub`` reset and is cleared only while the ``aclk`` reset holds as well, so that every change of it is a drop and the count never loses one in flight. A ``clk_sub`` reset that overlaps the end of the ``aclk`` reset can clear a toggle just after the counters leave reset, and the change then needs up to five ``aclk`` edges to reach the compare. The counters and the ``DROP_*`` bits therefore ignore changes for five edges after the ``aclk`` reset, which a shift register of five flops on that reset times.
 
 Floorplan
 ---------
