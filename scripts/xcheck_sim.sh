@@ -13,9 +13,16 @@ mkdir -p "$work"
 if [ "$source_kind" = "rtl" ]; then
     design=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))")
     probes=()
+    delay="#0"
 else
     [ -f "$source_kind" ] || { echo "xcheck_sim: netlist $source_kind not found"; exit 1; }
     design="$source_kind"
+
+    # Give flops and latches 1 ns from clock to output. At #0 the clock tree's buffers order the
+    # events, so a flop whose clock passes fewer cells than a clock gate's or a macro's changes
+    # the gate enable or macro input before that edge arrives. Hold timing rules this out in
+    # the chip, and sign-off checks it.
+    delay="#1"
     probes=(
         "-DSAMP_ROOT=dut.\\occ_samp.u_select.u_nand_out .Y"
         "-DSUB_ROOT=dut.\\occ_sub.u_select.u_nand_out .Y"
@@ -26,8 +33,8 @@ else
 fi
 
 # Ignore assertions, because Icarus does not parse the RTL's concurrent properties.
-echo "xcheck_sim: compiling $source_kind"
-iverilog -g2012 -gno-assertions -DFUNCTIONAL -DUNIT_DELAY=#0 "${probes[@]}" \
+echo "xcheck_sim: compiling $source_kind, flops and latches at $delay from clock to output"
+iverilog -g2012 -gno-assertions -DFUNCTIONAL "-DUNIT_DELAY=$delay" "${probes[@]}" \
     -o "$work/xcheck.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.sv models/*.v $design \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$work/compile.log" 2>&1 \
     || { tail -20 "$work/compile.log"; echo "xcheck_sim: compile failed"; exit 1; }
