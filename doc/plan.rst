@@ -147,7 +147,7 @@ Modes
      - 0
      - exactly two pulses of ``clk_samp`` and of ``clk_sub`` after each shift, the ``aclk`` domain on ``scan_clk``
 
-The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched after global placement by the project's own script. Within each clock domain the flops follow the shortest path that ``scripts/scan_order.py`` finds (a nearest-neighbour path from the end of the previous domain, improved by 2-opt moves on the eight nearest flops), and the path is then cut into the chains (``SCAN_ORDER``). Release 1.0 ordered the flops in a serpentine of 50 um columns, whose hops added up to 146.7 mm, because each column ran from the south strip to the north row. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. A chain that would end on a flop without a reset pin ends instead on the nearest flop with one of the same domain, so that no scan output is unknown after reset. The ``aclk`` domain resets synchronously and keeps its last flop. The controller flops are on no chain.
+The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis. Eight scan chains of equal length, within one flop, are stitched after global placement by the project's own script. Within each clock domain the flops follow the shortest path that ``scripts/scan_order.py`` finds (a nearest-neighbour path from the end of the previous domain, improved by 2-opt moves on the eight nearest flops), and the path is then cut into the chains (``SCAN_ORDER``). Release 1.0 ordered the flops in a serpentine of 50 um columns, whose hops added up to 146.7 mm, because each column ran from the south strip to the north row. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted wherever a chain passes from one clock domain to another, and no chain ends on the first stage of a synchronizer. A chain must end on a flop whose value a reset defines, so that no scan output is unknown after reset in functional mode. A flop qualifies if it has a reset pin and no macro output or unqualified flop reaches its D input through logic. Otherwise the nearest qualified flop of the same domain is moved to the end of the chain. The ``aclk`` domain resets synchronously and has no reset pins, so a chain that ends there keeps its last flop. The controller flops are on no chain.
 
 Root controllers
 ~~~~~~~~~~~~~~~~

@@ -196,32 +196,97 @@ if {[llength $units] > 0} {
     error "[llength $units] units left after cutting the chains"
 }
 
-# End every chain on a flop with a reset, so that no scan output is unknown after reset in
-# functional mode. The nearest such flop of the last domain moves to the end. The aclk
-# domain resets synchronously and has no reset pins.
+# End every chain on a flop whose value a reset defines, so that no scan output is unknown
+# after reset in functional mode. The nearest such flop of the last domain moves to the end. A
+# reset pin is not enough, because a register with one can load unknown data (fmt_data of the
+# output buffers loads SRAM words not yet written). A flop counts as unknown if it has no reset
+# pin or if a macro output or an unknown flop reaches its D input through logic. The aclk
+# domain resets synchronously and has no reset pins, so its flops count as unknown too.
 proc has_reset {inst} {
     return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
 }
+
+proc is_register {master} {
+    return [expr {[$master findMTerm GCLK] eq "NULL" && ([$master findMTerm CLK] ne "NULL"
+        || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL")}]
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# seed with macro outputs and flops without reset
+set unknown [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend pending {*}[output_nets $inst]
+    } elseif {[is_register $master] && ![has_reset $inst]} {
+        dict set unknown [$inst getName] 1
+        lappend pending {*}[output_nets $inst]
+    }
+}
+
+# spread through logic and into D inputs
+set visited [dict create]
+for {set next 0} {$next < [llength $pending]} {incr next} {
+    set net [lindex $pending $next]
+    if {[dict exists $visited $net]} {
+        continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {[is_register $master]} {
+            if {[[$iterm getMTerm] getName] ne "D" || [dict exists $unknown [$inst getName]]} {
+                continue
+            }
+            dict set unknown [$inst getName] 1
+        }
+        lappend pending {*}[output_nets $inst]
+    }
+}
+set known 0
+foreach element [concat {*}$chain_lists] {
+    if {![dict exists $unknown [[lindex $element 4] getName]]} {
+        incr known
+    }
+}
+puts "$known of $count scan flops have a value that reset defines"
 
 set ends_moved 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set elements [lindex $chain_lists $chain]
     set last [lindex $elements end]
-    if {[has_reset [lindex $last 4]]} {
+    if {![dict exists $unknown [[lindex $last 4] getName]]} {
         continue
     }
     set pick -1
     for {set index [expr {[llength $elements] - 2}]} {$index >= 0} {incr index -1} {
         set element [lindex $elements $index]
         set name [[lindex $element 4] getName]
-        if {[lindex $element 5] eq [lindex $last 5] && [has_reset [lindex $element 4]]
+        if {[lindex $element 5] eq [lindex $last 5] && ![dict exists $unknown $name]
                 && ![first_stage $name] && $name ni $seconds} {
             set pick $index
             break
         }
     }
     if {$pick < 0} {
-        puts "Chain $chain ends in [lindex $last 5], which has no flop with a reset pin"
+        puts "Chain $chain ends in [lindex $last 5], which has no flop that reset defines"
         continue
     }
     set element [lindex $elements $pick]
@@ -230,7 +295,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [[lindex $element 4] getName] $pick [llength $elements]]
     incr ends_moved
 }
-puts "Moved $ends_moved flops with reset to the ends of their chains"
+puts "Moved $ends_moved flops that reset defines to the ends of their chains"
 
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
