@@ -365,3 +365,12 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 29 passed; own checks 2 of 9 failed (clock report: clk_sub skew 0.843 ns, scan_clk insertion 3.591 ns; four-state simulation of the final netlist); power 124.36 mW, wire 1,816,925 um
      - 455,428 um\ :sup:`2` placed (sign-off figure)
+   * - ``xcheck_release13.rst``
+     - c5cd95a on the placement of bbfb8cc
+     - scan stitch only, four-state simulation of the bbfb8cc final netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
