@@ -211,14 +211,22 @@ proc balance_clock_taps {taps parasitics} {
 }
 
 # A hub input that also clocks register clock gates counts as a tap for the target of its
-# group, and is never padded, since padding it would delay the whole hub.
+# group, and is never padded, since padding it would delay the whole hub. A net that clocks
+# gates alone is a branch of its own and is padded like any tap.
 proc is_gate_hub {net} {
+    set gates 0
+    set others 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_register_gate [$iterm getInst]]} {
-            return 1
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_register_gate [$iterm getInst]]} {
+            incr gates
+        } else {
+            incr others
         }
     }
-    return 0
+    return [expr {$gates > 0 && $others > 0}]
 }
 
 # Find the taps of the designed trunks again in a later stage: each net that a trunk

@@ -376,6 +376,14 @@ proc build_node {prefix input location children} {
             }
             lappend tap_nets $tap_net
             lappend balance_taps $balance_group $tap_net
+        } elseif {$kind eq "gates"} {
+            lassign $data gate_x gate_y sinks
+            set gate_net [run_wire $prefix $output $location [list $gate_x $gate_y]]
+            foreach sink $sinks {
+                [lindex $sink 2] connect $gate_net
+                lappend tap_nets [[[[lindex $sink 2] getInst] findITerm GCLK] getNet]
+            }
+            lappend balance_taps $balance_group $gate_net
         } else {
             set net [run_wire $prefix $output $location $data]
             build_node $prefix $net $data [group_taps $members]
@@ -430,10 +438,36 @@ foreach {controller port} $controllers {
     }
     puts [format "%s: %d registers in %d taps, %d macro clock pins" $port \
         [llength $registers] [llength $taps] [llength $macro_taps]]
+
+    # Give the register clock gates that have an enable of their own a branch from the root,
+    # one for the gates of each generate loop. The branch comes out early and is padded to
+    # the other taps like a register tap. On a hub input such gates came out 0.4 ns earlier
+    # than the hub's own taps, which the hub input cannot be padded for, and their load and
+    # wire slowed that hub's taps by 0.4 ns, to which every other tap was then padded.
+    set shared_gates [dict create]
+    set branches [dict create]
+    dict for {enable sinks} $gate_groups {
+        if {[llength $sinks] > 1} {
+            dict set shared_gates $enable $sinks
+            continue
+        }
+        set gate_name [[[lindex $sinks 0 2] getInst] getName]
+        dict lappend branches [regsub -all {\\?\[[0-9]+\\?\]} $gate_name ""] [lindex $sinks 0]
+    }
+    set children [group_taps $taps]
+    dict for {loop sinks} $branches {
+        lappend children [list gates [list {*}[centroid $sinks] $sinks]]
+    }
+
     set root [centre_of [$select getBBox]]
     set last_hubs {}
     build_node ${port}_trunk $root_net [list [expr {[lindex $root 0] + 8}] [lindex $root 1]] \
-        [group_taps $taps]
+        $children
+    dict for {loop sinks} $branches {
+        lassign [centroid $sinks] branch_x branch_y
+        puts [format "Hung %d register clock gates of %s on a branch of their own, %.0f um from the root" \
+            [llength $sinks] $loop [expr {abs($branch_x - [lindex $root 0]) + abs($branch_y - [lindex $root 1])}]]
+    }
 
     # Hang each macro clock pin on the nearest hub of the last level, through an inverter of
     # its own beside the hub's, so that the macros add one load to the hub's input. A
@@ -475,7 +509,7 @@ foreach {controller port} $controllers {
     # take about as long as the pair and a leaf tree. Behind a pair of their own, the gated
     # registers came out 0.58 ns later than the rest of clk_samp, and every other tap was
     # padded to them.
-    dict for {enable sinks} $gate_groups {
+    dict for {enable sinks} $shared_gates {
         lassign [centroid $sinks] group_x group_y
         set nearest [lindex [lsort -real -index 0 [lmap hub $last_hubs {
             list [expr {abs([lindex $hub 0] - $group_x) + abs([lindex $hub 1] - $group_y)}] {*}$hub
