@@ -758,6 +758,7 @@ Clock trees
 #. Each wire runs vertical first and gets a repeater (two ``clkinv_16`` side by side) wherever it would exceed 1.7 mm (``segment_length``). A ``clkinv_16`` drives 1.7 mm of met3 with an edge of about 0.45 ns at the slow corner, and the trunk allows itself no slower edge.
 #. Each SRAM clock pin is driven by its gate, which stands beside the pin: the gate is placed there and fixed before global placement, like the registers on the macro pins. The gate's clock pin hangs on the nearest hub of the last level through inverters of its own, and the gate takes the place of the repeater that kept the pin's edge sharp before the gates (two ``clkinv_16``), so the branch keeps its number of stages. Tap balancing measures such a tap at the macro pin, through the gate.
 #. The register clock gates of each group (Clocking, Register clock gates) stand where the placer left them among their registers, and hang on the input net of the nearest hub of the last level, in place of the hub's inverter pair. Each gated clock gets a leaf tree of its own, so a gated register sees a gate and a leaf tree after the hub where any other register sees an inverter pair and a leaf tree. Tap balancing measures such a hub input at the gated registers and never pads it, because padding it would delay the whole hub. Behind an inverter pair of their own (the first build of the gates), the gated registers came out 0.58 ns after the other taps at global route, every other tap was padded to them, and ``shift`` insertion reached 3.50 ns.
+#. A register clock gate with an enable of its own (each of the 64 epoch flag gates of the output buffers) is not hung on a hub. The gates of one generate loop share a branch from the root instead, an inverter pair and a wire to their centroid, and tap balancing pads that branch like a register tap. On the hub input, in release 1.3, such a gate and its leaf tree came out about 0.4 ns before the hub's own taps, which balancing cannot pad a hub input for. Their load and wire also slowed that hub's taps by 0.4 ns, every other tap was padded to them, and ``shift`` insertion reached 3.59 ns on the final layout.
 #. ``scan_clk`` runs from its west pin east along the south edge past the three selects, with an inverter at the pin and one west of the first select, so that every select sees it upright.
 #. The trunk, 143 inverters in run fae96df, is legalized and fixed with the root cells, and its nets take a rule of double width and spacing (0.6 um) on met3 and met4.
 #. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only, of ``clkbuf_8`` (``CTS_BUFFERS``). Left to itself it used ``clkbuf_16`` throughout, and in release 1.0 those leaf buffers drew 9.7 of the 15.1 mW of clock power. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
