@@ -63,12 +63,12 @@ module coef_bank #(
         end
     end
 
-    // Take the write's bank while no request is waiting, so that a request keeps the bank
-    // that was inactive when it arrived. This flop has no reset because a clk_samp reset
-    // falling after the request makes bank 0 active, and the word must still go to the bank
-    // that software is filling.
+    // Take the write's bank out of reset while no request is waiting, and hold it through
+    // a reset. A write handshaken just before samp_rst_n falls reaches this domain after the
+    // reset has made bank 0 active, and must still go to the bank that software is filling,
+    // so this flop has no reset.
     always_ff @(posedge clk) begin
-        if (coef_toggle == coef_done_toggle) begin
+        if (out_of_reset && coef_toggle == coef_done_toggle) begin
             write_bank <= !bank;
         end
     end
