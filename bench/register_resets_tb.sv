@@ -170,6 +170,8 @@ module register_resets_tb;
     int        epoch_spacing = 1200;
     bit        running = 1'b0;
     bit        stream_started = 1'b0;
+    longint    stream_line = 0;
+    longint    sample_limit = 64'h7FFF_FFFF_FFFF_FFFF;
     realtime   stream_start;
     int        epochs_presented = 0;
 
@@ -391,23 +393,30 @@ module register_resets_tb;
         wait (stream_started);
     endtask
 
+    // The stream pauses once sample_limit samples have been presented. Epoch times hold
+    // only for a stream that never paused.
     initial begin : stimulus
-        longint line;
         wait (running);
         @(negedge clk_samp);
         stream_start = $realtime + samp_period / 2.0;
         stream_started = 1'b1;
-        line = 0;
+        stream_line = 0;
         in_i_re = sample[0];
         in_i_im = sample[1];
         in_q_re = sample[2];
         in_q_im = sample[3];
         forever begin
-            in_i_valid = 1'b1;
-            in_q_valid = 1'b1;
-            in_epoch = (line >= FIRST_EPOCH) && ((line - FIRST_EPOCH) % epoch_spacing == 0);
-            if (in_epoch) epochs_presented++;
-            line++;
+            if (stream_line < sample_limit) begin
+                in_i_valid = 1'b1;
+                in_q_valid = 1'b1;
+                in_epoch = (stream_line >= FIRST_EPOCH) && ((stream_line - FIRST_EPOCH) % epoch_spacing == 0);
+                if (in_epoch) epochs_presented++;
+                stream_line++;
+            end else begin
+                in_i_valid = 1'b0;
+                in_q_valid = 1'b0;
+                in_epoch = 1'b0;
+            end
             @(negedge clk_samp);
         end
     end
@@ -470,21 +479,8 @@ module register_resets_tb;
         if (data != 32'h0) bench_error($sformatf("%s: ARM 0x%08h after the copies of epoch %0d, expected 0", where, data, epoch));
     endtask
 
-    // run coef_reset: COEF writes with a clk_samp reset falling near their handshake
-    task automatic run_coef_reset();
-        bit [1:0] race_response;
-        realtime handshake;
-        realtime target;
-        realtime fall;
-        int epoch;
-        int first[2];
-        bit matches_old;
-        bit matches_new;
-        int okay_count;
-        int slverr_count;
-        string outcome;
-
-        // load the case
+    // load the COEF case
+    task automatic load_coef_case();
         for (int j = 0; j < 256; j++) case_words[j] = 36'h0;
         $readmemh("tests/cases/register_resets/coef_reset.hex", case_words);
         sep_usb = case_words[0][31:0];
@@ -499,19 +495,73 @@ module register_resets_tb;
         new_value = case_words[12][31:0];
         pattern_words = int'(case_words[13]);
         if (pattern_words == 0 || 14 + 4 * pattern_words > 256) bench_fatal("no usable case in tests/cases/register_resets/coef_reset.hex");
+    endtask
 
-        // shadows, bank 1 and every group armed for the first epoch
+    // shadows, the inactive bank 1 and every group armed for the first epoch
+    task automatic configure_coef_case();
         note($sformatf("configuration: bank 1 as identity, word %0d 0x%08h", coef_word, old_value));
         write_okay(REG_SEP_USB, sep_usb);
         write_okay(REG_SEP_LSB, sep_lsb);
         write_okay(REG_SUB_CTRL, sub_control);
         write_okay(REG_THRESH_USB, thresh_usb);
         write_okay(REG_THRESH_LSB, thresh_lsb);
-        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w == coef_word) ? old_value : identity_word);
+        fill_bank();
         write_okay(REG_BANK_SELECT, 32'h1);
         write_okay(REG_ARM, 32'h1F);
         start_stream();
         wait_all_clean("after the first epoch");
+    endtask
+
+    // write the identity pattern and the old word into the inactive bank
+    task automatic fill_bank();
+        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w == coef_word) ? old_value : identity_word);
+    endtask
+
+    // Take the words from the first epoch word received on, and compare them with the
+    // model's words for the old and the new word.
+    task automatic take_pattern(int epoch, output bit matches_old, output bit matches_new);
+        int first[2];
+        for (int sb = 0; sb < 2; sb++) begin
+            first[sb] = -1;
+            while (first[sb] < 0 || received[sb].size() < first[sb] + pattern_words) begin
+                @(negedge clk_sub);
+                if (first[sb] < 0) begin
+                    foreach (received[sb][j]) begin
+                        if (received[sb][j][32] && first[sb] < 0) first[sb] = j;
+                    end
+                end
+                if ($realtime > epoch_time(epoch) + 10000.0) bench_fatal("no words after the epoch");
+            end
+        end
+        matches_old = 1'b1;
+        matches_new = 1'b1;
+        for (int sb = 0; sb < 2; sb++) begin
+            for (int j = 0; j < pattern_words; j++) begin
+                if (received[sb][first[sb] + j] != case_words[14 + sb * pattern_words + j][32:0]) matches_old = 1'b0;
+                if (received[sb][first[sb] + j] != case_words[14 + (2 + sb) * pattern_words + j][32:0]) matches_new = 1'b0;
+            end
+        end
+    endtask
+
+    function automatic string pattern_name(bit matches_old, bit matches_new);
+        return matches_new ? "written" : (matches_old ? "unchanged" : "neither value");
+    endfunction
+
+    // run coef_reset: COEF writes with a clk_samp reset falling near their handshake
+    task automatic run_coef_reset();
+        bit [1:0] race_response;
+        realtime handshake;
+        realtime target;
+        realtime fall;
+        int epoch;
+        bit matches_old;
+        bit matches_new;
+        int okay_count;
+        int slverr_count;
+        string outcome;
+
+        load_coef_case();
+        configure_coef_case();
 
         okay_count = 0;
         slverr_count = 0;
@@ -542,31 +592,8 @@ module register_resets_tb;
             write_okay(REG_ARM, 32'h08);
             clear_received();
             epoch = next_epoch($realtime);
-
-            // take the words from the epoch word on
-            for (int sb = 0; sb < 2; sb++) begin
-                first[sb] = -1;
-                while (first[sb] < 0 || received[sb].size() < first[sb] + pattern_words) begin
-                    @(negedge clk_sub);
-                    if (first[sb] < 0) begin
-                        foreach (received[sb][j]) begin
-                            if (received[sb][j][32] && first[sb] < 0) first[sb] = j;
-                        end
-                    end
-                    if ($realtime > epoch_time(epoch) + 10000.0) bench_fatal("no words after the epoch");
-                end
-            end
-
-            // compare with the model's words for the old and the new word
-            matches_old = 1'b1;
-            matches_new = 1'b1;
-            for (int sb = 0; sb < 2; sb++) begin
-                for (int j = 0; j < pattern_words; j++) begin
-                    if (received[sb][first[sb] + j] != case_words[14 + sb * pattern_words + j][32:0]) matches_old = 1'b0;
-                    if (received[sb][first[sb] + j] != case_words[14 + (2 + sb) * pattern_words + j][32:0]) matches_new = 1'b0;
-                end
-            end
-            outcome = matches_new ? "written" : (matches_old ? "unchanged" : "neither value");
+            take_pattern(epoch, matches_old, matches_new);
+            outcome = pattern_name(matches_old, matches_new);
             note($sformatf("fall %7.3f ns after the handshake: %s, word %s", fall - handshake, response_name(race_response), outcome));
 
             // SLVERR leaves the word as it was, OKAY has written it
@@ -770,18 +797,46 @@ module register_resets_tb;
         return sub_edge_time(epoch_edge + 8 * number + lateness[number % 8]);
     endfunction
 
+    // Find the word grid of each buffer from the words that the credits let through after
+    // a clk_sub reset. Both buffers must write on one grid.
+    task automatic find_word_grid(output longint epoch_edge, output int lateness[8]);
+        longint first_edge[2];
+        int late[2][8];
+        while (received[0].size() < GRID_CREDITS || received[1].size() < GRID_CREDITS) @(negedge clk_sub);
+        for (int sb = 0; sb < 2; sb++) begin
+            if (!received[sb][0][32]) bench_error($sformatf("sideband %0d: first word after the reset is no epoch word", sb));
+            first_edge[sb] = sub_edge_number(received_edge[sb][0]) - SEND_LATENCY;
+            for (int j = 0; j < GRID_CREDITS; j++) begin
+                late[sb][j] = int'(sub_edge_number(received_edge[sb][j]) - SEND_LATENCY - first_edge[sb] - 8 * j);
+                if (late[sb][j] < -1 || late[sb][j] > 1) begin
+                    bench_error($sformatf("sideband %0d: word %0d %0d clk_sub edges off its grid", sb, j, late[sb][j]));
+                end
+            end
+        end
+        if (first_edge[0] != first_edge[1] || late[0] != late[1]) bench_error("the two buffers write on different grids");
+        epoch_edge = first_edge[0];
+        lateness = late[0];
+    endtask
+
+    // read a drop count after the drop of a word, while no later drop is on its way
+    task automatic read_drop_count(int sb, longint epoch_edge, int lateness[8], int word, output bit [31:0] count);
+        realtime handshake;
+        bit [1:0] response;
+        axi_read_at(sb ? REG_DROP_LSB : REG_DROP_USB, word_edge(epoch_edge, lateness, word) + 110.0, handshake, count, response);
+        if (handshake >= word_edge(epoch_edge, lateness, word + 1) + 80.0) bench_error("bench: drop count read too late");
+        if (response != OKAY) bench_error($sformatf("DROP_COUNT read: %s", response_name(response)));
+    endtask
+
     // run drop_reset: clk_sub resets shortly after a word dropped by each full output buffer
     task automatic run_drop_reset();
         real delays[$];
-        longint epoch_edge[2];
-        int lateness[2][8];
+        longint epoch_edge;
+        int lateness[8];
         int reference_word;
-        realtime handshake;
         realtime fall;
         realtime width;
         bit [31:0] count_before[2];
         bit [31:0] count_after[2];
-        bit [1:0] response;
         int later;
         int expected[2];
         int cycle;
@@ -798,30 +853,13 @@ module register_resets_tb;
         cycle = 0;
         count_after = '{32'h0, 32'h0};
         for (int trial = 0; trial < 2 * delays.size(); trial++) begin
-            // find the word grid of each buffer from the words that the credits let through
-            while (received[0].size() < GRID_CREDITS || received[1].size() < GRID_CREDITS) @(negedge clk_sub);
-            for (int sb = 0; sb < 2; sb++) begin
-                if (!received[sb][0][32]) bench_error($sformatf("sideband %0d: first word after the reset is no epoch word", sb));
-                epoch_edge[sb] = sub_edge_number(received_edge[sb][0]) - SEND_LATENCY;
-                for (int j = 0; j < GRID_CREDITS; j++) begin
-                    lateness[sb][j] = int'(sub_edge_number(received_edge[sb][j]) - SEND_LATENCY - epoch_edge[sb] - 8 * j);
-                    if (lateness[sb][j] < -1 || lateness[sb][j] > 1) begin
-                        bench_error($sformatf("sideband %0d: word %0d %0d clk_sub edges off its grid", sb, j, lateness[sb][j]));
-                    end
-                end
-            end
-            if (epoch_edge[0] != epoch_edge[1] || lateness[0] != lateness[1]) bench_error("the two buffers write on different grids");
+            find_word_grid(epoch_edge, lateness);
 
             // Count drops up to a word well into the dropping, read where no drop is on its way.
             // The word moves from trial to trial, so that the drops meet aclk at other phases.
             reference_word = FIRST_DROP + 40 + trial % 6;
             for (int sb = 0; sb < 2; sb++) begin
-                axi_read_at(sb ? REG_DROP_LSB : REG_DROP_USB, word_edge(epoch_edge[0], lateness[0], reference_word + sb) + 110.0,
-                            handshake, count_before[sb], response);
-                if (handshake >= word_edge(epoch_edge[0], lateness[0], reference_word + sb + 1) + 80.0) begin
-                    bench_error("bench: drop count read too late");
-                end
-                if (response != OKAY) bench_error($sformatf("DROP_COUNT read: %s", response_name(response)));
+                read_drop_count(sb, epoch_edge, lateness, reference_word + sb, count_before[sb]);
                 if (count_before[sb] - count_after[sb] != 32'(reference_word + sb - FIRST_DROP + 1)) begin
                     bench_error($sformatf("%s: %0d words dropped since the reset, %0d expected", sb ? "LSB" : "USB",
                                           count_before[sb] - count_after[sb], reference_word + sb - FIRST_DROP + 1));
@@ -830,8 +868,8 @@ module register_resets_tb;
 
             // reset a short time after the last drop; the toggle rose there in every other trial
             later = 3;
-            fall = word_edge(epoch_edge[0], lateness[0], reference_word + later) + delays[trial % delays.size()];
-            if (fall >= word_edge(epoch_edge[0], lateness[0], reference_word + later + 1)) bench_error("bench: reset after the next drop");
+            fall = word_edge(epoch_edge, lateness, reference_word + later) + delays[trial % delays.size()];
+            if (fall >= word_edge(epoch_edge, lateness, reference_word + later + 1)) bench_error("bench: reset after the next drop");
             width = (trial % 5 == 4) ? 6.0 : 500.0;
             direction = ((reference_word + later - FIRST_DROP + 1) % 2 == 1) ? "rose" : "fell";
             reset_pulse(1'b1, fall, width);
