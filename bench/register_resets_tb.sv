@@ -27,6 +27,8 @@ module register_resets_tb;
     localparam bit [11:0] REG_THRESH_LSB = 12'h068;
     localparam bit [11:0] REG_COEF = 12'h800;
 
+    localparam int ST_DROP_USB = 3;
+    localparam int ST_DROP_LSB = 4;
     localparam int ST_SAMP_IN_RESET = 16;
     localparam int ST_SUB_IN_RESET = 17;
 
@@ -895,6 +897,154 @@ module register_resets_tb;
         note($sformatf("%0d resets, every drop counted", cycle));
     endtask
 
+    task automatic aclk_reset_pulse(realtime at, realtime width);
+        if (at < $realtime) bench_error("bench: aresetn pulse placed in the past");
+        if (at > $realtime) #(at - $realtime);
+        aresetn = 1'b0;
+        #(width);
+        aresetn = 1'b1;
+    endtask
+
+    // Refill both buffers after a clk_sub reset and check the first drops, then check a
+    // drop 10 aclk cycles or more after the rise of an aresetn pulse of its own. The stream
+    // is then paused where the drop toggles rest at 1. A toggle follows from its value after
+    // the last reset and the number of words dropped since, which the word grid gives up to
+    // the last read and the drop count after it.
+    task automatic drop_until_toggles_high(bit toggle_after_reset, int trial);
+        longint epoch_edge;
+        int lateness[8];
+        int reference_word;
+        int late_word;
+        realtime rise;
+        real lead;
+        bit [31:0] count[2];
+        bit [31:0] preceding[2];
+        bit [31:0] following[2];
+        int dropped[2];
+        bit toggle[2];
+
+        // resume the stream and take the grid
+        sample_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+        find_word_grid(epoch_edge, lateness);
+
+        // first drops after the reset
+        reference_word = FIRST_DROP + trial % 3;
+        for (int sb = 0; sb < 2; sb++) begin
+            read_drop_count(sb, epoch_edge, lateness, reference_word + sb, count[sb]);
+            if (count[sb] != 32'(reference_word + sb - FIRST_DROP + 1)) begin
+                bench_error($sformatf("%s: %0d drops counted after the reset, %0d made", sb ? "LSB" : "USB", count[sb],
+                                      reference_word + sb - FIRST_DROP + 1));
+            end
+        end
+
+        // aresetn alone, with a drop a set time after its rise
+        late_word = reference_word + 16;
+        lead = 10.0 + 0.2 * real'(trial % 4);
+        rise = word_edge(epoch_edge, lateness, late_word) - lead * aclk_period;
+        aclk_reset_pulse(rise - 20.0 * aclk_period, 20.0 * aclk_period);
+        for (int sb = 0; sb < 2; sb++) begin
+            read_drop_count(sb, epoch_edge, lateness, late_word + 2 * sb - 1, preceding[sb]);
+            read_drop_count(sb, epoch_edge, lateness, late_word + 2 * sb, following[sb]);
+            if (following[sb] - preceding[sb] != 32'd1) begin
+                bench_error($sformatf("%s: word dropped %0.2f aclk cycles after aresetn rose counted %0d times",
+                                      sb ? "LSB" : "USB", (word_edge(epoch_edge, lateness, late_word + 2 * sb) - rise) / aclk_period,
+                                      following[sb] - preceding[sb]));
+            end
+        end
+
+        // pause, and feed a few samples at a time until both toggles are at 1
+        sample_limit = stream_line;
+        for (int feeds = 0; feeds <= 20; feeds++) begin
+            #(2000.0);
+            for (int sb = 0; sb < 2; sb++) begin
+                reg_read(sb ? REG_DROP_LSB : REG_DROP_USB, count[sb]);
+                dropped[sb] = late_word + 2 * sb - FIRST_DROP + 1 + int'(count[sb] - following[sb]);
+                toggle[sb] = toggle_after_reset ^ dropped[sb][0];
+            end
+            if (dropped[0] != dropped[1]) bench_error($sformatf("USB dropped %0d words, LSB %0d", dropped[0], dropped[1]));
+            if (toggle[0] && toggle[1]) break;
+            if (feeds == 20) bench_fatal("the drop toggles stay at 0");
+            sample_limit = stream_line + 12;
+        end
+        note($sformatf("%0d words dropped since the reset, the drop %0.2f aclk cycles after aresetn rose counted %0d times",
+                       dropped[0], lead, following[0] - preceding[0]));
+    endtask
+
+    // One reset with the drop toggles at 1 and no word dropped after it: aresetn low for
+    // 20 aclk cycles with sub_rst_n falling offset cycles after it rises, or a one-cycle
+    // aresetn pulse inside a clk_sub reset. The toggles are cleared when sub_rst_n falls
+    // before the retimed aclk reset ends, on the second aclk edge after aresetn rises.
+    task automatic guard_trial(real offset, real rise_phase, bit pulse, output bit cleared);
+        realtime edge_before;
+        realtime rise;
+        realtime sub_fall;
+        bit [31:0] count[2];
+        bit [31:0] status;
+        string shape;
+
+        edge_before = aclk_edge_after($realtime + 40.0 * aclk_period);
+        rise = edge_before + rise_phase;
+        if (pulse) begin
+            sub_fall = rise - aclk_period - 100.0;
+            fork
+                reset_pulse(1'b1, sub_fall, 400.0);
+                aclk_reset_pulse(rise - aclk_period, aclk_period);
+            join
+            cleared = 1'b1;
+            shape = "one-cycle aresetn pulse inside sub_rst_n";
+        end else begin
+            sub_fall = rise + offset * aclk_period;
+            fork
+                aclk_reset_pulse(rise - 20.0 * aclk_period, 20.0 * aclk_period);
+                reset_pulse(1'b1, sub_fall, 300.0);
+            join
+            cleared = sub_fall < edge_before + 2.0 * aclk_period;
+            shape = $sformatf("sub_rst_n %5.2f aclk cycles after aresetn", offset);
+        end
+        clear_received();
+        wait_running(ST_SUB_IN_RESET);
+
+        // no drop counted and no DROP set
+        for (int sb = 0; sb < 2; sb++) reg_read(sb ? REG_DROP_LSB : REG_DROP_USB, count[sb]);
+        reg_read(REG_STATUS, status);
+        note($sformatf("%s, aresetn %0.2f aclk cycles after an edge, toggles %s: DROP_COUNT %0d %0d, STATUS 0x%05h",
+                       shape, rise_phase / aclk_period, cleared ? "cleared" : "kept", count[0], count[1], status));
+        if (count[0] != 0 || count[1] != 0 || status[ST_DROP_USB] || status[ST_DROP_LSB]) begin
+            bench_error($sformatf("%s: DROP_COUNT_USB %0d, DROP_COUNT_LSB %0d, STATUS 0x%05h with no word dropped",
+                                  shape, count[0], count[1], status));
+        end
+    endtask
+
+    // run drop_guard: resets of aclk and clk_sub that overlap while the drop toggles are at 1
+    task automatic run_drop_guard();
+        real offsets[$];
+        real phases[$];
+        bit pulses[$];
+        bit cleared;
+
+        // sweep sub_rst_n at two phases of aresetn, then pulses
+        for (int p = 0; p < 2; p++) begin
+            for (int step = -4; step <= 6; step++) begin
+                offsets.push_back(real'(step) / 4.0);
+                phases.push_back(p ? 0.6 * aclk_period : 0.3);
+                pulses.push_back(1'b0);
+            end
+            offsets.push_back(0.0);
+            phases.push_back(p ? 0.45 * aclk_period : 0.3);
+            pulses.push_back(1'b1);
+        end
+
+        write_okay(REG_ARM, 32'h1F);
+        start_stream();
+        cleared = 1'b1;
+        foreach (offsets[j]) begin
+            drop_until_toggles_high(!cleared, j);
+            guard_trial(offsets[j], phases[j], pulses[j], cleared);
+        end
+        drop_until_toggles_high(!cleared, offsets.size());
+        note($sformatf("%0d overlapping resets", offsets.size()));
+    endtask
+
     initial begin : main
         real period;
         if ($value$plusargs("period_ns=%f", period)) samp_period = period;
@@ -904,13 +1054,14 @@ module register_resets_tb;
         sub_half = samp_period * 75.0 / 128.0;
         note($sformatf("run %s: clk_samp %0.3f ns, clk_sub at phase %0d ps", test_name, samp_period, sub_phase_ps));
 
-        credits_at_once = (test_name != "drop_reset");
+        credits_at_once = (test_name != "drop_reset" && test_name != "drop_guard");
         setup_done = 1'b1;
         power_up();
         case (test_name)
             "coef_reset": run_coef_reset();
             "rearm": run_rearm();
             "drop_reset": run_drop_reset();
+            "drop_guard": run_drop_guard();
             default: bench_fatal($sformatf("no run named %s", test_name));
         endcase
         if (error_count == 0) $display("BENCH PASS");
