@@ -21,6 +21,7 @@ module register_resets_tb;
     localparam bit [11:0] REG_LSB_RATE_LO = 12'h044;
     localparam bit [11:0] REG_LSB_RATE_HI = 12'h048;
     localparam bit [11:0] REG_LSB_RATE_CHANGE = 12'h04C;
+    localparam bit [11:0] REG_BANK_ACTIVE = 12'h018;
     localparam bit [11:0] REG_BANK_SELECT = 12'h050;
     localparam bit [11:0] REG_SUB_CTRL = 12'h060;
     localparam bit [11:0] REG_THRESH_USB = 12'h064;
@@ -1045,6 +1046,114 @@ module register_resets_tb;
         note($sformatf("%0d overlapping resets", offsets.size()));
     endtask
 
+    // Write ARM where no epoch is near, so that the copy comes at the next epoch and the
+    // first epoch word received after the write is that epoch's.
+    task automatic arm_between_epochs(bit [31:0] groups, output int epoch);
+        epoch = next_epoch($realtime);
+        if (epoch_time(epoch) - $realtime < 150.0 * samp_period || $realtime - epoch_time(epoch - 1) < 150.0 * samp_period) begin
+            while ($realtime < epoch_time(epoch) + 150.0 * samp_period) @(negedge aclk);
+        end
+        write_okay(REG_ARM, groups);
+        clear_received();
+        epoch = next_epoch($realtime);
+    endtask
+
+    // run coef_clean: COEF writes to bank 0 while bank 1 is active from a clean group 3,
+    // with samp_rst_n falling near their handshake
+    task automatic run_coef_clean();
+        real offsets[$];
+        bit [1:0] race_response;
+        bit [31:0] data;
+        realtime handshake;
+        realtime target;
+        realtime fall;
+        int epoch;
+        bit active_old;
+        bit active_new;
+        bit inactive_old;
+        bit inactive_new;
+        int okay_count;
+        int slverr_count;
+
+        // both banks hold the old word, bank 1 is active
+        load_coef_case();
+        configure_coef_case();
+        fill_bank();
+        note("bank 0 filled as bank 1, bank 1 active");
+
+        // Quarter aclk cycles from the handshake, 0.3 ns late, and 0.37 ns early next to the
+        // issue edge and the edge after it.
+        for (int step = -2; step <= 9; step++) offsets.push_back(real'(step) * aclk_period / 4.0 + 0.3);
+        offsets.push_back(2.0 * aclk_period - 0.37);
+        offsets.push_back(2.5 * aclk_period - 0.37);
+
+        okay_count = 0;
+        slverr_count = 0;
+        foreach (offsets[trial]) begin
+            // bank 1 active from a clean group 3, old word in bank 0
+            write_okay(REG_COEF + 12'(4 * coef_word), old_value);
+            reg_read(REG_ARM, data);
+            if (data != 32'h0) bench_error($sformatf("ARM 0x%08h before the write, expected 0", data));
+            reg_read(REG_BANK_ACTIVE, data);
+            if (data != 32'h1) bench_error($sformatf("BANK_ACTIVE 0x%08h before the write, expected 1", data));
+
+            // the write under test, with samp_rst_n falling at an offset from its handshake edge
+            target = aclk_edge_after($realtime + 8.0 * aclk_period);
+            fall = target + offsets[trial];
+            fork
+                reset_pulse(1'b0, fall, 200.0);
+                axi_write_at(REG_COEF + 12'(4 * coef_word), new_value, target, race_response, handshake);
+            join
+            if (handshake - target > 0.01 || target - handshake > 0.01) begin
+                bench_error($sformatf("bench: COEF handshake at %0.3f ns, planned at %0.3f ns", handshake, target));
+            end
+            wait_running(ST_SAMP_IN_RESET);
+
+            // the reset armed group 3 again, so bank 1 returns at the next epoch
+            clear_received();
+            epoch = next_epoch($realtime);
+            take_pattern(epoch, active_old, active_new);
+
+            // select bank 0 to see where the word went
+            write_okay(REG_BANK_SELECT, 32'h0);
+            arm_between_epochs(32'h08, epoch);
+            take_pattern(epoch, inactive_old, inactive_new);
+            note($sformatf("fall %7.3f ns after the handshake: %s, bank 1 %s, bank 0 %s", fall - handshake,
+                           response_name(race_response), pattern_name(active_old, active_new),
+                           pattern_name(inactive_old, inactive_new)));
+
+            // bank 1 never changes, bank 0 takes the word exactly when the write answers OKAY
+            if (!active_old) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: %s, yet bank 1 shows word %0d %s", fall - handshake,
+                                      response_name(race_response), coef_word, pattern_name(active_old, active_new)));
+            end
+            if (race_response == OKAY && !inactive_new) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: OKAY, yet bank 0 shows word %0d %s",
+                                      fall - handshake, coef_word, pattern_name(inactive_old, inactive_new)));
+            end
+            if (race_response == SLVERR && !inactive_old) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: SLVERR, yet bank 0 shows word %0d %s",
+                                      fall - handshake, coef_word, pattern_name(inactive_old, inactive_new)));
+            end
+            if (race_response != OKAY && race_response != SLVERR) bench_error($sformatf("COEF write: %s", response_name(race_response)));
+            if (fall > handshake && race_response != OKAY) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: %s", fall - handshake, response_name(race_response)));
+            end
+            if (fall <= handshake - aclk_period && race_response != SLVERR) begin
+                bench_error($sformatf("fall %0.3f ns before the handshake: %s", handshake - fall, response_name(race_response)));
+            end
+            if (race_response == OKAY) okay_count++;
+            else slverr_count++;
+
+            // restore bank 1, then return to it with group 3 clean
+            write_okay(REG_COEF + 12'(4 * coef_word), old_value);
+            write_okay(REG_BANK_SELECT, 32'h1);
+            arm_between_epochs(32'h08, epoch);
+            wait_all_clean($sformatf("after the return to bank 1 in trial %0d", trial));
+        end
+        note($sformatf("%0d COEF writes answered OKAY and %0d SLVERR, bank 1 kept", okay_count, slverr_count));
+    endtask
+
     initial begin : main
         real period;
         if ($value$plusargs("period_ns=%f", period)) samp_period = period;
@@ -1062,6 +1171,7 @@ module register_resets_tb;
             "rearm": run_rearm();
             "drop_reset": run_drop_reset();
             "drop_guard": run_drop_guard();
+            "coef_clean": run_coef_clean();
             default: bench_fatal($sformatf("no run named %s", test_name));
         endcase
         if (error_count == 0) $display("BENCH PASS");
