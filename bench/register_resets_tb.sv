@@ -1151,7 +1151,7 @@ module register_resets_tb;
             arm_between_epochs(32'h08, epoch);
             wait_all_clean($sformatf("after the return to bank 1 in trial %0d", trial));
         end
-        note($sformatf("%0d COEF writes answered OKAY and %0d SLVERR, bank 1 kept", okay_count, slverr_count));
+        note($sformatf("%0d COEF writes answered OKAY and %0d SLVERR", okay_count, slverr_count));
     endtask
 
     initial begin : main
