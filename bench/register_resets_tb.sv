@@ -21,12 +21,15 @@ module register_resets_tb;
     localparam bit [11:0] REG_LSB_RATE_LO = 12'h044;
     localparam bit [11:0] REG_LSB_RATE_HI = 12'h048;
     localparam bit [11:0] REG_LSB_RATE_CHANGE = 12'h04C;
+    localparam bit [11:0] REG_BANK_ACTIVE = 12'h018;
     localparam bit [11:0] REG_BANK_SELECT = 12'h050;
     localparam bit [11:0] REG_SUB_CTRL = 12'h060;
     localparam bit [11:0] REG_THRESH_USB = 12'h064;
     localparam bit [11:0] REG_THRESH_LSB = 12'h068;
     localparam bit [11:0] REG_COEF = 12'h800;
 
+    localparam int ST_DROP_USB = 3;
+    localparam int ST_DROP_LSB = 4;
     localparam int ST_SAMP_IN_RESET = 16;
     localparam int ST_SUB_IN_RESET = 17;
 
@@ -170,6 +173,8 @@ module register_resets_tb;
     int        epoch_spacing = 1200;
     bit        running = 1'b0;
     bit        stream_started = 1'b0;
+    longint    stream_line = 0;
+    longint    sample_limit = 64'h7FFF_FFFF_FFFF_FFFF;
     realtime   stream_start;
     int        epochs_presented = 0;
 
@@ -391,23 +396,30 @@ module register_resets_tb;
         wait (stream_started);
     endtask
 
+    // The stream pauses once sample_limit samples have been presented. Epoch times hold
+    // only for a stream that never paused.
     initial begin : stimulus
-        longint line;
         wait (running);
         @(negedge clk_samp);
         stream_start = $realtime + samp_period / 2.0;
         stream_started = 1'b1;
-        line = 0;
+        stream_line = 0;
         in_i_re = sample[0];
         in_i_im = sample[1];
         in_q_re = sample[2];
         in_q_im = sample[3];
         forever begin
-            in_i_valid = 1'b1;
-            in_q_valid = 1'b1;
-            in_epoch = (line >= FIRST_EPOCH) && ((line - FIRST_EPOCH) % epoch_spacing == 0);
-            if (in_epoch) epochs_presented++;
-            line++;
+            if (stream_line < sample_limit) begin
+                in_i_valid = 1'b1;
+                in_q_valid = 1'b1;
+                in_epoch = (stream_line >= FIRST_EPOCH) && ((stream_line - FIRST_EPOCH) % epoch_spacing == 0);
+                if (in_epoch) epochs_presented++;
+                stream_line++;
+            end else begin
+                in_i_valid = 1'b0;
+                in_q_valid = 1'b0;
+                in_epoch = 1'b0;
+            end
             @(negedge clk_samp);
         end
     end
@@ -470,21 +482,8 @@ module register_resets_tb;
         if (data != 32'h0) bench_error($sformatf("%s: ARM 0x%08h after the copies of epoch %0d, expected 0", where, data, epoch));
     endtask
 
-    // run coef_reset: COEF writes with a clk_samp reset falling near their handshake
-    task automatic run_coef_reset();
-        bit [1:0] race_response;
-        realtime handshake;
-        realtime target;
-        realtime fall;
-        int epoch;
-        int first[2];
-        bit matches_old;
-        bit matches_new;
-        int okay_count;
-        int slverr_count;
-        string outcome;
-
-        // load the case
+    // load the COEF case
+    task automatic load_coef_case();
         for (int j = 0; j < 256; j++) case_words[j] = 36'h0;
         $readmemh("tests/cases/register_resets/coef_reset.hex", case_words);
         sep_usb = case_words[0][31:0];
@@ -499,19 +498,73 @@ module register_resets_tb;
         new_value = case_words[12][31:0];
         pattern_words = int'(case_words[13]);
         if (pattern_words == 0 || 14 + 4 * pattern_words > 256) bench_fatal("no usable case in tests/cases/register_resets/coef_reset.hex");
+    endtask
 
-        // shadows, bank 1 and every group armed for the first epoch
+    // shadows, the inactive bank 1 and every group armed for the first epoch
+    task automatic configure_coef_case();
         note($sformatf("configuration: bank 1 as identity, word %0d 0x%08h", coef_word, old_value));
         write_okay(REG_SEP_USB, sep_usb);
         write_okay(REG_SEP_LSB, sep_lsb);
         write_okay(REG_SUB_CTRL, sub_control);
         write_okay(REG_THRESH_USB, thresh_usb);
         write_okay(REG_THRESH_LSB, thresh_lsb);
-        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w == coef_word) ? old_value : identity_word);
+        fill_bank();
         write_okay(REG_BANK_SELECT, 32'h1);
         write_okay(REG_ARM, 32'h1F);
         start_stream();
         wait_all_clean("after the first epoch");
+    endtask
+
+    // write the identity pattern and the old word into the inactive bank
+    task automatic fill_bank();
+        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w == coef_word) ? old_value : identity_word);
+    endtask
+
+    // Take the words from the first epoch word received on, and compare them with the
+    // model's words for the old and the new word.
+    task automatic take_pattern(int epoch, output bit matches_old, output bit matches_new);
+        int first[2];
+        for (int sb = 0; sb < 2; sb++) begin
+            first[sb] = -1;
+            while (first[sb] < 0 || received[sb].size() < first[sb] + pattern_words) begin
+                @(negedge clk_sub);
+                if (first[sb] < 0) begin
+                    foreach (received[sb][j]) begin
+                        if (received[sb][j][32] && first[sb] < 0) first[sb] = j;
+                    end
+                end
+                if ($realtime > epoch_time(epoch) + 10000.0) bench_fatal("no words after the epoch");
+            end
+        end
+        matches_old = 1'b1;
+        matches_new = 1'b1;
+        for (int sb = 0; sb < 2; sb++) begin
+            for (int j = 0; j < pattern_words; j++) begin
+                if (received[sb][first[sb] + j] != case_words[14 + sb * pattern_words + j][32:0]) matches_old = 1'b0;
+                if (received[sb][first[sb] + j] != case_words[14 + (2 + sb) * pattern_words + j][32:0]) matches_new = 1'b0;
+            end
+        end
+    endtask
+
+    function automatic string pattern_name(bit matches_old, bit matches_new);
+        return matches_new ? "written" : (matches_old ? "unchanged" : "neither value");
+    endfunction
+
+    // run coef_reset: COEF writes with a clk_samp reset falling near their handshake
+    task automatic run_coef_reset();
+        bit [1:0] race_response;
+        realtime handshake;
+        realtime target;
+        realtime fall;
+        int epoch;
+        bit matches_old;
+        bit matches_new;
+        int okay_count;
+        int slverr_count;
+        string outcome;
+
+        load_coef_case();
+        configure_coef_case();
 
         okay_count = 0;
         slverr_count = 0;
@@ -542,31 +595,8 @@ module register_resets_tb;
             write_okay(REG_ARM, 32'h08);
             clear_received();
             epoch = next_epoch($realtime);
-
-            // take the words from the epoch word on
-            for (int sb = 0; sb < 2; sb++) begin
-                first[sb] = -1;
-                while (first[sb] < 0 || received[sb].size() < first[sb] + pattern_words) begin
-                    @(negedge clk_sub);
-                    if (first[sb] < 0) begin
-                        foreach (received[sb][j]) begin
-                            if (received[sb][j][32] && first[sb] < 0) first[sb] = j;
-                        end
-                    end
-                    if ($realtime > epoch_time(epoch) + 10000.0) bench_fatal("no words after the epoch");
-                end
-            end
-
-            // compare with the model's words for the old and the new word
-            matches_old = 1'b1;
-            matches_new = 1'b1;
-            for (int sb = 0; sb < 2; sb++) begin
-                for (int j = 0; j < pattern_words; j++) begin
-                    if (received[sb][first[sb] + j] != case_words[14 + sb * pattern_words + j][32:0]) matches_old = 1'b0;
-                    if (received[sb][first[sb] + j] != case_words[14 + (2 + sb) * pattern_words + j][32:0]) matches_new = 1'b0;
-                end
-            end
-            outcome = matches_new ? "written" : (matches_old ? "unchanged" : "neither value");
+            take_pattern(epoch, matches_old, matches_new);
+            outcome = pattern_name(matches_old, matches_new);
             note($sformatf("fall %7.3f ns after the handshake: %s, word %s", fall - handshake, response_name(race_response), outcome));
 
             // SLVERR leaves the word as it was, OKAY has written it
@@ -770,18 +800,46 @@ module register_resets_tb;
         return sub_edge_time(epoch_edge + 8 * number + lateness[number % 8]);
     endfunction
 
+    // Find the word grid of each buffer from the words that the credits let through after
+    // a clk_sub reset. Both buffers must write on one grid.
+    task automatic find_word_grid(output longint epoch_edge, output int lateness[8]);
+        longint first_edge[2];
+        int late[2][8];
+        while (received[0].size() < GRID_CREDITS || received[1].size() < GRID_CREDITS) @(negedge clk_sub);
+        for (int sb = 0; sb < 2; sb++) begin
+            if (!received[sb][0][32]) bench_error($sformatf("sideband %0d: first word after the reset is no epoch word", sb));
+            first_edge[sb] = sub_edge_number(received_edge[sb][0]) - SEND_LATENCY;
+            for (int j = 0; j < GRID_CREDITS; j++) begin
+                late[sb][j] = int'(sub_edge_number(received_edge[sb][j]) - SEND_LATENCY - first_edge[sb] - 8 * j);
+                if (late[sb][j] < -1 || late[sb][j] > 1) begin
+                    bench_error($sformatf("sideband %0d: word %0d %0d clk_sub edges off its grid", sb, j, late[sb][j]));
+                end
+            end
+        end
+        if (first_edge[0] != first_edge[1] || late[0] != late[1]) bench_error("the two buffers write on different grids");
+        epoch_edge = first_edge[0];
+        lateness = late[0];
+    endtask
+
+    // read a drop count after the drop of a word, while no later drop is on its way
+    task automatic read_drop_count(int sb, longint epoch_edge, int lateness[8], int word, output bit [31:0] count);
+        realtime handshake;
+        bit [1:0] response;
+        axi_read_at(sb ? REG_DROP_LSB : REG_DROP_USB, word_edge(epoch_edge, lateness, word) + 110.0, handshake, count, response);
+        if (handshake >= word_edge(epoch_edge, lateness, word + 1) + 80.0) bench_error("bench: drop count read too late");
+        if (response != OKAY) bench_error($sformatf("DROP_COUNT read: %s", response_name(response)));
+    endtask
+
     // run drop_reset: clk_sub resets shortly after a word dropped by each full output buffer
     task automatic run_drop_reset();
         real delays[$];
-        longint epoch_edge[2];
-        int lateness[2][8];
+        longint epoch_edge;
+        int lateness[8];
         int reference_word;
-        realtime handshake;
         realtime fall;
         realtime width;
         bit [31:0] count_before[2];
         bit [31:0] count_after[2];
-        bit [1:0] response;
         int later;
         int expected[2];
         int cycle;
@@ -798,30 +856,13 @@ module register_resets_tb;
         cycle = 0;
         count_after = '{32'h0, 32'h0};
         for (int trial = 0; trial < 2 * delays.size(); trial++) begin
-            // find the word grid of each buffer from the words that the credits let through
-            while (received[0].size() < GRID_CREDITS || received[1].size() < GRID_CREDITS) @(negedge clk_sub);
-            for (int sb = 0; sb < 2; sb++) begin
-                if (!received[sb][0][32]) bench_error($sformatf("sideband %0d: first word after the reset is no epoch word", sb));
-                epoch_edge[sb] = sub_edge_number(received_edge[sb][0]) - SEND_LATENCY;
-                for (int j = 0; j < GRID_CREDITS; j++) begin
-                    lateness[sb][j] = int'(sub_edge_number(received_edge[sb][j]) - SEND_LATENCY - epoch_edge[sb] - 8 * j);
-                    if (lateness[sb][j] < -1 || lateness[sb][j] > 1) begin
-                        bench_error($sformatf("sideband %0d: word %0d %0d clk_sub edges off its grid", sb, j, lateness[sb][j]));
-                    end
-                end
-            end
-            if (epoch_edge[0] != epoch_edge[1] || lateness[0] != lateness[1]) bench_error("the two buffers write on different grids");
+            find_word_grid(epoch_edge, lateness);
 
             // Count drops up to a word well into the dropping, read where no drop is on its way.
             // The word moves from trial to trial, so that the drops meet aclk at other phases.
             reference_word = FIRST_DROP + 40 + trial % 6;
             for (int sb = 0; sb < 2; sb++) begin
-                axi_read_at(sb ? REG_DROP_LSB : REG_DROP_USB, word_edge(epoch_edge[0], lateness[0], reference_word + sb) + 110.0,
-                            handshake, count_before[sb], response);
-                if (handshake >= word_edge(epoch_edge[0], lateness[0], reference_word + sb + 1) + 80.0) begin
-                    bench_error("bench: drop count read too late");
-                end
-                if (response != OKAY) bench_error($sformatf("DROP_COUNT read: %s", response_name(response)));
+                read_drop_count(sb, epoch_edge, lateness, reference_word + sb, count_before[sb]);
                 if (count_before[sb] - count_after[sb] != 32'(reference_word + sb - FIRST_DROP + 1)) begin
                     bench_error($sformatf("%s: %0d words dropped since the reset, %0d expected", sb ? "LSB" : "USB",
                                           count_before[sb] - count_after[sb], reference_word + sb - FIRST_DROP + 1));
@@ -830,8 +871,8 @@ module register_resets_tb;
 
             // reset a short time after the last drop; the toggle rose there in every other trial
             later = 3;
-            fall = word_edge(epoch_edge[0], lateness[0], reference_word + later) + delays[trial % delays.size()];
-            if (fall >= word_edge(epoch_edge[0], lateness[0], reference_word + later + 1)) bench_error("bench: reset after the next drop");
+            fall = word_edge(epoch_edge, lateness, reference_word + later) + delays[trial % delays.size()];
+            if (fall >= word_edge(epoch_edge, lateness, reference_word + later + 1)) bench_error("bench: reset after the next drop");
             width = (trial % 5 == 4) ? 6.0 : 500.0;
             direction = ((reference_word + later - FIRST_DROP + 1) % 2 == 1) ? "rose" : "fell";
             reset_pulse(1'b1, fall, width);
@@ -857,6 +898,262 @@ module register_resets_tb;
         note($sformatf("%0d resets, every drop counted", cycle));
     endtask
 
+    task automatic aclk_reset_pulse(realtime at, realtime width);
+        if (at < $realtime) bench_error("bench: aresetn pulse placed in the past");
+        if (at > $realtime) #(at - $realtime);
+        aresetn = 1'b0;
+        #(width);
+        aresetn = 1'b1;
+    endtask
+
+    // Refill both buffers after a clk_sub reset and check the first drops, then check a
+    // drop 10 aclk cycles or more after the rise of an aresetn pulse of its own. The stream
+    // is then paused where the drop toggles rest at 1. A toggle follows from its value after
+    // the last reset and the number of words dropped since, which the word grid gives up to
+    // the last read and the drop count after it.
+    task automatic drop_until_toggles_high(bit toggle_after_reset, int trial);
+        longint epoch_edge;
+        int lateness[8];
+        int reference_word;
+        int late_word;
+        realtime rise;
+        real lead;
+        bit [31:0] count[2];
+        bit [31:0] preceding[2];
+        bit [31:0] following[2];
+        int dropped[2];
+        bit toggle[2];
+
+        // resume the stream and take the grid
+        sample_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+        find_word_grid(epoch_edge, lateness);
+
+        // first drops after the reset
+        reference_word = FIRST_DROP + trial % 3;
+        for (int sb = 0; sb < 2; sb++) begin
+            read_drop_count(sb, epoch_edge, lateness, reference_word + sb, count[sb]);
+            if (count[sb] != 32'(reference_word + sb - FIRST_DROP + 1)) begin
+                bench_error($sformatf("%s: %0d drops counted after the reset, %0d made", sb ? "LSB" : "USB", count[sb],
+                                      reference_word + sb - FIRST_DROP + 1));
+            end
+        end
+
+        // aresetn alone, with a drop a set time after its rise
+        late_word = reference_word + 16;
+        lead = 10.0 + 0.2 * real'(trial % 4);
+        rise = word_edge(epoch_edge, lateness, late_word) - lead * aclk_period;
+        aclk_reset_pulse(rise - 20.0 * aclk_period, 20.0 * aclk_period);
+        for (int sb = 0; sb < 2; sb++) begin
+            read_drop_count(sb, epoch_edge, lateness, late_word + 2 * sb - 1, preceding[sb]);
+            read_drop_count(sb, epoch_edge, lateness, late_word + 2 * sb, following[sb]);
+            if (following[sb] - preceding[sb] != 32'd1) begin
+                bench_error($sformatf("%s: word dropped %0.2f aclk cycles after aresetn rose counted %0d times",
+                                      sb ? "LSB" : "USB", (word_edge(epoch_edge, lateness, late_word + 2 * sb) - rise) / aclk_period,
+                                      following[sb] - preceding[sb]));
+            end
+        end
+
+        // pause, and feed a few samples at a time until both toggles are at 1
+        sample_limit = stream_line;
+        for (int feeds = 0; feeds <= 20; feeds++) begin
+            #(2000.0);
+            for (int sb = 0; sb < 2; sb++) begin
+                reg_read(sb ? REG_DROP_LSB : REG_DROP_USB, count[sb]);
+                dropped[sb] = late_word + 2 * sb - FIRST_DROP + 1 + int'(count[sb] - following[sb]);
+                toggle[sb] = toggle_after_reset ^ dropped[sb][0];
+            end
+            if (dropped[0] != dropped[1]) bench_error($sformatf("USB dropped %0d words, LSB %0d", dropped[0], dropped[1]));
+            if (toggle[0] && toggle[1]) break;
+            if (feeds == 20) bench_fatal("the drop toggles stay at 0");
+            sample_limit = stream_line + 12;
+        end
+        note($sformatf("%0d words dropped since the reset, the drop %0.2f aclk cycles after aresetn rose counted %0d times",
+                       dropped[0], lead, following[0] - preceding[0]));
+    endtask
+
+    // One reset with the drop toggles at 1 and no word dropped after it: aresetn low for
+    // 20 aclk cycles with sub_rst_n falling offset cycles after it rises, or a one-cycle
+    // aresetn pulse inside a clk_sub reset. The toggles are cleared when sub_rst_n falls
+    // before the retimed aclk reset ends, on the second aclk edge after aresetn rises.
+    task automatic guard_trial(real offset, real rise_phase, bit pulse, output bit cleared);
+        realtime edge_before;
+        realtime rise;
+        realtime sub_fall;
+        bit [31:0] count[2];
+        bit [31:0] status;
+        string shape;
+
+        edge_before = aclk_edge_after($realtime + 40.0 * aclk_period);
+        rise = edge_before + rise_phase;
+        if (pulse) begin
+            sub_fall = rise - aclk_period - 100.0;
+            fork
+                reset_pulse(1'b1, sub_fall, 400.0);
+                aclk_reset_pulse(rise - aclk_period, aclk_period);
+            join
+            cleared = 1'b1;
+            shape = "one-cycle aresetn pulse inside sub_rst_n";
+        end else begin
+            sub_fall = rise + offset * aclk_period;
+            fork
+                aclk_reset_pulse(rise - 20.0 * aclk_period, 20.0 * aclk_period);
+                reset_pulse(1'b1, sub_fall, 300.0);
+            join
+            cleared = sub_fall < edge_before + 2.0 * aclk_period;
+            shape = $sformatf("sub_rst_n %5.2f aclk cycles after aresetn", offset);
+        end
+        clear_received();
+        wait_running(ST_SUB_IN_RESET);
+
+        // no drop counted and no DROP set
+        for (int sb = 0; sb < 2; sb++) reg_read(sb ? REG_DROP_LSB : REG_DROP_USB, count[sb]);
+        reg_read(REG_STATUS, status);
+        note($sformatf("%s, aresetn %0.2f aclk cycles after an edge, toggles %s: DROP_COUNT %0d %0d, STATUS 0x%05h",
+                       shape, rise_phase / aclk_period, cleared ? "cleared" : "kept", count[0], count[1], status));
+        if (count[0] != 0 || count[1] != 0 || status[ST_DROP_USB] || status[ST_DROP_LSB]) begin
+            bench_error($sformatf("%s: DROP_COUNT_USB %0d, DROP_COUNT_LSB %0d, STATUS 0x%05h with no word dropped",
+                                  shape, count[0], count[1], status));
+        end
+    endtask
+
+    // run drop_guard: resets of aclk and clk_sub that overlap while the drop toggles are at 1
+    task automatic run_drop_guard();
+        real offsets[$];
+        real phases[$];
+        bit pulses[$];
+        bit cleared;
+
+        // sweep sub_rst_n at two phases of aresetn, then pulses
+        for (int p = 0; p < 2; p++) begin
+            for (int step = -4; step <= 6; step++) begin
+                offsets.push_back(real'(step) / 4.0);
+                phases.push_back(p ? 0.6 * aclk_period : 0.3);
+                pulses.push_back(1'b0);
+            end
+            offsets.push_back(0.0);
+            phases.push_back(p ? 0.45 * aclk_period : 0.3);
+            pulses.push_back(1'b1);
+        end
+
+        write_okay(REG_ARM, 32'h1F);
+        start_stream();
+        cleared = 1'b1;
+        foreach (offsets[j]) begin
+            drop_until_toggles_high(!cleared, j);
+            guard_trial(offsets[j], phases[j], pulses[j], cleared);
+        end
+        drop_until_toggles_high(!cleared, offsets.size());
+        note($sformatf("%0d overlapping resets", offsets.size()));
+    endtask
+
+    // Write ARM where no epoch is near, so that the copy comes at the next epoch and the
+    // first epoch word received after the write is that epoch's.
+    task automatic arm_between_epochs(bit [31:0] groups, output int epoch);
+        epoch = next_epoch($realtime);
+        if (epoch_time(epoch) - $realtime < 150.0 * samp_period || $realtime - epoch_time(epoch - 1) < 150.0 * samp_period) begin
+            while ($realtime < epoch_time(epoch) + 150.0 * samp_period) @(negedge aclk);
+        end
+        write_okay(REG_ARM, groups);
+        clear_received();
+        epoch = next_epoch($realtime);
+    endtask
+
+    // run coef_clean: COEF writes to bank 0 while bank 1 is active from a clean group 3,
+    // with samp_rst_n falling near their handshake
+    task automatic run_coef_clean();
+        real offsets[$];
+        bit [1:0] race_response;
+        bit [31:0] data;
+        realtime handshake;
+        realtime target;
+        realtime fall;
+        int epoch;
+        bit active_old;
+        bit active_new;
+        bit inactive_old;
+        bit inactive_new;
+        int okay_count;
+        int slverr_count;
+
+        // both banks hold the old word, bank 1 is active
+        load_coef_case();
+        configure_coef_case();
+        fill_bank();
+        note("bank 0 filled as bank 1, bank 1 active");
+
+        // Quarter aclk cycles from the handshake, 0.3 ns late, and 0.37 ns early next to the
+        // issue edge and the edge after it.
+        for (int step = -2; step <= 9; step++) offsets.push_back(real'(step) * aclk_period / 4.0 + 0.3);
+        offsets.push_back(2.0 * aclk_period - 0.37);
+        offsets.push_back(2.5 * aclk_period - 0.37);
+
+        okay_count = 0;
+        slverr_count = 0;
+        foreach (offsets[trial]) begin
+            // bank 1 active from a clean group 3, old word in bank 0
+            write_okay(REG_COEF + 12'(4 * coef_word), old_value);
+            reg_read(REG_ARM, data);
+            if (data != 32'h0) bench_error($sformatf("ARM 0x%08h before the write, expected 0", data));
+            reg_read(REG_BANK_ACTIVE, data);
+            if (data != 32'h1) bench_error($sformatf("BANK_ACTIVE 0x%08h before the write, expected 1", data));
+
+            // the write under test, with samp_rst_n falling at an offset from its handshake edge
+            target = aclk_edge_after($realtime + 8.0 * aclk_period);
+            fall = target + offsets[trial];
+            fork
+                reset_pulse(1'b0, fall, 200.0);
+                axi_write_at(REG_COEF + 12'(4 * coef_word), new_value, target, race_response, handshake);
+            join
+            if (handshake - target > 0.01 || target - handshake > 0.01) begin
+                bench_error($sformatf("bench: COEF handshake at %0.3f ns, planned at %0.3f ns", handshake, target));
+            end
+            wait_running(ST_SAMP_IN_RESET);
+
+            // the reset armed group 3 again, so bank 1 returns at the next epoch
+            clear_received();
+            epoch = next_epoch($realtime);
+            take_pattern(epoch, active_old, active_new);
+
+            // select bank 0 to see where the word went
+            write_okay(REG_BANK_SELECT, 32'h0);
+            arm_between_epochs(32'h08, epoch);
+            take_pattern(epoch, inactive_old, inactive_new);
+            note($sformatf("fall %7.3f ns after the handshake: %s, bank 1 %s, bank 0 %s", fall - handshake,
+                           response_name(race_response), pattern_name(active_old, active_new),
+                           pattern_name(inactive_old, inactive_new)));
+
+            // bank 1 never changes, bank 0 takes the word exactly when the write answers OKAY
+            if (!active_old) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: %s, yet bank 1 shows word %0d %s", fall - handshake,
+                                      response_name(race_response), coef_word, pattern_name(active_old, active_new)));
+            end
+            if (race_response == OKAY && !inactive_new) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: OKAY, yet bank 0 shows word %0d %s",
+                                      fall - handshake, coef_word, pattern_name(inactive_old, inactive_new)));
+            end
+            if (race_response == SLVERR && !inactive_old) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: SLVERR, yet bank 0 shows word %0d %s",
+                                      fall - handshake, coef_word, pattern_name(inactive_old, inactive_new)));
+            end
+            if (race_response != OKAY && race_response != SLVERR) bench_error($sformatf("COEF write: %s", response_name(race_response)));
+            if (fall > handshake && race_response != OKAY) begin
+                bench_error($sformatf("fall %0.3f ns after the handshake: %s", fall - handshake, response_name(race_response)));
+            end
+            if (fall <= handshake - aclk_period && race_response != SLVERR) begin
+                bench_error($sformatf("fall %0.3f ns before the handshake: %s", handshake - fall, response_name(race_response)));
+            end
+            if (race_response == OKAY) okay_count++;
+            else slverr_count++;
+
+            // restore bank 1, then return to it with group 3 clean
+            write_okay(REG_COEF + 12'(4 * coef_word), old_value);
+            write_okay(REG_BANK_SELECT, 32'h1);
+            arm_between_epochs(32'h08, epoch);
+            wait_all_clean($sformatf("after the return to bank 1 in trial %0d", trial));
+        end
+        note($sformatf("%0d COEF writes answered OKAY and %0d SLVERR", okay_count, slverr_count));
+    endtask
+
     initial begin : main
         real period;
         if ($value$plusargs("period_ns=%f", period)) samp_period = period;
@@ -866,13 +1163,15 @@ module register_resets_tb;
         sub_half = samp_period * 75.0 / 128.0;
         note($sformatf("run %s: clk_samp %0.3f ns, clk_sub at phase %0d ps", test_name, samp_period, sub_phase_ps));
 
-        credits_at_once = (test_name != "drop_reset");
+        credits_at_once = (test_name != "drop_reset" && test_name != "drop_guard");
         setup_done = 1'b1;
         power_up();
         case (test_name)
             "coef_reset": run_coef_reset();
             "rearm": run_rearm();
             "drop_reset": run_drop_reset();
+            "drop_guard": run_drop_guard();
+            "coef_clean": run_coef_clean();
             default: bench_fatal($sformatf("no run named %s", test_name));
         endcase
         if (error_count == 0) $display("BENCH PASS");
