@@ -232,7 +232,7 @@ foreach net [$block getNets] {
 # The fitting place nearest to a point for a width in one row, as {distance x orientation},
 # or nothing. Sites count from the row's origin, and only places within reach count.
 proc place_in_row {y width want_x want_y} {
-    global rows free wire_spans rerouted claims site_width reach
+    global rows free wire_spans rerouted claims tie_spans site_width reach
     set lo [expr {$want_x - $reach}]
     set hi [expr {$want_x + $reach + $width}]
     set taken {}
@@ -246,6 +246,9 @@ proc place_in_row {y width want_x want_y} {
     }
     if {[dict exists $claims $y]} {
         lappend taken {*}[dict get $claims $y]
+    }
+    if {[dict exists $tie_spans $y]} {
+        lappend taken {*}[dict get $tie_spans $y]
     }
     set taken [merge_spans $taken]
     set best {}
@@ -313,8 +316,8 @@ proc cell_places {} {
 # number. The nets to join afresh, which keep no wire, are those whose pins changed and
 # those of every cell that this ECO changed.
 proc place_changed {snapshot pass} {
-    global block before pins_before rerouted free claims rows reach site_width locked \
-        placements max_move
+    global block before pins_before rerouted free claims tie_spans rows reach site_width \
+        locked placements max_move
     set moving {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -368,6 +371,17 @@ proc place_changed {snapshot pass} {
     }
     dict for {y spans} $free {
         dict set free $y [merge_spans $spans]
+    }
+
+    # Keep a site clear beside every tie cell that stays, since its padding would push a
+    # cell that abuts it during legalization.
+    set tie_spans [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && $inst ni $moving} {
+            set box [$inst getBBox]
+            dict lappend tie_spans [$box yMin] [list [expr {[$box xMin] - $site_width}] [$box xMin]] \
+                [list [$box xMax] [expr {[$box xMax] + $site_width}]]
+        }
     }
 
     set claims [dict create]
@@ -433,7 +447,11 @@ proc place_changed {snapshot pass} {
         detailed_placement
         foreach inst $moving {
             if {[$inst getLocation] ne [dict get $placed [$inst getName]]} {
-                error "legalization moved [$inst getName] from where it fitted clear of the kept wires"
+                lassign [dict get $placed [$inst getName]] put_x put_y
+                lassign [$inst getLocation] moved_x moved_y
+                error [format "legalization moved %s (%s) from (%.2f, %.2f), where it fitted clear\
+                    of the kept wires, to (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+                    [um $put_x] [um $put_y] [um $moved_x] [um $moved_y]]
             }
         }
     }
