@@ -50,6 +50,16 @@ module register_resets_tb;
     // counted from the epoch word after a reset, is the first one dropped.
     localparam int FIRST_DROP = 512 + GRID_CREDITS;
 
+    // History run: every even COEF word sets tap 1 to 32767/32768 and tap 0 to 0, and every
+    // odd word is 0, so that each output is the input before it. The constant input 100 + j100
+    // with Q at 0 and the NCOs at 0 rotates to 100 + j100, which every threshold of 16 codes
+    // as 3, while an output of 0 codes as 2.
+    localparam bit [31:0] DELAY_WORD = 32'h7FFF_0000;
+    localparam bit [31:0] HISTORY_THRESHOLD = 32'h0010_0010;
+    localparam bit [32:0] WORD_LIVE_HISTORY = 33'h1_FFFF_FFFF;
+    localparam bit [32:0] WORD_CLEARED_HISTORY = 33'h1_FFFF_FFFA;
+    localparam bit [32:0] WORD_AFTER_EPOCH = 33'h0_FFFF_FFFF;
+
     // clocks, resets and pins
     logic        clk_samp = 1'b0;
     logic        aclk = 1'b0;
@@ -177,6 +187,8 @@ module register_resets_tb;
     longint    sample_limit = 64'h7FFF_FFFF_FFFF_FFFF;
     realtime   stream_start;
     int        epochs_presented = 0;
+    realtime   gap_from = 0.0;
+    realtime   gap_to = 0.0;
 
     // clock grids
     realtime   aclk_rise = 0.0;
@@ -397,8 +409,10 @@ module register_resets_tb;
     endtask
 
     // The stream pauses once sample_limit samples have been presented. Epoch times hold
-    // only for a stream that never paused.
+    // only for a stream that never paused. Valids are low for the capture edges between
+    // gap_from and gap_to, which moves no epoch.
     initial begin : stimulus
+        realtime capture;
         wait (running);
         @(negedge clk_samp);
         stream_start = $realtime + samp_period / 2.0;
@@ -410,8 +424,9 @@ module register_resets_tb;
         in_q_im = sample[3];
         forever begin
             if (stream_line < sample_limit) begin
-                in_i_valid = 1'b1;
-                in_q_valid = 1'b1;
+                capture = $realtime + samp_period / 2.0;
+                in_i_valid = !(capture > gap_from && capture < gap_to);
+                in_q_valid = in_i_valid;
                 in_epoch = (stream_line >= FIRST_EPOCH) && ((stream_line - FIRST_EPOCH) % epoch_spacing == 0);
                 if (in_epoch) epochs_presented++;
                 stream_line++;
@@ -1154,6 +1169,100 @@ module register_resets_tb;
         note($sformatf("%0d COEF writes answered OKAY and %0d SLVERR", okay_count, slverr_count));
     endtask
 
+    // Take the first epoch word received and the seven words after it.
+    task automatic take_epoch_words(int epoch, output bit [32:0] words[2][8]);
+        int first[2];
+        for (int sb = 0; sb < 2; sb++) begin
+            first[sb] = -1;
+            while (first[sb] < 0 || received[sb].size() < first[sb] + 8) begin
+                @(negedge clk_sub);
+                if (first[sb] < 0) begin
+                    foreach (received[sb][j]) begin
+                        if (received[sb][j][32] && first[sb] < 0) first[sb] = j;
+                    end
+                end
+                if ($realtime > epoch_time(epoch) + 10000.0) bench_fatal($sformatf("no words after epoch %0d", epoch));
+            end
+            for (int j = 0; j < 8; j++) words[sb][j] = received[sb][first[sb] + j];
+        end
+    endtask
+
+    // compare the words of an epoch with the expected epoch word and seven full words
+    function automatic int check_epoch_words(bit [32:0] words[2][8], bit [32:0] epoch_word, string where);
+        int wrong;
+        wrong = 0;
+        for (int sb = 0; sb < 2; sb++) begin
+            for (int j = 0; j < 8; j++) begin
+                if (words[sb][j] != ((j == 0) ? epoch_word : WORD_AFTER_EPOCH)) begin
+                    bench_error($sformatf("%s: %s word %0d is 0x%09h, expected 0x%09h", where, sb ? "LSB" : "USB", j,
+                                          words[sb][j], (j == 0) ? epoch_word : WORD_AFTER_EPOCH));
+                    wrong++;
+                end
+            end
+        end
+        return wrong;
+    endfunction
+
+    // run history_reset: the output at a restart epoch that follows a clk_samp reset closely
+    // must take no sample of the time before the reset from the resampler history
+    task automatic run_history_reset();
+        real leads[4] = '{2.5, 3.5, 8.5, 30.5};
+        bit gapped[4] = '{1'b0, 1'b1, 1'b1, 1'b1};
+        bit [32:0] words[2][8];
+        realtime rise;
+        realtime fall;
+        int epoch;
+        int wrong;
+        string valid_text;
+
+        // constant input, every active value 0 except bank 1, thresholds of 16 held
+        note("configuration: delay bank in both banks, input 100 + j100, thresholds 16");
+        sample = '{10'd100, 10'd100, 10'd0, 10'd0};
+        write_okay(REG_SEP_USB, 32'h0);
+        write_okay(REG_SEP_LSB, 32'h0);
+        for (int r = 0; r < 4; r++) begin
+            write_okay(REG_USB_PHASE + 12'(4 * r), 32'h0);
+            write_okay(REG_LSB_PHASE + 12'(4 * r), 32'h0);
+        end
+        write_okay(REG_SUB_CTRL, 32'h100);
+        write_okay(REG_THRESH_USB, HISTORY_THRESHOLD);
+        write_okay(REG_THRESH_LSB, HISTORY_THRESHOLD);
+        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w % 2 == 0) ? DELAY_WORD : 32'h0);
+        write_okay(REG_BANK_SELECT, 32'h1);
+        write_okay(REG_ARM, 32'h1F);
+        start_stream();
+        wait_all_clean("after the first epoch");
+        for (int w = 0; w < 128; w++) write_okay(REG_COEF + 12'(4 * w), (w % 2 == 0) ? DELAY_WORD : 32'h0);
+
+        // check the delay bank at an epoch with no reset before it
+        clear_received();
+        epoch = next_epoch($realtime + 100.0 * samp_period);
+        take_epoch_words(epoch, words);
+        wrong = check_epoch_words(words, WORD_LIVE_HISTORY, $sformatf("epoch %0d without a reset", epoch));
+        note($sformatf("epoch %0d without a reset: epoch words 0x%09h 0x%09h, %0d words wrong", epoch, words[0][0],
+                       words[1][0], wrong));
+
+        // Release samp_rst_n a few cycles before an epoch. A rise 2.5 cycles before it makes
+        // the epoch the first sample taken, at the third edge, with valid high throughout. The
+        // later rises keep valid low from the fall up to the epoch.
+        foreach (leads[trial]) begin
+            epoch = next_epoch($realtime + 100.0 * samp_period);
+            rise = epoch_time(epoch) - leads[trial] * samp_period;
+            fall = rise - 200.0;
+            gap_from = gapped[trial] ? fall : 0.0;
+            gap_to = gapped[trial] ? epoch_time(epoch) - samp_period / 2.0 : 0.0;
+            clear_received();
+            reset_pulse(1'b0, fall, 200.0);
+            take_epoch_words(epoch, words);
+            wrong = check_epoch_words(words, WORD_CLEARED_HISTORY,
+                                      $sformatf("epoch %0d, samp_rst_n rose %0.1f cycles before", epoch, leads[trial]));
+            valid_text = gapped[trial] ? "low from the fall" : "high throughout";
+            note($sformatf("samp_rst_n rose %4.1f cycles before epoch %0d, valid %s: epoch words 0x%09h 0x%09h, %0d words wrong",
+                           leads[trial], epoch, valid_text, words[0][0], words[1][0], wrong));
+            wait_all_clean($sformatf("after trial %0d", trial));
+        end
+    endtask
+
     initial begin : main
         real period;
         if ($value$plusargs("period_ns=%f", period)) samp_period = period;
@@ -1172,6 +1281,7 @@ module register_resets_tb;
             "drop_reset": run_drop_reset();
             "drop_guard": run_drop_guard();
             "coef_clean": run_coef_clean();
+            "history_reset": run_history_reset();
             default: bench_fatal($sformatf("no run named %s", test_name));
         endcase
         if (error_count == 0) $display("BENCH PASS");
