@@ -46,11 +46,11 @@ files = ["bench/epoch_marks_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=drops +sub_phase_ps=3100 +seed=13", "+test=short_seconds +sub_phase_ps=9100 +seed=14"]
 
-# Register file at domain resets: COEF writes, re-arms and drop counts
+# Domain resets: COEF writes, re-arms, drop counts and the resampler history
 [[extra_bench]]
 top = "register_resets_tb"
 files = ["bench/register_resets_tb.sv"]
-plusargs = ["+test=coef_reset +sub_phase_ps=2300", "+test=rearm +sub_phase_ps=6100", "+test=drop_reset +sub_phase_ps=4700", "+test=drop_reset +sub_phase_ps=12900", "+test=drop_guard +sub_phase_ps=3900", "+test=drop_guard +sub_phase_ps=11300", "+test=coef_clean +sub_phase_ps=8300"]
+plusargs = ["+test=coef_reset +sub_phase_ps=2300", "+test=rearm +sub_phase_ps=6100", "+test=drop_reset +sub_phase_ps=4700", "+test=drop_reset +sub_phase_ps=12900", "+test=drop_guard +sub_phase_ps=3900", "+test=drop_guard +sub_phase_ps=11300", "+test=coef_clean +sub_phase_ps=8300", "+test=history_reset +sub_phase_ps=5300"]
 
 [[mode]]
 name = "func"
