@@ -77,7 +77,7 @@ module path_harness (input clk, input rst_n, input in_valid, input in_epoch);
 endmodule
 EOT
 
-units="rtl/synchronizer.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/subband_config.sv rtl/requantizer.sv"
+units="rtl/synchronizer.sv rtl/clock_gate.sv rtl/test_clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/subband_config.sv rtl/requantizer.sv"
 units="$units rtl/magnitude_histogram.sv rtl/sample_packer.sv rtl/output_buffer.sv"
 state="w:compute w:cleared w:counted w:sample_valid w:sample_index w:window_index"
 # Check that cleared reaches no output except through compute, then compare compute alone.
