@@ -263,7 +263,7 @@ The repairs of release 1.3 (``runs/repairs.rst``) were given, with the interface
    * - T2
      - medium
      - Bank 1 is active and group 3 is clean. ``samp_rst_n`` falls 0.3 to 66.3 ns after the handshake of a ``COEF`` write. The write answers OKAY and writes the word into bank 1, which is active in reset as bank 0 and becomes active again at the next epoch, when the re-armed group 3 is copied. The live coefficients change, and bank 0, which software fills, lacks the word.
-     - ``coef_bank`` takes the write's bank while no request waits, in a flop that the ``clk_samp`` reset leaves, and writes that bank in reset too (2dd84cf).
+     - ``coef_bank`` takes the write's bank out of reset while no request waits, in a flop that the ``clk_samp`` reset leaves and that holds through it, and writes that bank in reset too (2dd84cf, ddf0f96).
      - ``register_resets_tb``, run ``coef_clean``
    * - T3
      - medium

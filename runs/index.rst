@@ -24,7 +24,7 @@ Releases are named by commit, and the repository holds no tags:
      - ``eco_release12.rst`` (ECO trials)
    * - 1.3
      - not released
-     - clean checkout of bbfb8cc
+     - clean checkout of 11d4d3b (earlier bbfb8cc)
      - ``repairs.rst``
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
@@ -365,6 +365,24 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 29 passed; own checks 2 of 9 failed (clock report: clk_sub skew 0.843 ns, scan_clk insertion 3.591 ns; four-state simulation of the final netlist); power 124.36 mW, wire 1,816,925 um
      - 455,428 um\ :sup:`2` placed (sign-off figure)
+   * - ``clock_flag_gates.rst``
+     - 950294a on the placement of bbfb8cc
+     - clock tree, then routed database without the ECO
+     - +0.092 ns (global route)
+     - 0 ns
+     - +0.116 ns (global route)
+     - 0
+     - clock report met every limit (clk_sub skew 0.391 ns, shift insertion 3.011 ns); the ECO was rejected on 2 new design-rule violations
+     - not measured
+   * - ``repairs.rst``, second record run
+     - 11d4d3b (clean checkout)
+     - GDS, whole sign-off with ``--record``, own checks
+     - +0.427 ns (sign-off)
+     - 0 ns
+     - +0.074 ns (func)
+     - 0
+     - SIGNOFF PASS, 29 passed; own checks 1 of 9 failed (clock report: clk_sub skew 0.697 ns); power 124.16 mW, wire 1,807,904 um
+     - 454,209 um\ :sup:`2` placed (sign-off figure)
    * - ``xcheck_release13.rst``
      - c5cd95a on the placement of bbfb8cc
      - scan stitch only, four-state simulation of the bbfb8cc final netlist

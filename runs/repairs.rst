@@ -168,3 +168,98 @@ The record was not committed as a release, and no ``--release`` run was made. Th
      - 0.295 ns
      - not measured
      - 0.843 ns
+
+Review faults T1 and T2 and the second layout
+---------------------------------------------
+
+The layout of bbfb8cc left two faults of the review open (design review, section Repairs of release 1.3) and missed three own checks. All five were mended in one step and the block was laid out again from synthesis.
+
+T1, a phantom drop at the end of ``aresetn``. A ``clk_sub`` reset that overlaps the end of the ``aclk`` reset clears a drop toggle at 1, and the change reached the reset-free compare after the counters had left reset. The counts and the ``DROP_*`` bits now ignore changes for five ``aclk`` edges after the ``aclk`` reset (2dd84cf), which covers the bounded reset path (one ``clk_sub`` period), the two synchronizer stages with one late resolution, and the compare. Run ``drop_guard`` of ``bench/register_resets_tb.sv`` holds ``aresetn`` low for 20 cycles with both toggles at 1 and drops ``sub_rst_n`` from 1.0 cycle before to 1.5 cycles after its rise, at two ``aresetn`` phases, and adds two one-cycle pulses inside a ``sub_rst_n`` pulse. It also checks that a word dropped 10 cycles after ``aresetn`` rises is counted once. On the RTL before the repair, 22 of 24 resets failed::
+
+    ERROR sub_rst_n -1.00 aclk cycles after aresetn: DROP_COUNT_USB 1, DROP_COUNT_LSB 1, STATUS 0x00218 with no word dropped
+    BENCH FAIL (69 errors in drop_guard)
+
+The guard leaves uncounted a word dropped up to the fourth ``aclk`` edge after ``aresetn`` rises, which the interface specification now states (section Resets of one domain). A scratch sweep on the repaired RTL counted no drop 0.5 to 3.5 cycles after the rise and every drop from 4.0 cycles on.
+
+T2, a ``COEF`` write into the bank that goes live again. With bank 1 active and group 3 clean, a ``clk_samp`` reset makes bank 0 active and arms group 3 again, so bank 1 returns at the next epoch. A write taken just before the fall went into bank 1. ``coef_bank`` now holds the write's bank in a flop without reset. The first fix (2dd84cf) took it while no request waited, and run ``coef_clean`` still failed on it for falls from 0.3 to 52.96 ns after the handshake, because the request reaches ``clk_samp`` two ``aclk`` edges after the handshake, after the reset has already made bank 0 active. The flop now follows the bank only out of reset and holds through it (ddf0f96). The run sweeps the fall in quarter cycles from 13 ns before to 66.3 ns after the handshake and requires bank 1 unchanged after the epoch that restores it, and bank 0 to hold the new word exactly when the write answered OKAY. Before the repair::
+
+    ERROR fall 0.300 ns after the handshake: OKAY, yet bank 1 shows word 70 written
+    BENCH FAIL (24 errors in coef_clean)
+
+Clock skew of the flag gates. The 64 flag gates hung on the input of one ``clk_sub`` hub, sat about 0.4 ns early there and slowed that hub, to which every other tap was padded. They now share a branch from the root for each output buffer, balanced like a tap (``runs/clock_flag_gates.rst``).
+
+Four-state simulation of the final netlist. The stop on the held row was a zero-delay race in the clock tree, and the unknown ``scan_out[5]`` came from a chain that ended on a register of SRAM read data. The netlist is now simulated at 1 ns from clock to output, and every chain ends on a flop whose value a reset defines (``runs/xcheck_release13.rst``).
+
+ECO placement beside tie cells. On the first development layout of these changes (RTL of 2dd84cf) the ECO stage stopped::
+
+    ECO failed in detailed_placement: legalization moved wire1941 from where it fitted clear of the kept wires
+
+The ECO placed a new buffer on fill that abutted a ``conb_1``, whose padding legalization applies, and legalization moved the buffer one site. The ECO now keeps a site clear beside every tie cell that stays (11d4d3b). Run again on the same routed database, it ended ``eco kept: 5 cells changed (3 new, 2 resized, 0 removed; placed at most 39.79 um from where the repair put them), 13 nets rerouted, 0 router violations, no new design-rule violation``.
+
+Mutants. Survivor 110 of one draw (``u_usb_rotator.out_valid`` never reset) holds the valid through a ``clk_samp`` reset, so that one stale sample enters the resampler history at the release. It shows at the ports when the restart epoch comes within ``TAPS`` - 1 samples of the release. Run ``history_reset`` loads a delay filter into both banks and releases ``samp_rst_n`` 2.5, 3.5, 8.5 and 30.5 cycles before an epoch. On a copy of the RTL with the mutant, at ``TAPS`` = 2, 3 and 4::
+
+    ERROR epoch 4, samp_rst_n rose 2.5 cycles before: USB word 0 is 0x1ffffffff, expected 0x1fffffffa
+    BENCH FAIL (8 errors in history_reset)
+
+The sign-off draw after that run did not include mutant 110, so sign-off has not shown it caught. The proof of the ``cleared`` mutant (``tests/cases/mutant109/prove.sh``, mutant 108 of the current draw) had stopped at elaboration since the flag banks, because it did not read ``test_clock_gate.sv``. With that file it passed again.
+
+Record run of the second layout
+-------------------------------
+
+The development build of these changes in the project's checkout (8 threads) gave the same clock report and ECO timing as the record run below. ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` then ran once, without a break, in a fresh clone of commit 11d4d3b beside the project's checkout, with an empty build folder, from 18:04 to 19:40, beside the development build. ``runs/signoff.csv`` holds the figures that it wrote. The sign-off ended::
+
+    SIGNOFF PASS sumbawa_dbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    power_mw         124.16 (at most 130)
+    wire_length_um   1,807,904 (at most 1,850,000)
+    setup_slack_ns   0.427 (at least 0.2)
+    hold_slack_ns    0.074 (at least 0.05)
+
+``make own-final`` beside it passed eight of nine checks, among them the four-state simulation of the final netlist and the scan flush, and ended ``own_final: 1 failed`` on the clock report::
+
+    FIGURE func_clk_sub_insertion_max_ns 3.218
+      latest sink u_subband_path.counted[7]_reg/CLK
+    FIGURE func_clk_sub_insertion_min_ns 2.521
+    FAIL func_clk_sub_skew_ns 0.697 > 0.600
+    FIGURE shift_scan_clk_insertion_max_ns 3.325
+
+The insertion limit is now met in every mode. The skew comes from one tap. The rebalance stage after global route put two ``clkinv_2`` delay cells (``clock_rebalance_delay_631`` and ``_633``) in front of the driver of tap ``clk_sub_trunk_123`` and left every ``clk_sub`` tap within 2.745 to 2.930 ns on the global-route estimate. On the extracted layout, that tap's registers (``counted``, ``target``, ``sample_index`` and the read registers of ``u_histogram_lsb_re``) sit at 3.20 to 3.22 ns, behind a leaf tree of two levels, while the earliest taps (leaf buffers under hubs 139 and 141) start at 2.52 ns. The tap balance thus holds to about 0.19 ns on its estimate and opens to 0.70 ns once the leaf trees are extracted. The helper run of the same branch change on the bbfb8cc placement had read 0.391 ns. No further change was made in the time of this run. Balancing on extracted leaf trees, or an ECO that takes the two delay cells out of that tap on the routed database, is the next step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, run of bbfb8cc
+     - Release 1.3, run of 11d4d3b
+   * - power, clock network
+     - 124.36 mW, 11.53 mW
+     - 124.16 mW, 11.45 mW
+   * - routed wire
+     - 1,816,925 um
+     - 1,807,904 um
+   * - setup, hold (func, shift, capture)
+     - +0.300 ns; +0.091, +0.078, +0.104 ns
+     - +0.427 ns; +0.074, +0.090, +0.090 ns
+   * - synthesized and placed cells, cell area
+     - 38,491, 42,901, 455,428 um\ :sup:`2`
+     - 38,533, 43,029, 454,209 um\ :sup:`2`
+   * - skew clk_samp, clk_sub; insertion worst
+     - 0.493 ns, 0.843 ns; 3.591 ns (shift)
+     - 0.508 ns, 0.697 ns; 3.325 ns (shift)
+   * - four-state simulation of the final netlist
+     - failed
+     - passed
+   * - macro inputs buffered, long nets with ten diodes
+     - 14, 4
+     - 17, 4
+   * - ``aclk`` window, fast corner
+     - 0.089 ns early, 0.132 ns late
+     - 0.078 ns early, 0.158 ns late
+   * - static IR drop, VPWR
+     - 0.08%
+     - 0.08%
+   * - mutants, all and control
+     - 93.3%, 95%
+     - 93.3%, 95% (survivors 25, 26 and 108)
+
+The record was not committed as a release, and no ``--release`` run was made.
