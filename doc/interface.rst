@@ -343,7 +343,7 @@ A read returns the state at the ``aclk`` rising edge of its address handshake. T
      - 5
    * - ``ARM`` and ``DIRTY`` bits of groups 0 to 3 cleared, new ``BANK_ACTIVE``
      - ``clk_samp`` edge at which the epoch sample of the copy is accepted at the ports
-     - 2
+     - 2 or, for ``ARM`` after a copy before ``SAMP_IN_RESET`` has cleared, edge 8 after ``samp_rst_n`` rises, whichever is later
    * - ``ARM`` bit 4 cleared
      - ``clk_sub`` edge at which the epoch sample of the group 4 copy enters the requantizers
      - 9
@@ -371,7 +371,7 @@ The active values after a reset of their domain are: both separator coefficients
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
-A write to ``COEF`` goes to the bank that is inactive when its request reaches the ``clk_samp`` domain, which is the bank that software is filling. A ``clk_samp`` reset that falls after that leaves the word in that bank, even though the reset makes bank 0 active. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
+A write to ``COEF`` goes to the bank that software is filling: the bank that is inactive when its request reaches the ``clk_samp`` domain or, when it reaches it during a ``clk_samp`` reset, the bank that was inactive before that reset. A ``clk_samp`` reset that falls after the request has reached the domain leaves the word in that bank, even though the reset makes bank 0 active. It answers SLVERR and changes nothing when the word number is 128 or more, when group 3 is armed, or when ``clk_samp`` is in reset at the write's handshake, the later ``aclk`` rising edge of its address and data handshakes. Otherwise the word is written, also when ``samp_rst_n`` falls after the handshake, and the response is given after the word has been written. SLVERR therefore always means that the word is unchanged. A write whose handshake comes one ``aclk`` cycle or more after ``samp_rst_n`` falls answers SLVERR, and one whose handshake comes less than a cycle after the fall can be answered either way (in a zero-delay simulation it answers SLVERR). Coefficient memories are not cleared by any reset.
 
 Active thresholds
 ~~~~~~~~~~~~~~~~~
@@ -446,13 +446,15 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``samp_rst_n``
-     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, as given in Coefficient writes. Every sample not yet read from the crossing FIFO when ``samp_rst_n`` falls is lost, at most the last 23 accepted, and the open word after them is discarded. The subband side restarts at the next epoch.
+     - The sample path and both sides of the crossing FIFO restart, and the active groups 0 to 3 take their reset values. Each of groups 0 to 3 whose ``DIRTY`` is 0 is armed again, so the next epoch restores it, and ``SAMP_RESET`` is set. A group with ``DIRTY`` 1 stays writable and unarmed until software arms it. Coefficient writes answer SLVERR while the reset lasts, as given in Coefficient writes. Every sample not yet read from the crossing FIFO when ``samp_rst_n`` falls is lost, at most the last 24 accepted, and the open word after them is discarded. The subband side restarts at the next epoch.
    * - ``sub_rst_n``
      - The subband path, the output buffers and both sides of the crossing FIFO restart. ``fmt_ready`` is low, credits are ignored and credit counts are 0. Group 4 takes its reset values and is armed again if its ``DIRTY`` is 0, and ``SUB_RESET`` is set. Output resumes with the first epoch sample that reaches the crossing FIFO from the third ``clk_samp`` edge after ``sub_rst_n`` rises. A sample takes 11 ``clk_samp`` cycles from the ports to the FIFO, so an epoch accepted at the ports less than 8 cycles before ``sub_rst_n`` rises, and still in the sample path, restarts the output, and one accepted 8 to 9 cycles before may do so, depending on the synchronizer. The first integration window only clears.
    * - ``aresetn``
      - Every AXI ready and valid output is low while the reset lasts. ``ARM`` and ``STATUS`` clear, the drop counts clear and every ``DIRTY`` bit is set. ``STATUS`` records no event of the time that ``aresetn`` is low, except one less than 2 ``aclk`` cycles before it rises, which may still be recorded. The drop counts and the ``DROP_*`` bits of ``STATUS`` also ignore every word dropped before the fourth ``aclk`` rising edge after ``aresetn`` rises, and count every word dropped after the fifth. This covers a ``sub_rst_n`` fall that overlaps the end of ``aresetn``. Shadow registers keep their values, and no active setting changes. A group 0 to 3 that is armed when ``aresetn`` falls may still be copied whole at an epoch up to 8 ``clk_samp`` cycles later. A group 4 copy that was in flight is either completed whole or not made.
 
 A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
+
+An event of ``VALID_MISMATCH`` less than 67 ns before ``samp_rst_n`` falls, of ``FIFO_OVERFLOW`` less than 54 ns and of ``FIFO_UNDERFLOW`` less than 134 ns before either fast reset falls, and of ``CREDIT_OVERFLOW_*`` less than 149 ns before ``sub_rst_n`` falls may be lost; the reset's own bit of ``STATUS`` is set. Each time counts from the clock edge of the event in the table of edges, and for ``CREDIT_OVERFLOW_*`` from the ``clk_sub`` edge at which the lost credit is taken at the ports.
 
 A fast domain reset reaches the register file through a synchronizer. A write to a clean group of that domain whose handshake comes less than one ``aclk`` cycle after the reset falls is therefore still taken, and one whose handshake comes up to 3.5 cycles after the fall can be (up to 2 cycles in a zero-delay simulation). The group is then dirty and stays unarmed. A write handshaken later answers SLVERR and changes nothing, because the group has been armed again.
 
@@ -471,7 +473,7 @@ Requests that meet
    * - ``COEF`` write while group 3 is armed
      - SLVERR, no change, so a word never lands in the bank going live
    * - ``COEF`` write at an epoch that changes the bank
-     - the word goes to the bank inactive when its request reaches ``clk_samp``, which becomes active while group 3 is not armed only when a ``clk_samp`` reset makes bank 0 active
+     - the word goes to the bank that software is filling, as given in Coefficient writes, which becomes active while group 3 is not armed only when a ``clk_samp`` reset makes bank 0 active
    * - two hits on one histogram bin in consecutive samples, or at a distance of 2 or 3
      - every hit is counted
    * - credit returned in the first cycle after ``fmt_ready`` rises

@@ -355,7 +355,7 @@ Memories
      - 2
      - coefficient banks
      - ``clk_samp``
-     - Each resampler output reads the even word of its phase from the active bank on port 0 (at ``TAPS`` = 2 the odd word is not read, and port 1 is held deselected). Coefficient writes go on port 0 to the bank that was inactive when the write's request arrived. A flop without reset holds that bank, so that a ``clk_samp`` reset falling after the request leaves the word in the bank that software is filling. Words 0 to 127 are used.
+     - Each resampler output reads the even word of its phase from the active bank on port 0 (at ``TAPS`` = 2 the odd word is not read, and port 1 is held deselected). Coefficient writes go on port 0 to the bank that software is filling: the bank that was inactive when the write's request arrived or, for a request that arrives during a ``clk_samp`` reset, before that reset. A flop without reset, taken only out of reset while no request waits, holds that bank through the reset. Words 0 to 127 are used.
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 4
      - histograms

@@ -383,6 +383,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 29 passed; own checks 1 of 9 failed (clock report: clk_sub skew 0.697 ns); power 124.16 mW, wire 1,807,904 um
      - 454,209 um\ :sup:`2` placed (sign-off figure)
+   * - ``repairs.rst``, four interface statements corrected
+     - RTL of 11d4d3b, probe of this change
+     - zero-delay simulation of the RTL (probe ``tests/cases/interface_figures/run.sh``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - samples lost at a ``samp_rst_n`` fall: at most 23 with zero delay, 24 with the FIFO's start held one edge
+     - not measured
    * - ``xcheck_release13.rst``
      - c5cd95a on the placement of bbfb8cc
      - scan stitch only, four-state simulation of the bbfb8cc final netlist

@@ -263,3 +263,22 @@ The insertion limit is now met in every mode. The skew comes from one tap. The r
      - 93.3%, 95% (survivors 25, 26 and 108)
 
 The record was not committed as a release, and no ``--release`` run was made.
+
+Four interface statements corrected
+-----------------------------------
+
+Four statements of the interface specification did not hold for the RTL of 11d4d3b, unchanged since. Only the documents changed; the figures were taken from the RTL, for the worst phase, with one edge for each synchronizer whose first flop resolves late, as the table of edges counts.
+
+- ``ARM`` of groups 0 to 3 after a copy before ``SAMP_IN_RESET`` has cleared. ``axi_regs`` clears ``samp_arm`` only at the edge after ``samp_running`` is 1, and ``samp_copied`` falls at the next ``clk_samp`` edge. ``samp_running`` is 1 from edge 4 after ``samp_rst_n`` rises with zero delay and from edge 6 with both synchronizers late (the figure of ``SAMP_IN_RESET`` cleared), so ``ARM`` reads 0 from edge 6 with zero delay and from edge 8 at worst.
+- Samples lost at a ``samp_rst_n`` fall. An entry read from the crossing FIFO at the last ``clk_sub`` edge is still in its read register, whose valid the reset clears, so it is lost too. The probe ``tests/cases/interface_figures/run.sh`` now tags each FIFO entry with the accepted sample that made it, restarts at an epoch 1 to 75 samples after each release, and judges the loss both at the FIFO and by the words that come out. It runs 32 ``clk_sub`` phases and three seeds with zero delay, and again with the read side's start held one ``clk_sub`` edge, as when a bit of the write pointer's synchronizer resolves late, which leaves one entry more in the FIFO. Run on the working tree of this change (96 runs of 200 falls each, per setting)::
+
+      PROBE unread_at_samp_reset late_start=0 over all runs 20 23
+      PROBE lost_at_samp_reset late_start=0 over all runs 12 23
+      PROBE unread_at_samp_reset late_start=1 over all runs 21 24
+      PROBE lost_at_samp_reset late_start=1 over all runs 13 24
+
+  The specification now gives at most the last 24 accepted. An earlier version of the probe that let a second epoch come within 75 samples of the restart, a spacing that the specification does not allow, also read 24 with zero delay.
+- The bank of a ``COEF`` write whose request reaches ``clk_samp`` during a reset. ``coef_bank`` takes ``write_bank`` only out of reset while no request waits, so such a write goes to the bank that was inactive before the reset, the bank that software was filling. The specification said the bank inactive when the request arrives, which is bank 1 in reset.
+- ``STATUS`` events just before a reset of their domain. The toggle detectors and synchronizers of ``VALID_MISMATCH``, ``FIFO_OVERFLOW``, ``FIFO_UNDERFLOW`` and ``CREDIT_OVERFLOW_*`` are cleared by the reset pins of the domains that drive them, so an event is lost unless the sticky bit has taken it before the fall. The sticky bit takes ``VALID_MISMATCH`` at most 66.7 ns after the ``clk_samp`` edge of the mismatch (the toggle one ``clk_samp`` cycle later, then the detector's two ``aclk`` edges), ``FIFO_OVERFLOW`` at most 53.3 ns after its edge, ``FIFO_UNDERFLOW`` at most five ``aclk`` edges (133.3 ns) after its ``clk_sub`` edge, and ``CREDIT_OVERFLOW_*`` at most 149.0 ns after the ``clk_sub`` edge that takes the lost credit (the toggle one ``clk_sub`` cycle later, then five ``aclk`` edges). The specification gives 67, 54, 134 and 149 ns. These four figures were worked from the RTL and not simulated.
+
+The other figures of the probe were unchanged by this run.

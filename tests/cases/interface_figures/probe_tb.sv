@@ -15,6 +15,7 @@ module probe_tb;
     logic credit_on = 1'b1;
     bit gap_request = 1'b0;
     bit force_epoch = 1'b0;
+    bit restart_pending = 1'b0;
     bit sub_stopped = 1'b0;
     bit mismatch_request = 1'b0;
     string test_name = "lost";
@@ -55,6 +56,9 @@ module probe_tb;
     localparam real SAMP_PERIOD = 13.333;
     localparam int SECOND = 1200;
     int sub_phase_ps = 0;
+    // clk_sub off its lock by this many parts per million: its edges then pass slowly across
+    // the clk_samp edges, as a synchronizer whose first flop resolves late would see them
+    real sub_ppm = 0.0;
     int trials = 200;
 
     // clocks, with aclk rising on every other clk_samp rising edge
@@ -75,7 +79,8 @@ module probe_tb;
         real start;
         longint edges;
         void'($value$plusargs("sub_phase_ps=%d", sub_phase_ps));
-        half = SAMP_PERIOD * 75.0 / 128.0;
+        void'($value$plusargs("sub_ppm=%f", sub_ppm));
+        half = SAMP_PERIOD * 75.0 / 128.0 * (1.0 + sub_ppm * 1.0e-6);
         #(real'(sub_phase_ps) / 1000.0);
         start = $realtime;
         edges = 0;
@@ -111,7 +116,7 @@ module probe_tb;
             gap_request = 1'b0;
             mismatch_now = mismatch_request;
             mismatch_request = 1'b0;
-            in_epoch = force_epoch || ((accepted % SECOND) == 0 && samp_rst_n);
+            in_epoch = force_epoch || ((accepted % SECOND) == 0 && samp_rst_n && !restart_pending);
             in_data = 10'($urandom);
         end
     end
@@ -179,6 +184,75 @@ module probe_tb;
         @(negedge aclk);
     endtask
 
+    // Tag each crossing FIFO entry with the number of the accepted sample at which it was
+    // made, the sample accepted 11 clk_samp edges before its write (the write latency that
+    // M1 measures), so that the oldest entry not yet read names the earliest lost sample.
+    longint accepted_history[$];
+    longint entry_made_at [16];
+    always @(posedge clk_samp) begin
+        accepted_history.push_back(accepted_total);
+        if (accepted_history.size() > 16) void'(accepted_history.pop_front());
+        if (dut.u_sample_fifo.write_enable && accepted_history.size() > 11)
+            entry_made_at[dut.u_sample_fifo.write_pointer[3:0]] = accepted_history[accepted_history.size() - 12];
+    end
+
+    // The words that a samp_rst_n fall keeps from: each FIFO write of the second in progress,
+    // by its number from the epoch entry, with the sample that made it. The first word of that
+    // second that never comes is completed by sample 8W + 7, where W words of the second came.
+    longint second_made_at[$];
+    always @(posedge clk_samp) begin
+        if (dut.u_sample_fifo.write_enable && accepted_history.size() > 11) begin
+            if (dut.u_sample_fifo.write_epoch) second_made_at.delete();
+            second_made_at.push_back(accepted_history[accepted_history.size() - 12]);
+        end
+    end
+
+    longint fall_made_at[$];
+    longint fall_accepted;
+    bit usb_pending = 1'b0;
+    bit lsb_pending = 1'b0;
+    int usb_words = 0;
+    int lsb_words = 0;
+    int word_lost_max = -1;
+    int word_lost_min = 1000;
+    function automatic void record_word_loss(int words);
+        int last;
+        int lost;
+        last = 8 * words + 7;
+        if (last < fall_made_at.size()) begin
+            lost = int'(fall_accepted - fall_made_at[last]);
+            if (lost > word_lost_max) word_lost_max = lost;
+            if (lost < word_lost_min) word_lost_min = lost;
+        end
+    endfunction
+    always @(posedge clk_sub) begin
+        if (fmt_usb_valid && fmt_usb_epoch && usb_pending) begin
+            record_word_loss(usb_words);
+            usb_pending = 1'b0;
+        end
+        if (fmt_lsb_valid && fmt_lsb_epoch && lsb_pending) begin
+            record_word_loss(lsb_words);
+            lsb_pending = 1'b0;
+        end
+        if (fmt_usb_valid) usb_words = fmt_usb_epoch ? 1 : usb_words + 1;
+        if (fmt_lsb_valid) lsb_words = fmt_lsb_epoch ? 1 : lsb_words + 1;
+    end
+
+    // With +late_start, hold the read side's start one clk_sub edge, as when a bit of the
+    // write pointer's synchronizer resolves late at the level that starts it.
+    bit late_start = 1'b0;
+    initial void'($value$plusargs("late_start=%d", late_start));
+    always @(negedge clk_sub) begin
+        if (late_start && dut.u_sample_fifo.read_rst_n && !dut.u_sample_fifo.reading
+                && dut.u_sample_fifo.level >= 5'd6) begin
+            @(posedge clk_sub);
+            #0.001;
+            force dut.u_sample_fifo.reading = 1'b0;
+            @(negedge clk_sub);
+            release dut.u_sample_fifo.reading;
+        end
+    end
+
     int lost_max = -1;
     int lost_min = 1000;
     initial begin
@@ -192,22 +266,41 @@ module probe_tb;
         aresetn = 1'b1;
         for (int trial = 0; trial < trials; trial++) begin
             int wait_cycles;
-            int first_lost;
             int lost;
+            logic [3:0] oldest;
             wait_cycles = 2 * SECOND + int'($urandom % SECOND);
             repeat (wait_cycles) @(posedge clk_samp);
             #(real'($urandom % 13000) / 1000.0);
-            // the inputs accepted before the fall whose subband samples were not read
-            first_lost = int'(read_second) + (75 * reads) / 64;
-            lost = int'(accepted_total) - first_lost;
-            if (lost > lost_max) lost_max = lost;
-            if (lost < lost_min) lost_min = lost;
+            // the accepted samples from the one that made the oldest entry that the subband
+            // path has not taken: an entry read at the last clk_sub edge is still in the FIFO's
+            // read register, whose valid the reset clears
+            oldest = dut.u_sample_fifo.read_pointer[3:0] - (dut.u_sample_fifo.read_valid ? 4'd1 : 4'd0);
+            if (dut.u_sample_fifo.read_valid || dut.u_sample_fifo.read_pointer != dut.u_sample_fifo.write_pointer) begin
+                lost = int'(accepted_total - entry_made_at[oldest]);
+                if (lost > lost_max) lost_max = lost;
+                if (lost < lost_min) lost_min = lost;
+            end
+            fall_made_at = second_made_at;
+            fall_accepted = accepted_total;
+            usb_pending = 1'b1;
+            lsb_pending = 1'b1;
+            restart_pending = 1'b1;
             samp_rst_n = 1'b0;
-            #200;
+            #(107.0 + real'($urandom % 300000) / 1000.0);
             samp_rst_n = 1'b1;
+            // restart at an epoch 1 to 75 samples after the release, so that the FIFO
+            // starts again at every fill level and clk_sub phase
+            repeat (1 + $urandom % 75) @(negedge clk_samp);
+            #0.001;
+            force_epoch = 1'b1;
+            @(negedge clk_samp);
+            #0.001;
+            force_epoch = 1'b0;
+            restart_pending = 1'b0;
         end
         $display("PROBE write_latency %0d %0d", write_latency_min, write_latency_max);
-        $display("PROBE lost_at_samp_reset %0d %0d", lost_min, lost_max);
+        $display("PROBE unread_at_samp_reset %0d %0d", lost_min, lost_max);
+        $display("PROBE lost_at_samp_reset %0d %0d", word_lost_min, word_lost_max);
         $finish;
     end
 

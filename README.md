@@ -136,7 +136,7 @@ Every figure in these tables comes from the clean-checkout run of commit 11d4d3b
 - The ECO stitch of release 1.2 (`flow/eco/scan.tcl`, outside the build) still ends a chain on any flop with a reset pin.
 - Mutant 26 of the sign-off draw (`u_fifo_read_reset.stage2` without reset) survives the sign-off benches; a unit test of the reset synchronizer fails on it. Mutant 25 (the lowest bit of `u_usb_phase` loaded inverted) survives and is not proven equivalent at the ports; the unit test of the configuration copy fails on it. Mutant 108 (`u_subband_path.cleared` never reset) survives and is proven to change no output after `sub_rst_n` by `tests/cases/mutant109/prove.sh`.
 - The locked reference of the testbench restarts the read-out window at every epoch, as the design did before its repair. No run of the locked bench puts an epoch in a window, and the window bench checks that case against the repaired model, but the locked reference would disagree with the design there.
-- The credit, underflow and overflow status paths still lose an event in flight at their domain's reset, as the specification allows for sticky status bits; only the drop count was required to count every event.
+- A `STATUS` event of `VALID_MISMATCH`, `FIFO_OVERFLOW`, `FIFO_UNDERFLOW` or `CREDIT_OVERFLOW_*` that comes less than 54 to 149 ns before a reset of its domain may be lost, with the reset's own bit set (interface specification, section Resets of one domain). Only the drop counts count every event.
 - A `clk_sub` reset that begins within about a nanosecond of an `aclk` edge can leave the readback with a mix of the old value and 32 for one `aclk` cycle (interface specification, section Active thresholds). Zero-delay simulation cannot show it.
 - The benches of the readback and of the repairs run on the RTL only: sign-off's gate simulation runs the design's own bench alone, and no own check runs them on the netlists yet.
 - The register gates' `clk_samp` skew stays, and the `aclk` phase window is that of this layout, not the 0.25 ns on each side that release 1.2 aimed at (`doc/plan.rst`, section Clock skew of the gated registers). The layout has no spare cells.
