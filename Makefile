@@ -228,12 +228,13 @@ $(FLOW_OUT)/6_2_detail_route.odb: $(FLOW_OUT)/6_2_detail_route.hash
 
 # timing and design-rule ECO on the extracted parasitics of the routed database
 ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS EXTRA_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-	ECO_DESIGN_MARGIN ECO_FILL_WINDOW ECO_ROUTE_ITERATIONS
+	ECO_DESIGN_MARGIN ECO_FILL_WINDOW ECO_ROUTE_ITERATIONS CLOCK_TRIM_SKEW
 
 $(FLOW_OUT)/6_3_eco.hash: $(FLOW_OUT)/6_2_detail_route_slow.spef $(FLOW_OUT)/6_2_detail_route_fast.spef FORCE
 	@scripts/stage_hash.sh $@ $(FLOW_OUT)/6_2_detail_route.odb $(FLOW_OUT)/6_2_detail_route_slow.spef \
 		$(FLOW_OUT)/6_2_detail_route_fast.spef $(SDC_INPUTS) flow/common.tcl flow/routing.tcl \
-		flow/eco.tcl flow/eco_route.tcl scripts/eco_stage.sh -- $(call settings,$(ECO_SETTINGS))
+		flow/eco.tcl flow/clock_balance.tcl flow/clock_trim.tcl flow/eco_route.tcl scripts/eco_stage.sh \
+		-- $(call settings,$(ECO_SETTINGS))
 
 $(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco.hash
 	$(call run,6_3_eco,OPENROAD="$(OPENROAD)" scripts/eco_stage.sh)

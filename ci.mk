@@ -71,6 +71,7 @@ own-scan-sim:
 
 own-clock-report:
 	CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final_slow.spef \
+		CLOCK_SPEF_FAST=$(FLOW_OUT)/6_final_fast.spef \
 		$(OWN_OPENROAD) scripts/clock_report.tcl
 
 own-floorplan:

@@ -764,6 +764,7 @@ Clock trees
 #. ``clock_tree_synthesis`` builds the leaf trees on the tap nets only, of ``clkbuf_8`` (``CTS_BUFFERS``). Left to itself it used ``clkbuf_16`` throughout, and in release 1.0 those leaf buffers drew 9.7 of the 15.1 mW of clock power. Its buffers that drive no register (about 0.45 ns each) are removed wherever the tap driver then keeps its edge within 0.45 ns (``driver_slew``), 61 in run fae96df, and a leaf buffer whose registers see an edge over 0.15 ns (``leaf_slew``) is split in two (18 in run fae96df). At 0.2 ns, 20 clock pins of the routed layout were up to 0.19 ns at the typical corner.
 #. Every tap is padded to the latest tap of its clock, within 0.05 ns and with at most 0.03 ns of overshoot, by a delay cell or an inverter pair before its driver or by a weaker driver. ``aclk`` takes the target of ``clk_samp``, so that their transfers meet hold without padding of the data paths.
 #. After a first global route (``flow/clock_rebalance.tcl``), the taps are balanced again on the parasitics of the routed lengths. Delay is taken out of the latest taps of each clock while the latest has any, and the other taps are padded to the new latest as above. Placement parasitics see straight wires, and in run fae96df the branches to the SRAM clock pins came out up to 0.8 ns later than the register taps once extracted, which put ``clk_sub`` skew at 0.815 ns.
+#. The ECO stage trims the taps once more on the extracted parasitics of the routed layout (``flow/clock_trim.tcl``). The next stage routes every net again, and the estimates can see a long trunk branch faster than its extraction, so that the taps which the rebalance padded on it come out late. While a fast clock's skew is over 0.45 ns (``CLOCK_TRIM_SKEW``), the trim takes the balance cells out of the latest tap or pads the earliest, the move that lessens most the lateness of the taps over the earliest sink plus that target. Each move is judged as the extracted range of each tap plus the change of its estimated range, since the move changes the loads and edges of the trunk net around it.
 
 The insertion budget is:
 

@@ -596,6 +596,33 @@ eco_step guides {
     }
 }
 
+# Make the moves of the clock tap trim (flow/clock_trim.tcl), which ran on these parasitics
+# before this session, once the routed nets' guides are loaded, with the clock nets free for
+# the moment. The nets that they touch are routed again like those of the repair.
+source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/clock_trim.tcl
+set db [ord::get_db]
+set balance_prefix clock_trim
+set held_names [dict create]
+foreach net $clock_nets {
+    dict set held_names [$net getName] 1
+    $net setDoNotTouch 0
+}
+eco_step clock_trim {
+    set trim_moves [apply_clock_trim $reports/clock_trim_edits.txt]
+}
+# Hold again every clock net that the trim left, and the nets that it made; the list holds
+# only nets that still exist, since the trim destroys the nets of the cells it takes out.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]
+            && ([dict exists $held_names [$net getName]] || [string match clock_trim_* [$net getName]])} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+    }
+}
+puts "Made $trim_moves moves of the clock tap trim"
+
 # Repair design rules, then setup and hold, and place what the repair changed; then repair
 # again with the cells in their places, up to three rounds, until a round changes nothing.
 # On the layout of 4d36e20 the second round took the one endpoint that the first had left under the setup

@@ -165,5 +165,10 @@ ECO_DESIGN_MARGIN = 10
 # place of fill, clear of the wires that the ECO keeps; the repair on the layout of 895d6f5 put a buffer over
 # an SRAM, 54 um from the nearest such place
 ECO_FILL_WINDOW = 100
+# skew (ns) of each fast clock, on the extracted parasitics at the slow corner, above which
+# the ECO takes delay cells of the balance stages out of the latest taps (flow/clock_trim.tcl);
+# the target of the statement of work is 0.6 ns, and the margin covers the change of the
+# touched nets' wires in the ECO route
+CLOCK_TRIM_SKEW = 0.45
 # router iterations of the ECO, after which a route with violations is rejected
 ECO_ROUTE_ITERATIONS = 20

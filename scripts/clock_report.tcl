@@ -1,7 +1,19 @@
 # Clock insertion delay and skew
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/5_cts.odb"}]
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+# Parasitics of each corner: CLOCK_SPEF for the slow corner and CLOCK_SPEF_FAST for the fast
+# one. Without them both corners are measured on placement parasitics.
+set spef [dict create slow "" fast ""]
+foreach {corner name} {slow CLOCK_SPEF fast CLOCK_SPEF_FAST} {
+    if {[info exists ::env($name)]} {
+        dict set spef $corner $::env($name)
+    }
+}
+if {([dict get $spef slow] eq "") != ([dict get $spef fast] eq "")} {
+    puts "FAIL parasitics given for one corner only: CLOCK_SPEF and CLOCK_SPEF_FAST go together"
+    exit 1
+}
+set corners {slow fast}
 set modes {func shift capture}
 set fast_clocks {clk_samp clk_sub}
 
@@ -25,13 +37,15 @@ proc fail_now {message} {
 # Measure one mode in a session of its own, so that no constraint of another mode remains.
 if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     set mode $::env(CLOCK_REPORT_MODE)
-    set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    set corner $::env(CLOCK_REPORT_CORNER)
+    set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
+    set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$corner_lib.lib
     set sram_libs [glob -nocomplain \
         $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib]
     set wire_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-    # read the slow corner and the database
-    read_liberty $slow_lib
+    # read the corner and the database; the SRAMs have a typical view only
+    read_liberty $cell_lib
     foreach lib $sram_libs {
         read_liberty $lib
     }
@@ -44,8 +58,9 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
 
     # parasitics
     source $wire_rc
-    if {$spef ne ""} {
-        read_spef $spef
+    set corner_spef [dict get $spef $corner]
+    if {$corner_spef ne ""} {
+        read_spef $corner_spef
     } else {
         estimate_parasitics -placement
     }
@@ -184,40 +199,45 @@ file mkdir $scratch
 if {![file exists $database]} {
     fail_now "database $database not found"
 }
-if {$spef ne "" && ![file exists $spef]} {
-    fail_now "parasitics $spef not found"
+dict for {corner file} $spef {
+    if {$file ne "" && ![file exists $file]} {
+        fail_now "parasitics $file of the $corner corner not found"
+    }
+    puts "Clock report on $database, $corner corner, [expr {$file eq "" ? "placement parasitics" : $file}]"
 }
-puts "Clock report on $database, slow corner, [expr {$spef eq "" ? "placement parasitics" : $spef}]"
 
 set failures 0
 set latency [dict create]
 set measured {}
-foreach mode $modes {
-    if {![file exists constraints/$mode.sdc]} {
-        puts "FAIL $mode: constraints/$mode.sdc not found"
-        incr failures
-        continue
-    }
-    puts "Measuring $mode"
-    set result [catch {exec env CLOCK_REPORT_MODE=$mode CLOCK_REPORT_OUT=$scratch/$mode.txt \
-        openroad -no_init -no_splash -exit -threads 4 [info script] 2>@1} log]
-    foreach line [split $log \n] {
-        if {[regexp {^(FAIL|\S+: )} $line]} {
-            puts $line
+foreach corner $corners {
+    foreach mode $modes {
+        if {![file exists constraints/$mode.sdc]} {
+            puts "FAIL $mode: constraints/$mode.sdc not found"
+            incr failures
+            continue
         }
+        puts "Measuring $mode at the $corner corner"
+        set result [catch {exec env CLOCK_REPORT_MODE=$mode CLOCK_REPORT_CORNER=$corner \
+            CLOCK_REPORT_OUT=$scratch/$corner.$mode.txt \
+            openroad -no_init -no_splash -exit -threads 4 [info script] 2>@1} log]
+        foreach line [split $log \n] {
+            if {[regexp {^(FAIL|\S+: )} $line]} {
+                puts "$corner $line"
+            }
+        }
+        if {$result != 0 || ![file exists $scratch/$corner.$mode.txt]} {
+            puts "FAIL $corner $mode: the measurement stopped"
+            incr failures
+            continue
+        }
+        lappend measured $corner.$mode
+        set channel [open $scratch/$corner.$mode.txt]
+        while {[gets $channel line] >= 0} {
+            lassign $line kind root clock pin time
+            dict set latency $corner.$mode $kind $clock $pin $time
+        }
+        close $channel
     }
-    if {$result != 0 || ![file exists $scratch/$mode.txt]} {
-        puts "FAIL $mode: the measurement stopped"
-        incr failures
-        continue
-    }
-    lappend measured $mode
-    set channel [open $scratch/$mode.txt]
-    while {[gets $channel line] >= 0} {
-        lassign $line kind root clock pin time
-        dict set latency $mode $kind $clock $pin $time
-    }
-    close $channel
 }
 file delete -force $scratch
 
@@ -244,29 +264,45 @@ proc latest {pins} {
     return [lindex [lsort -real -stride 2 -index 1 $pins] end-1]
 }
 
-# insertion delay and skew per mode and clock
-foreach mode $modes {
-    if {![dict exists $latency $mode tree]} {
+# insertion delay and skew per corner, mode and clock
+set skew_checked [dict create]
+foreach key $measured {
+    lassign [split $key .] corner mode
+    if {![dict exists $latency $key tree]} {
         continue
     }
     foreach kind {tree root} {
-        if {![dict exists $latency $mode $kind]} {
+        if {![dict exists $latency $key $kind]} {
             continue
         }
-        dict for {clock pins} [dict get $latency $mode $kind] {
+        dict for {clock pins} [dict get $latency $key $kind] {
             set prefix [expr {$kind eq "tree" ? "" : "root_"}]
+            set name ${corner}_${mode}_${prefix}${clock}
             lassign [stats [dict values $pins]] maximum minimum mean
-            puts [format "FIGURE %s_%s%s_sinks %d" $mode $prefix $clock [dict size $pins]]
-            puts [format "FIGURE %s_%s%s_insertion_max_ns %.3f" $mode $prefix $clock $maximum]
+            puts [format "FIGURE %s_sinks %d" $name [dict size $pins]]
+            puts [format "FIGURE %s_insertion_max_ns %.3f" $name $maximum]
             puts "  latest sink [latest $pins]"
-            puts [format "FIGURE %s_%s%s_insertion_min_ns %.3f" $mode $prefix $clock $minimum]
-            puts [format "FIGURE %s_%s%s_insertion_mean_ns %.3f" $mode $prefix $clock $mean]
-            check "${mode}_${prefix}${clock}_insertion_max_ns" $maximum $max_insertion
+            puts [format "FIGURE %s_insertion_min_ns %.3f" $name $minimum]
+            puts [format "FIGURE %s_insertion_mean_ns %.3f" $name $mean]
+            check "${name}_insertion_max_ns" $maximum $max_insertion
             if {$kind eq "tree"} {
-                puts [format "FIGURE %s_%s_skew_ns %.3f" $mode $clock [expr {$maximum - $minimum}]]
+                puts [format "FIGURE %s_skew_ns %.3f" $name [expr {$maximum - $minimum}]]
                 if {$clock in $fast_clocks && $mode ne "shift"} {
-                    check "${mode}_${clock}_skew_ns" [expr {$maximum - $minimum}] $max_skew
+                    check "${name}_skew_ns" [expr {$maximum - $minimum}] $max_skew
+                    dict set skew_checked $corner.$mode.$clock 1
                 }
+            }
+        }
+    }
+}
+
+# The skew of each fast clock must have been checked in func and capture at both corners.
+foreach corner $corners {
+    foreach mode {func capture} {
+        foreach clock $fast_clocks {
+            if {![dict exists $skew_checked $corner.$mode.$clock]} {
+                puts "FAIL $corner $mode: no skew of $clock was measured"
+                incr failures
             }
         }
     }
@@ -274,42 +310,43 @@ foreach mode $modes {
 
 # Each mode must clock the trees with the clocks of its plan.
 set expected {func {clk_samp aclk clk_sub} shift {scan_clk} capture {clk_samp clk_sub scan_clk}}
-dict for {mode clocks} $expected {
-    if {$mode ni $measured} {
-        continue
-    }
-    foreach clock $clocks {
-        if {![dict exists $latency $mode tree $clock]} {
-            puts "FAIL $mode: $clock reaches no tree sink"
+foreach key $measured {
+    lassign [split $key .] corner mode
+    foreach clock [dict get $expected $mode] {
+        if {![dict exists $latency $key tree $clock]} {
+            puts "FAIL $corner $mode: $clock reaches no tree sink"
             incr failures
         }
     }
 }
 
-# capture against functional insertion, sink by sink
-foreach clock $fast_clocks {
-    if {![dict exists $latency func tree $clock] || ![dict exists $latency capture tree $clock]} {
-        continue
-    }
-    set functional [dict get $latency func tree $clock]
-    set capture [dict get $latency capture tree $clock]
-    set offsets {}
-    dict for {pin time} $functional {
-        if {![dict exists $capture $pin]} {
-            puts "FAIL capture: $clock does not reach $pin"
-            incr failures
+# capture against functional insertion, sink by sink, at each corner
+foreach corner $corners {
+    foreach clock $fast_clocks {
+        if {![dict exists $latency $corner.func tree $clock]
+                || ![dict exists $latency $corner.capture tree $clock]} {
             continue
         }
-        lappend offsets [expr {abs([dict get $capture $pin] - $time)}]
-    }
-    if {[dict size $capture] != [dict size $functional]} {
-        puts "FAIL capture: $clock reaches [dict size $capture] sinks, [dict size $functional] in func"
-        incr failures
-    }
-    if {[llength $offsets]} {
-        lassign [stats $offsets] largest
-        puts [format "FIGURE capture_%s_offset_max_ns %.3f" $clock $largest]
-        check "capture_${clock}_offset_max_ns" $largest $max_capture_offset
+        set functional [dict get $latency $corner.func tree $clock]
+        set capture [dict get $latency $corner.capture tree $clock]
+        set offsets {}
+        dict for {pin time} $functional {
+            if {![dict exists $capture $pin]} {
+                puts "FAIL $corner capture: $clock does not reach $pin"
+                incr failures
+                continue
+            }
+            lappend offsets [expr {abs([dict get $capture $pin] - $time)}]
+        }
+        if {[dict size $capture] != [dict size $functional]} {
+            puts "FAIL $corner capture: $clock reaches [dict size $capture] sinks, [dict size $functional] in func"
+            incr failures
+        }
+        if {[llength $offsets]} {
+            lassign [stats $offsets] largest
+            puts [format "FIGURE %s_capture_%s_offset_max_ns %.3f" $corner $clock $largest]
+            check "${corner}_capture_${clock}_offset_max_ns" $largest $max_capture_offset
+        }
     }
 }
 

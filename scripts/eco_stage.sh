@@ -19,6 +19,12 @@ rm -f "$reports/eco_result.txt" "$reports/eco_violations.txt" "$reports/eco_desi
     "$out/6_3_eco.odb" "$out/6_3_eco_routed.odb" "$out/6_3_eco_routed_slow.spef" \
     "$out/6_3_eco_routed_fast.spef"
 
+# Find the moves of the clock tap trim on the extracted parasitics, in a session of its own,
+# since it times them on placement estimates, which the repair must not see.
+echo "ECO clock tap trim"
+rm -f "$reports/clock_trim.txt" "$reports/clock_trim_edits.txt"
+CLOCK_TRIM_RUN=1 ECO_INPUT="$input" $openroad flow/clock_trim.tcl
+
 echo "ECO edits"
 rm -f "$reports/eco_edits.txt"
 status=0

@@ -160,7 +160,15 @@ release = true
 patch = "tests/faults/clock_capture_on_scan.patch"
 command = "make own-clock-report"
 says = "register clock pins have no clock"
-needs = ["$flow/6_final.odb", "$flow/6_final_slow.spef"]
+needs = ["$flow/6_final.odb", "$flow/6_final_slow.spef", "$flow/6_final_fast.spef"]
+release = true
+
+[[fault]]
+name = "clock_tap_delayed"
+build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/delay_clock_tap.tcl"
+command = "make own-clock-report"
+says = "FAIL slow_func_clk_sub_skew_ns"
+needs = ["$flow/6_final.odb", "$flow/6_final_slow.spef", "$flow/6_final_fast.spef"]
 release = true
 
 [[fault]]
