@@ -596,6 +596,17 @@ eco_step guides {
     }
 }
 
+# Repair design rules, then setup and hold, and place what the repair changed; then repair
+# again with the cells in their places, up to three rounds, until a round changes nothing.
+# On the layout of 4d36e20 the second round took the one endpoint that the first had left under the setup
+# margin (RSZ-0062, +0.218 ns estimated) to +0.266 ns; on that of 895d6f5 it found nothing to do. The
+# test pins are freed for the design rules as in the earlier stages, because the repair
+# skips nets that case analysis holds. A repair that stops fails the stage.
+set rerouted [dict create]
+set locked [dict create]
+set placements {}
+set max_move 0
+
 # Make the moves of the clock tap trim (flow/clock_trim.tcl), which ran on these parasitics
 # before this session, once the routed nets' guides are loaded, with the clock nets free for
 # the moment. The nets that they touch are routed again like those of the repair.
@@ -608,9 +619,11 @@ foreach net $clock_nets {
     dict set held_names [$net getName] 1
     $net setDoNotTouch 0
 }
+set trim_snapshot [cell_places]
 eco_step clock_trim {
     set trim_moves [apply_clock_trim $reports/clock_trim_edits.txt]
 }
+place_changed $trim_snapshot 0
 # Hold again every clock net that the trim left, and the nets that it made; the list holds
 # only nets that still exist, since the trim destroys the nets of the cells it takes out.
 set clock_nets {}
@@ -623,16 +636,6 @@ foreach net [$block getNets] {
 }
 puts "Made $trim_moves moves of the clock tap trim"
 
-# Repair design rules, then setup and hold, and place what the repair changed; then repair
-# again with the cells in their places, up to three rounds, until a round changes nothing.
-# On the layout of 4d36e20 the second round took the one endpoint that the first had left under the setup
-# margin (RSZ-0062, +0.218 ns estimated) to +0.266 ns; on that of 895d6f5 it found nothing to do. The
-# test pins are freed for the design rules as in the earlier stages, because the repair
-# skips nets that case analysis holds. A repair that stops fails the stage.
-set rerouted [dict create]
-set locked [dict create]
-set placements {}
-set max_move 0
 # Run the edits of a named script in place of the repair, for a change that a later
 # release makes on this database.
 if {[info exists ::env(ECO_EDITS)]} {
