@@ -24,8 +24,8 @@ Releases are named by commit, and the repository holds no tags:
      - ``eco_release12.rst`` (ECO trials)
    * - 1.3
      - not released
-     - clean checkout of 11d4d3b (earlier bbfb8cc)
-     - ``repairs.rst``
+     - record run of 44911f0 (earlier 11d4d3b, bbfb8cc)
+     - ``repairs.rst``, ``clock_trim.rst``
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
 
@@ -392,6 +392,24 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - not routed
      - samples lost at a ``samp_rst_n`` fall: at most 23 with zero delay, 24 with the FIFO's start held one edge
      - not measured
+   * - ``clock_trim.rst``
+     - cbd3e0a to detailed route, ECO of 44911f0 (development build)
+     - GDS, extraction, clock report
+     - +0.420 ns (flow's extraction)
+     - 0 ns
+     - +0.071 ns (flow's extraction)
+     - 0
+     - ECO kept, 0 router violations; clock report met every limit at both corners (clk_sub skew 0.494 ns slow, 0.229 ns fast; first trim version 0.733 ns)
+     - not measured
+   * - ``repairs.rst``, third record run
+     - 44911f0 (clone of 062c089 fast-forwarded before the ECO stage)
+     - GDS, whole sign-off with ``--record``, own checks
+     - +0.427 ns (sign-off)
+     - 0 ns
+     - +0.069 ns (func, shift and capture)
+     - 0
+     - SIGNOFF PASS, 28 passed (lock not applicable in the clone); own checks 9 of 9 passed (clk_sub skew 0.494 ns slow, 0.229 ns fast); power 124.20 mW, wire 1,807,858 um
+     - 454,317 um\ :sup:`2` placed (sign-off figure)
    * - ``xcheck_release13.rst``
      - c5cd95a on the placement of bbfb8cc
      - scan stitch only, four-state simulation of the bbfb8cc final netlist

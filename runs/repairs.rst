@@ -282,3 +282,59 @@ Four statements of the interface specification did not hold for the RTL of 11d4d
 - ``STATUS`` events just before a reset of their domain. The toggle detectors and synchronizers of ``VALID_MISMATCH``, ``FIFO_OVERFLOW``, ``FIFO_UNDERFLOW`` and ``CREDIT_OVERFLOW_*`` are cleared by the reset pins of the domains that drive them, so an event is lost unless the sticky bit has taken it before the fall. The sticky bit takes ``VALID_MISMATCH`` at most 66.7 ns after the ``clk_samp`` edge of the mismatch (the toggle one ``clk_samp`` cycle later, then the detector's two ``aclk`` edges), ``FIFO_OVERFLOW`` at most 53.3 ns after its edge, ``FIFO_UNDERFLOW`` at most five ``aclk`` edges (133.3 ns) after its ``clk_sub`` edge, and ``CREDIT_OVERFLOW_*`` at most 149.0 ns after the ``clk_sub`` edge that takes the lost credit (the toggle one ``clk_sub`` cycle later, then five ``aclk`` edges). The specification gives 67, 54, 134 and 149 ns. These four figures were worked from the RTL and not simulated.
 
 The other figures of the probe were unchanged by this run.
+
+Record run of the third layout
+------------------------------
+
+The third layout carries the clock tap trim of the ECO stage (``runs/clock_trim.rst``) on the RTL of 11d4d3b. ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` ran once, without a break, from 01:20 to 04:17, in a fresh clone beside the project's checkout with an empty build folder. The clone was made at 062c089, whose ECO stage stopped on the trim's moves in the development build, and was fast-forwarded to 44911f0 while detailed routing ran, before the ECO stage; 44911f0 changes only ``flow/eco.tcl``, an input of the ECO stage alone, and every stage rebuilds when the content of its inputs changes. The development build of the same flow gave the same trim moves, the same ECO result and the same clock report. ``runs/signoff.csv`` holds the figures that the run wrote. The sign-off ended::
+
+    SIGNOFF PASS sumbawa_dbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+    power_mw         124.20 (at most 130)
+    wire_length_um   1,807,858 (at most 1,850,000)
+    setup_slack_ns   0.427 (at least 0.2)
+    hold_slack_ns    0.069 (at least 0.05), in func, shift and capture
+
+The lock check said ``there is no ../shared/lock, so nothing was compared`` in that clone; in the project's checkout ``signoff run signoff/sumbawa_dbe.toml --only lock`` passed 3 of 3 items at 04:19. ``make own-final`` beside it ended ``own_final: 0 failed``. The ECO kept its route (``eco kept: 27 cells changed (12 new, 4 resized, 11 removed ...), 35 nets rerouted, 0 router violations``), and the clock report read at both corners::
+
+    PASS slow_func_clk_sub_skew_ns 0.494 <= 0.600
+    PASS slow_func_clk_samp_skew_ns 0.508 <= 0.600
+    PASS fast_func_clk_sub_skew_ns 0.229 <= 0.600
+    PASS fast_func_clk_samp_skew_ns 0.169 <= 0.600
+    PASS slow_shift_scan_clk_insertion_max_ns 3.226 <= 3.500
+    PASS slow_func_clk_sub_insertion_max_ns 3.119 <= 3.500
+
+with the same skew in capture, and capture against functional insertion 0.000 ns at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, run of 11d4d3b
+     - Release 1.3, run of 44911f0
+   * - power, clock network
+     - 124.16 mW, 11.45 mW
+     - 124.20 mW, 11.50 mW
+   * - routed wire
+     - 1,807,904 um
+     - 1,807,858 um
+   * - setup, hold
+     - +0.427 ns, +0.074 ns
+     - +0.427 ns, +0.069 ns
+   * - placed cells, cell area
+     - 43,029, 454,209 um\ :sup:`2`
+     - 43,027, 454,317 um\ :sup:`2`
+   * - skew clk_samp, clk_sub (slow corner); insertion worst
+     - 0.508 ns, 0.697 ns; 3.325 ns (shift)
+     - 0.508 ns, 0.494 ns; 3.226 ns (shift)
+   * - macro inputs buffered, long nets with ten diodes
+     - 17, 4
+     - 17, 4
+   * - ``aclk`` window, fast corner
+     - 0.078 ns early, 0.158 ns late
+     - 0.078 ns early, 0.158 ns late
+   * - mutants, all and control
+     - 93.3%, 95% (survivors 25, 26 and 108)
+     - 93.3%, 95% (survivors 25, 26 and 108)
+
+The record was not committed as a release, and no ``--release`` run was made.

@@ -4,15 +4,15 @@ Sumbawa-DBE is a sideband-separating VLBI subband back end for one coarse channe
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of release 1.3, from the clean-checkout run of commit 11d4d3b in `runs/repairs.rst`, which is not released (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_bbfb8cc.png` shows the first layout of release 1.3, `runs/routed_1152f1c.png` release 1.1, `runs/routed_596360a.png` the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
+The picture shows the routed layout of release 1.3, from the record run of commit 44911f0 in `runs/repairs.rst`, which is not released (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_11d4d3b.png` shows the second layout of release 1.3, `runs/routed_bbfb8cc.png` the first, `runs/routed_1152f1c.png` release 1.1, `runs/routed_596360a.png` the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
 
 ## Status
 
-**Release 1.3 is not signed off at the specification's targets.** The clean-checkout run of commit 11d4d3b (`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`, 18:04 to 19:40, once without a break) ended `SIGNOFF PASS sumbawa_dbe: 29 passed`, with every goal met: power 124.16 mW, routed wire 1,807,904 um, setup +0.427 ns and hold +0.074 ns. Its own checks on the final layout failed in one of nine (`own_final: 1 failed`):
+**Release 1.3 meets every target of the specification on its record run, and is not yet released.** The record run of commit 44911f0 (`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`, 01:20 to 04:17, once without a break, in a fresh clone of 062c089 with an empty build folder, fast-forwarded to 44911f0 while detailed routing ran, before the ECO stage, whose script was the only file that changed) ended `SIGNOFF PASS sumbawa_dbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with power 124.20 mW, routed wire 1,807,858 um, setup +0.427 ns and hold +0.069 ns. Its own checks on the final layout ended `own_final: 0 failed`. The clock report reads `clk_sub` skew of 0.494 ns at the slow corner and 0.229 ns at the fast corner in func and capture, and `clk_samp` skew of 0.508 and 0.169 ns.
 
-- The clock report read `clk_sub` skew of 0.697 ns in func and capture, against the 0.6 ns target. The rebalance stage balanced every `clk_sub` tap to within 0.19 ns on global-route estimates, but one padded tap (`clk_sub_trunk_123`) reads 3.20 to 3.22 ns at its registers on the extracted layout, against 2.52 ns for the earliest (`runs/repairs.rst`, section Record run of the second layout).
+The skew was mended where it arose. The rebalance stage balances the trunk's taps on a global route that the next stage routes again, and its estimates saw the trunk branch to nine `clk_sub` taps about 0.35 ns faster than its extraction, so it padded those taps, which then read up to 3.22 ns against 2.52 ns for the earliest sinks (0.697 ns in the record run of 11d4d3b). The ECO stage now trims the taps on the extracted parasitics of the routed layout (`flow/clock_trim.tcl`, `runs/clock_trim.rst`): in this layout it took the delay cells out of six late taps and padded five early ones.
 
-The four-state simulation of the final netlist and the insertion limit, which the first layout of bbfb8cc failed, now pass. No release run was made and the record is not committed as a release. Release 1.1 (1d2a6fd) stays the signed-off release.
+The lock check was not applicable in that clone, which had no lock reference beside it; in the project's checkout `signoff run signoff/sumbawa_dbe.toml --only lock` passes, and CI runs it. No `--release` run was made, so the 14 planted faults, among them the new `clock_tap_delayed`, were not run by sign-off on this layout, and the record is not committed as a release. Release 1.1 (1d2a6fd) stays the signed-off release.
 
 Release 1.3 holds the threshold readback, two read-only registers `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB` that show the thresholds in use (interface specification, section Active thresholds), and the repair of five defects that legal inputs showed in it:
 
@@ -40,7 +40,7 @@ Releases are named by commit. The repository holds no tags. Build a release from
 | 1.0 | d0118cf | clean checkout of 9ea1d78 | `runs/signoff_9ea1d78.rst` | SIGNOFF PASS |
 | 1.1 | 1d2a6fd | clean checkout of 1152f1c | `runs/signoff.rst` | SIGNOFF PASS, 29 checks (record) and 31 with 13 of 13 faults caught (release) |
 | 1.2 | not released | none | `runs/eco_release12.rst` (ECO trials) | set aside |
-| 1.3 | not released | clean checkout of 11d4d3b (first layout: bbfb8cc) | `runs/repairs.rst` | SIGNOFF PASS, 29 checks (record); own checks 1 of 9 failed (bbfb8cc: 2 of 9), not released |
+| 1.3 | not released | record run of 44911f0 (earlier layouts: 11d4d3b, bbfb8cc) | `runs/repairs.rst`, `runs/clock_trim.rst` | SIGNOFF PASS, 28 checks (record; lock not applicable in that clone); own checks 9 of 9 passed (11d4d3b: 1 of 9 failed, bbfb8cc: 2 of 9); not released |
 
 The clean-checkout run of f6da2be (`runs/signoff_f6da2be.rst`, record 9e93360) signed off release 1.1 without the register gates at 125.27 mW. It is not a release. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`, and the run of 596360a, which met every goal and missed one slew limit by 2 ps, `runs/signoff_596360a.rst`.
 
@@ -60,33 +60,33 @@ The SRAM macros have typical-corner views only, so the timing of paths through t
 
 Release 1.3 keeps the outline and every limit of release 1.0 and the power, setup and hold goals of release 1.1. Its goals are `[[goal]]` entries of `signoff/sumbawa_dbe.toml`, except the two own figures, which `scripts/layout_figures.tcl` measures on the final layout. The wire goal of release 1.1 (1,745,000 um) is not met: the 1,024 epoch flags and their read multiplexers, which the repair of the epoch marks needs, took the routed wire from 1,719,392 um to 1,820,860 um in their trial (`runs/repairs.rst`, section Epoch flags). Release 1.3 sets that goal 105,000 um higher.
 
-| Figure | Release 1.3 target | Run of 11d4d3b | Result |
+| Figure | Release 1.3 target | Run of 44911f0 | Result |
 |---|---|---|---|
-| Power on the sustained workload (estimate, typical-only SRAM view) | 130.0 mW or less | 124.16 mW | met |
-| Routed wire | 1,850,000 um or less (release 1.1: 1,745,000 um) | 1,807,904 um | met (release 1.1 goal missed) |
+| Power on the sustained workload (estimate, typical-only SRAM view) | 130.0 mW or less | 124.20 mW | met |
+| Routed wire | 1,850,000 um or less (release 1.1: 1,745,000 um) | 1,807,858 um | met (release 1.1 goal missed) |
 | Setup slack, slow corner, every mode | +0.2 ns or more | +0.427 ns | met |
-| Hold slack, fast corner, every mode | +0.05 ns or more | +0.074 ns | met |
+| Hold slack, fast corner, every mode | +0.05 ns or more | +0.069 ns | met |
 | Macro inputs buffered beside the pin (own figure) | 60 or fewer | 17 | met |
 | Nets over 600 um with ten diodes or more (own figure) | 20 or fewer | 4 | met |
-| Every locked limit, own check, SIGNOFF PASS | as in release 1.0 | SIGNOFF PASS, 29 checks; own checks 8 of 9 | not met |
+| Every locked limit, own check, SIGNOFF PASS | as in release 1.0 | SIGNOFF PASS, 28 checks; own checks 9 of 9 | met |
 
 ### Before and after
 
-| Figure | Release 1.0 (run of 9ea1d78) | Release 1.1 (run of 1152f1c) | Release 1.3 (run of bbfb8cc) | Release 1.3 (run of 11d4d3b) |
-|---|---|---|---|
-| Power | 140.05 mW | 123.96 mW | 124.36 mW | 124.16 mW |
-| Clock network | 15.11 mW | 11.40 mW | 11.53 mW | 11.45 mW |
-| Sequential cells | not recorded | 16.19 mW | 16.09 mW | 15.99 mW |
-| Combinational cells | not recorded | 16.19 mW | 16.56 mW | 16.53 mW |
-| Routed wire | 1,937,828 um | 1,712,216 um | 1,816,925 um | 1,807,904 um |
-| Setup, hold | +0.418 ns, +0.094 ns | +0.400 ns, +0.067 ns | +0.300 ns, +0.078 ns | +0.427 ns, +0.074 ns |
-| Macro inputs buffered, long nets with ten diodes | 269, 59 | 14, 7 | 14, 4 | 17, 4 |
-| Synthesized cells | not recorded | 36,664 | 38,491 | 38,533 |
-| Placed cells, cell area | 42,375, 430,764 um² | 40,599, 411,876 um² | 42,901, 455,428 um² | 43,029, 454,209 um² |
-| Skew clk_samp, clk_sub | 0.215 ns, 0.289 ns | 0.484 ns, 0.295 ns | 0.493 ns, 0.843 ns | 0.508 ns, 0.697 ns |
-| Insertion delay, worst | 2.841 ns (shift) | 2.954 ns (shift) | 3.591 ns (shift) | 3.325 ns (shift) |
-| `aclk` phase window, fast corner | not recorded | 0.095 ns early, 0.134 ns late | 0.089 ns early, 0.132 ns late | 0.078 ns early, 0.158 ns late |
-| Static IR drop, VPWR | 0.10% | 0.08% | 0.08% | 0.08% |
+| Figure | Release 1.0 (run of 9ea1d78) | Release 1.1 (run of 1152f1c) | Release 1.3 (run of bbfb8cc) | Release 1.3 (run of 11d4d3b) | Release 1.3 (run of 44911f0) |
+|---|---|---|---|---|---|
+| Power | 140.05 mW | 123.96 mW | 124.36 mW | 124.16 mW | 124.20 mW |
+| Clock network | 15.11 mW | 11.40 mW | 11.53 mW | 11.45 mW | 11.50 mW |
+| Sequential cells | not recorded | 16.19 mW | 16.09 mW | 15.99 mW | 15.99 mW |
+| Combinational cells | not recorded | 16.19 mW | 16.56 mW | 16.53 mW | 16.53 mW |
+| Routed wire | 1,937,828 um | 1,712,216 um | 1,816,925 um | 1,807,904 um | 1,807,858 um |
+| Setup, hold | +0.418 ns, +0.094 ns | +0.400 ns, +0.067 ns | +0.300 ns, +0.078 ns | +0.427 ns, +0.074 ns | +0.427 ns, +0.069 ns |
+| Macro inputs buffered, long nets with ten diodes | 269, 59 | 14, 7 | 14, 4 | 17, 4 | 17, 4 |
+| Synthesized cells | not recorded | 36,664 | 38,491 | 38,533 | 38,533 |
+| Placed cells, cell area | 42,375, 430,764 um² | 40,599, 411,876 um² | 42,901, 455,428 um² | 43,029, 454,209 um² | 43,027, 454,317 um² |
+| Skew clk_samp, clk_sub | 0.215 ns, 0.289 ns | 0.484 ns, 0.295 ns | 0.493 ns, 0.843 ns | 0.508 ns, 0.697 ns | 0.508 ns, 0.494 ns (fast corner: 0.169 ns, 0.229 ns) |
+| Insertion delay, worst | 2.841 ns (shift) | 2.954 ns (shift) | 3.591 ns (shift) | 3.325 ns (shift) | 3.226 ns (shift) |
+| `aclk` phase window, fast corner | not recorded | 0.095 ns early, 0.134 ns late | 0.089 ns early, 0.132 ns late | 0.078 ns early, 0.158 ns late | 0.078 ns early, 0.158 ns late |
+| Static IR drop, VPWR | 0.10% | 0.08% | 0.08% | 0.08% | 0.08% |
 
 ### Specification targets
 
@@ -96,21 +96,21 @@ Release 1.3 keeps the outline and every limit of release 1.0 and the power, setu
 | Testbench, 12 runs and the test-mode bench | all pass | pass, also on the synthesized and final netlists (gatesim) | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 | sign-off |
 | Coverage | 90% lines and branches | 99.2% lines, 98.9% branches | sign-off, CI |
-| Cells | about 38,000 placed; sign-off allows 1.5 times the plan | 38,533 synthesized (at most 57,000), 43,029 placed | sign-off |
+| Cells | about 38,000 placed; sign-off allows 1.5 times the plan | 38,533 synthesized (at most 57,000), 43,027 placed | sign-off |
 | Outline at RTL freeze | die area at most 4,543,000 um² | die 3003.80 x 1512.32 um (4,542,707 um²), held since the freeze | sign-off |
 | Setup, clk_samp 13.333 ns (worst clock) | slack of 0 or more | +0.427 ns at ss_100C_1v60, +3.954 ns (shift) | sign-off |
-| Hold, fast corner | slack of 0 or more | +0.074 ns (func), +0.090 ns (shift), +0.090 ns (capture) | sign-off |
+| Hold, fast corner | slack of 0 or more | +0.069 ns (func, shift and capture) | sign-off |
 | Slew and capacitance | Liberty and SDC limits | met, 28 of 28 items | sign-off |
 | DRC, routing, LVS, antennas | clean | clean (density not checked; SRAM macros as the kit's black boxes) | sign-off |
 | Static IR drop per rail | 3% or less | 0.08% (estimate, typical-only SRAM view) | sign-off |
-| Clock skew within clk_samp and clk_sub | 0.6 ns or less | clk_samp 0.508 ns, clk_sub 0.697 ns | own clock report, **not met** |
-| Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 3.325 ns (shift, scan_clk), 3.218 ns (func) | own clock report |
+| Clock skew within clk_samp and clk_sub | 0.6 ns or less | slow corner: clk_samp 0.508 ns, clk_sub 0.494 ns; fast corner: 0.169 ns, 0.229 ns (func and capture) | own clock report |
+| Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 3.226 ns (shift, scan_clk), 3.119 ns (func, clk_sub), at the slow corner | own clock report |
 | Capture insertion against functional | within 0.2 ns | 0.000 ns | own clock report |
 | Clock controller simulation | two full-width pulses per trigger, none while shifting | passes on the final netlist with zero delay and with the layout's delays at both corners | own checks |
 | Four-state reset simulation | no control output or clock unknown after reset | passes on the RTL and on the final netlist (flops at 1 ns from clock to output) | own checks |
 | Scan chains | eight, equal within one flop | flush passes on the final netlist (chains of 722 flops) | own checks |
 
-Every figure in these tables comes from the clean-checkout run of commit 11d4d3b (`runs/repairs.rst`, section Record run of the second layout), except where another record or run is named. Commits after 11d4d3b change only documents, benches and the proof of mutant 108; the function checks of sign-off were run on them as CI runs them. `runs/index.rst` lists every run with its commit.
+Every figure in these tables comes from the record run of commit 44911f0 (`runs/repairs.rst`, section Record run of the third layout), except where another record or run is named. Commits after 44911f0 change only documents and run records. `runs/index.rst` lists every run with its commit.
 
 ### Closed
 
@@ -118,11 +118,12 @@ Every figure in these tables comes from the clean-checkout run of commit 11d4d3b
 - Bit-exact reference model (`model/`) with its tests and a vector set that the testbench plays.
 - The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed four times after the freeze (above).
 - Self-checking testbench of twelve runs and a test-mode bench; benches of the readback (four runs), the epoch flags (two), the read-out window (four) and the register resets (eight); coverage in CI.
-- Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
+- Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes and trimmed on the extracted routed layout in the ECO stage, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
 - Releases 1.0 (d0118cf) and 1.1 (1d2a6fd), each signed off from its clean-checkout run.
 - The size check of sign-off against the locked plan of 38,000 cells passes with 38,491 synthesized cells, against at most 57,000.
 - The five defects of the delivered readback design and review faults T1 and T2, each with a test that failed before its repair; the interface specification states the repaired behaviour.
 - The four-state simulation of the final netlist and the insertion limit of every mode, which the first layout of release 1.3 missed (`runs/xcheck_release13.rst`, `runs/clock_flag_gates.rst`).
+- `clk_sub` skew within 0.6 ns on the extracted layout at both corners, which the layout of 11d4d3b missed, by a trim of the clock taps on the extracted parasitics in the ECO stage; the clock report now measures both corners (`runs/clock_trim.rst`).
 - The rules that a reader verifying from the ports needs: reset release and the minimum `samp_rst_n` pulse, the reference points of the arm window, the edges at which each register shows a change, samples lost or held back at resets and gaps, `FIFO_UNDERFLOW`, credit saturation, copies after `aresetn`, and the epoch that restarts the output after `sub_rst_n`. The figures come from the probe `tests/cases/interface_figures/run.sh` (`runs/repairs.rst`, section Interface figures).
 - A release table by commit, here and in `runs/index.rst`, in place of tags, which the repository does not hold.
 - The placement of release 1.1 (`runs/placement_dataflow.rst`), with its independent review (`doc/design_review.rst`, section Floorplan of release 1.1), and the SRAM port clock gates and register clock gates of release 1.1 with theirs.
@@ -130,7 +131,8 @@ Every figure in these tables comes from the clean-checkout run of commit 11d4d3b
 
 ### Open
 
-- **Release 1.3 misses one specification target on its own checks** (Status above): `clk_sub` skew 0.697 ns against 0.6 ns. The rebalance stage balances taps on global-route estimates, and one padded tap opens to 0.70 ns once its leaf tree is extracted. Balancing on extracted leaf trees, or an ECO that takes that tap's two delay cells out, is the next step. No `--release` run was made.
+- **Release 1.3 is not released.** Its record run met every target (Status above), but no `--release` run was made, so sign-off has not planted its 14 faults on this layout, the new `clock_tap_delayed` among them (that one was seen to fail the clock report on the development build, `runs/clock_trim.rst`).
+- The clock tap trim balances on the extracted layout only the taps that carry balance cells or can take a pad; it judges each move on placement estimates added to the extraction, and its result is measured only by the clock report after the ECO route. In the development build its prediction (0.477 ns) was within 0.02 ns of the result (0.494 ns); its first version, judged on the extraction alone, missed by 0.32 ns. The trim takes 13 minutes of the ECO stage.
 - Survivor 110 of one mutant draw (`u_usb_rotator.out_valid` never reset) is caught by the new run `history_reset` on a hand-made copy of the mutant, but the draw of the record run did not include it, so sign-off has not shown it caught.
 - A word dropped before the fourth `aclk` edge after `aresetn` rises is not counted (interface specification, section Resets of one domain). The guard's length of five edges rests on the bound of the reset path and cannot be told apart from three in a zero-delay simulation.
 - The ECO stitch of release 1.2 (`flow/eco/scan.tcl`, outside the build) still ends a chain on any flop with a reset pin.
@@ -166,13 +168,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It passed in a clean clone of 58562e6 with an empty environment.
+It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It passed in a clean clone of 44911f0 with an empty environment.
 
 The whole sign-off is:
 
     make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"
 
-It builds the layout from synthesis to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 96 minutes at 8 threads in the record run of 11d4d3b, beside a development build of the same size. `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
+It builds the layout from synthesis to the GDS, extracts the parasitics and writes and checks the hand-off views, then runs `signoff run signoff/sumbawa_dbe.toml` (every group, every mode, all corners, into `build/signoff/full/`) and the own checks on the final layout (`make own-final`) side by side. The own checks are the clock controller simulation with zero delay and with the layout's delays at both corners, the four-state and scan shift simulations of the final netlist, the clock report on the extracted layout at both corners, the floorplan and scan check of the stitched placement, the count of macro input buffers and of long nets with ten or more diodes and the distance of each read register from its macro pin on the final layout, and the `aclk` phase window. Both parts run to the end even when the other fails, and the target fails if either does. From a clean checkout it took 177 minutes at 8 threads in the record run of 44911f0, 13 of them in the clock tap trim, beside a development build for its first hour (96 minutes for 11d4d3b, before the trim). `signoff` refuses `--record` together with `--release`, so a release is a second run in the same build, after the record is committed:
 
     make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release
 
