@@ -338,9 +338,12 @@ A read returns the state at the ``aclk`` rising edge of its address handshake. T
    * - ``FIFO_OVERFLOW`` set
      - ``clk_samp`` edge at which the full crossing FIFO refuses a sample
      - 2
-   * - ``FIFO_UNDERFLOW``, ``DROP_*`` or ``CREDIT_OVERFLOW_*`` set, ``DROP_COUNT`` incremented
+   * - ``FIFO_UNDERFLOW`` or ``DROP_*`` set, ``DROP_COUNT`` incremented
      - ``clk_sub`` edge of the event
      - 5
+   * - ``CREDIT_OVERFLOW_*`` set
+     - ``clk_sub`` edge at which the lost credit is taken at the ports
+     - 6
    * - ``ARM`` and ``DIRTY`` bits of groups 0 to 3 cleared, new ``BANK_ACTIVE``
      - ``clk_samp`` edge at which the epoch sample of the copy is accepted at the ports
      - 2 or, for ``ARM`` after a copy before ``SAMP_IN_RESET`` has cleared, edge 8 after ``samp_rst_n`` rises, whichever is later
@@ -454,7 +457,7 @@ Resets of one domain
 
 A group that is armed when a reset of its domain begins stays armed and is copied at the next epoch.
 
-An event of ``VALID_MISMATCH`` less than 67 ns before ``samp_rst_n`` falls, of ``FIFO_OVERFLOW`` less than 54 ns and of ``FIFO_UNDERFLOW`` less than 134 ns before either fast reset falls, and of ``CREDIT_OVERFLOW_*`` less than 149 ns before ``sub_rst_n`` falls may be lost; the reset's own bit of ``STATUS`` is set. Each time counts from the clock edge of the event in the table of edges, and for ``CREDIT_OVERFLOW_*`` from the ``clk_sub`` edge at which the lost credit is taken at the ports.
+An event of ``VALID_MISMATCH`` less than 67 ns before ``samp_rst_n`` falls, of ``FIFO_OVERFLOW`` less than 54 ns and of ``FIFO_UNDERFLOW`` less than 134 ns before either fast reset falls, and of ``CREDIT_OVERFLOW_*`` less than 149 ns before ``sub_rst_n`` falls may be lost; the reset's own bit of ``STATUS`` is set. Each time counts from the clock edge of the event in the table of edges.
 
 A fast domain reset reaches the register file through a synchronizer. A write to a clean group of that domain whose handshake comes less than one ``aclk`` cycle after the reset falls is therefore still taken, and one whose handshake comes up to 3.5 cycles after the fall can be (up to 2 cycles in a zero-delay simulation). The group is then dirty and stays unarmed. A write handshaken later answers SLVERR and changes nothing, because the group has been armed again.
 

@@ -338,3 +338,11 @@ with the same skew in capture, and capture against functional insertion 0.000 ns
      - 93.3%, 95% (survivors 25, 26 and 108)
 
 The record was not committed as a release, and no ``--release`` run was made.
+
+Two statements corrected after the third layout
+-----------------------------------------------
+
+Two statements of the documents did not hold for the design at dede600 (RTL of 11d4d3b, unchanged since). Only the documents changed, and no new run was made for them.
+
+- ``CREDIT_OVERFLOW_*`` in the table of edges. The row of ``FIFO_UNDERFLOW`` and ``DROP_*`` gave edge 5 after the ``clk_sub`` edge of the event for ``CREDIT_OVERFLOW_*`` too. In ``output_buffer`` the credit is registered at the ``clk_sub`` edge that takes it at the ports, and ``credit_toggle`` changes one ``clk_sub`` cycle later. The toggle then crosses ``u_credit_usb_sync`` (or ``u_credit_lsb_sync``) and the toggle detector of ``axi_regs`` into the sticky bit, so edge 5 after the port edge is the figure with no late flop, and a read at edge 5 can miss the bit when the synchronizer's first flop resolves late. ``CREDIT_OVERFLOW_*`` now has a row of its own: edge 6 after the ``clk_sub`` edge at which the lost credit is taken at the ports. The sentence on ``STATUS`` events lost before a reset (section Resets of one domain) counts from that event, as the table now gives it, and its own clause for ``CREDIT_OVERFLOW_*`` was taken out; its figure of 149 ns is unchanged.
+- The synthesized cell count in the README's closed list. It gave 38,491 cells, the figure of the first layout of release 1.3 (bbfb8cc). The record run of 44911f0 synthesized 38,533 cells, as its table and ``runs/signoff.csv`` give, and the closed list now says so.

@@ -120,7 +120,7 @@ Every figure in these tables comes from the record run of commit 44911f0 (`runs/
 - Self-checking testbench of twelve runs and a test-mode bench; benches of the readback (four runs), the epoch flags (two), the read-out window (four) and the register resets (eight); coverage in CI.
 - Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes and trimmed on the extracted routed layout in the ECO stage, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
 - Releases 1.0 (d0118cf) and 1.1 (1d2a6fd), each signed off from its clean-checkout run.
-- The size check of sign-off against the locked plan of 38,000 cells passes with 38,491 synthesized cells, against at most 57,000.
+- The size check of sign-off against the locked plan of 38,000 cells passes with 38,533 synthesized cells, against at most 57,000.
 - The five defects of the delivered readback design and review faults T1 and T2, each with a test that failed before its repair; the interface specification states the repaired behaviour.
 - The four-state simulation of the final netlist and the insertion limit of every mode, which the first layout of release 1.3 missed (`runs/xcheck_release13.rst`, `runs/clock_flag_gates.rst`).
 - `clk_sub` skew within 0.6 ns on the extracted layout at both corners, which the layout of 11d4d3b missed, by a trim of the clock taps on the extracted parasitics in the ECO stage; the clock report now measures both corners (`runs/clock_trim.rst`).
