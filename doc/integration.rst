@@ -385,9 +385,9 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
      - ``aclk`` domain
    * - 1 enter test
      - ``test_mode`` 1 and ``scan_en`` 1 in either order, wait 250 ns
-     - gate closes, select moves to ``scan_clk`` within 53 ns
-     - as ``clk_samp``, within 63 ns
-     - select moves to ``scan_clk`` within 107 ns
+     - gate closes, select moves to ``scan_clk`` within 58 ns
+     - as ``clk_samp``, within 68 ns
+     - select moves to ``scan_clk`` within 112 ns
    * - 2 shift
      - ``scan_en`` 1, N pulses of ``scan_clk``
      - N pulses of ``scan_clk``
@@ -395,8 +395,8 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
      - N pulses of ``scan_clk``
    * - 3 capture trigger
      - ``scan_en`` 0, wait 250 ns
-     - select back on ``clk_samp`` within 40 ns, then exactly two ``clk_samp`` pulses on the sixth and seventh rising edges (one edge later if the fall is close to an edge), done within 100 ns
-     - as ``clk_samp``, within 47 ns and 117 ns
+     - select back on ``clk_samp`` within 45 ns, then exactly two ``clk_samp`` pulses on the sixth and seventh rising edges (one edge later if the fall comes less than 5 ns before an edge), done within 105 ns
+     - as ``clk_samp``, within 52 ns and 122 ns
      - nothing, because ``scan_clk`` is held low
    * - 4 ``aclk`` capture
      - one pulse of ``scan_clk``
@@ -405,8 +405,8 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shif
      - one capture on ``scan_clk``
    * - 5 unload
      - ``scan_en`` 1, wait 250 ns, then shift as in step 2
-     - select moves to ``scan_clk`` within 40 ns
-     - as ``clk_samp``, within 47 ns
+     - select moves to ``scan_clk`` within 45 ns
+     - as ``clk_samp``, within 52 ns
      - stays on ``scan_clk``
    * - 6 leave test
      - ``test_mode`` 0 and ``scan_en`` 0 in either order, wait 250 ns

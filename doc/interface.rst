@@ -513,4 +513,4 @@ Test modes
      - 0
      - ``clk_samp`` and ``clk_sub`` domains get exactly two pulses each after every shift, the ``aclk`` domain captures on ``scan_clk``
 
-The test protocol must hold ``scan_clk`` low, and the reset pins high, from each change of ``test_mode`` or ``scan_en`` until 250 ns have passed (16 cycles of ``clk_sub`` and 9 of ``aclk``), and it gives the ``aclk`` capture pulse on ``scan_clk`` only after that time. ``clk_samp``, ``clk_sub`` and ``aclk`` must run whenever ``test_mode`` or ``scan_en`` changes. Each root controller synchronizes ``test_mode`` (the fast roots also ``scan_en``) to its own clock, closes its gate before it moves its select, and moves the select back before it opens the gate, so no switch cuts a pulse. The two capture pulses of each fast root come on the sixth and seventh rising edges of its clock after ``scan_en`` falls, or one edge later when the fall is close to an edge.
+The test protocol must hold ``scan_clk`` low, and the reset pins high, from each change of ``test_mode`` or ``scan_en`` until 250 ns have passed (16 cycles of ``clk_sub`` and 9 of ``aclk``), and it gives the ``aclk`` capture pulse on ``scan_clk`` only after that time. ``clk_samp``, ``clk_sub`` and ``aclk`` must run whenever ``test_mode`` or ``scan_en`` changes. Each root controller synchronizes ``test_mode`` (the fast roots also ``scan_en``) to its own clock, closes its gate before it moves its select, and moves the select back before it opens the gate, so no switch cuts a pulse. The two capture pulses of each fast root come on the sixth and seventh rising edges of its clock after ``scan_en`` falls, or one edge later when the fall comes less than 5 ns before an edge.

@@ -242,7 +242,7 @@ A full build would balance the gate branches in the tree itself. The gate output
 Test protocol
 ~~~~~~~~~~~~~
 
-The test protocol is stated in the interface specification, section Test modes. Its window of 250 ns after each change of ``test_mode`` or ``scan_en`` must cover every move of a select and both capture pulses. A change is taken by an edge at most one period after it, because an edge that catches it too early and resolves to the old value is followed by another within the period. The k-th edge after the change therefore comes at most k periods after it:
+The test protocol is stated in the interface specification, section Test modes. Its window of 250 ns after each change of ``test_mode`` or ``scan_en`` must cover every move of a select and both capture pulses. A change reaches each synchronizer later than the clock edge does, so a change less than 5 ns before an edge may be taken by the next edge, as may one that the first flop resolves to the old value. On the layout of 44911f0 the fall of ``scan_en`` was taken one edge late when it came up to about 3.9 ns before a ``clk_sub`` edge and 1.2 ns before a ``clk_samp`` edge at the slow corner; the clock controller simulation with the layout's delays holds every fall to the 5 ns. The delay of ``test_mode`` to its synchronizers was not measured. An event on the k-th edge after a change, or on the next edge when the change is taken late, therefore comes at most k periods and 5 ns after it:
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +255,21 @@ The test protocol is stated in the interface specification, section Test modes. 
      - ``aclk``
    * - select moves after ``test_mode`` rises
      - 4th
-     - 53 ns
-     - 63 ns
-     - 107 ns
+     - 58 ns
+     - 68 ns
+     - 112 ns
    * - select moves after ``scan_en`` changes
      - 3rd
-     - 40 ns
-     - 47 ns
+     - 45 ns
+     - 52 ns
      - 
    * - second capture pulse ends after ``scan_en`` falls
      - 7th, plus half a period
-     - 100 ns
-     - 117 ns
+     - 105 ns
+     - 122 ns
      - 
 
-The two capture pulses come on the sixth and seventh edges. The latest event is the end of the second ``clk_sub`` pulse at 117 ns, well inside the window, which also holds 16 cycles of ``clk_sub`` and 9 of ``aclk``.
+The two capture pulses come on the sixth and seventh edges after the fall, or on the seventh and eighth when it is taken late. The latest event is the end of the second ``clk_sub`` pulse at 122 ns, well inside the window, which also holds 16 cycles of ``clk_sub`` and 9 of ``aclk``.
 
 Resets
 ------

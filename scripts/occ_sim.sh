@@ -51,8 +51,10 @@ if [ -n "$delays" ]; then
 
     # Use the cell models with specify blocks. Root edges may trail their source by up to
     # 3 ns, over three times the slow corner's latency, and a pulse may differ from its
-    # source by 0.2 ns, four times the distortion of a clean root at either corner.
-    timing=(-gspecify -ginterconnect "-DSDF_FILE=\"$work/delays.sdf\"" -DLATENCY_MAX=3.0 -DWIDTH_TOLERANCE=0.2)
+    # source by 0.2 ns, four times the distortion of a clean root at either corner. A fall
+    # of scan_en less than 5 ns before a source edge may be taken one edge late, as the
+    # interface specification allows (section Test modes).
+    timing=(-gspecify -ginterconnect "-DSDF_FILE=\"$work/delays.sdf\"" -DLATENCY_MAX=3.0 -DWIDTH_TOLERANCE=0.2 -DCLOSE_NS=5.0)
     annotation=(-sdf-warn)
     echo "occ_sim: not annotated, and what stands in:"
     echo "occ_sim:   cells outside the roots' fan-in run at zero delay; no root sees them"

@@ -143,6 +143,12 @@ says = "assertion waited for a clock edge"
 release = true
 
 [[fault]]
+patch = "tests/faults/occ_capture_early.patch"
+command = "scripts/occ_sim.sh rtl 4 10"
+says = "capture pulses on edges 5 and 6"
+release = true
+
+[[fault]]
 patch = "tests/faults/gated_register_bit_inverted.patch"
 command = "scripts/sample_config_sim.sh"
 says = "first copy, active differs"

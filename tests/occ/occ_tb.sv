@@ -16,6 +16,12 @@
 `ifndef WIDTH_TOLERANCE
 `define WIDTH_TOLERANCE 0.0
 `endif
+// A fall of scan_en less than this time before a source edge may be taken one edge late:
+// with zero delay only at the edge itself, with the layout's delays as far ahead as the
+// interface specification allows (section Test modes).
+`ifndef CLOSE_NS
+`define CLOSE_NS 0.001
+`endif
 
 module occ_tb;
 
@@ -25,6 +31,7 @@ module occ_tb;
     localparam real SETTLE = 250.0;
     localparam real LATENCY = `LATENCY_MAX;
     localparam real TOLERANCE = `WIDTH_TOLERANCE;
+    localparam real CLOSE = `CLOSE_NS;
 
     logic clk_samp = 1'b0;
     logic aclk = 1'b0;
@@ -135,6 +142,14 @@ module occ_tb;
     always @(posedge scan_clk) scan_rise = $realtime;
     always @(negedge scan_clk) scan_fall = $realtime;
 
+    // Rising edges of each fast source, counted so that a root pulse can be placed among
+    // them: the interface specification (section Test modes) puts the two capture pulses of
+    // each fast root on the sixth and seventh rising edges of its clock after scan_en falls,
+    // or one edge later when the fall comes less than 5 ns before an edge.
+    int samp_edges = 0, sub_edges = 0;
+    always @(posedge clk_samp) samp_edges++;
+    always @(posedge clk_sub) sub_edges++;
+
     int samp_fast_pulses, samp_scan_pulses, sub_fast_pulses, sub_scan_pulses, ctrl_fast_pulses, ctrl_scan_pulses;
 
     // widths and latencies seen at each root, by root and source, for the summary
@@ -143,6 +158,9 @@ module occ_tb;
                              "aclk root fast", "aclk root scan"};
     real width_low[6], width_high[6], latency_low[6], latency_high[6];
     int  span_count[6];
+
+    // source edge of each root's first and last fast pulse since the counts were cleared
+    int  first_fast_edge[6], last_fast_edge[6];
 
     function automatic void note(input int index, input real width, input real latency);
         if (span_count[index] == 0 || width < width_low[index]) width_low[index] = width;
@@ -166,15 +184,17 @@ module occ_tb;
     endfunction
 
     // classify the pulses of one root
-    `define ROOT_MONITOR(ROOT, RISE, FALL, FAST_COUNT, SCAN_COUNT, INDEX, NAME) \
+    `define ROOT_MONITOR(ROOT, RISE, FALL, EDGES, FAST_COUNT, SCAN_COUNT, INDEX, NAME) \
     begin : monitor_``ROOT \
         real rise_time, fast_rise, scan_rise_seen, width; \
         bit  fast_rose, scan_rose, fast_match, scan_match; \
+        int  fast_edge; \
         forever begin \
             @(posedge ROOT); \
             rise_time = $realtime; \
             #0.001; \
             fast_rise = RISE; \
+            fast_edge = EDGES; \
             scan_rise_seen = scan_rise; \
             fast_rose = trails(rise_time, fast_rise); \
             scan_rose = trails(rise_time, scan_rise_seen); \
@@ -189,6 +209,8 @@ module occ_tb;
             else if (fast_match) begin \
                 FAST_COUNT++; \
                 note(INDEX + FAST, width, rise_time - fast_rise); \
+                if (first_fast_edge[INDEX] < 0) first_fast_edge[INDEX] = fast_edge; \
+                last_fast_edge[INDEX] = fast_edge; \
             end \
             else if (scan_match) begin \
                 SCAN_COUNT++; \
@@ -200,9 +222,12 @@ module occ_tb;
         end \
     end
 
-    initial `ROOT_MONITOR(samp_root, samp_rise, samp_fall, samp_fast_pulses, samp_scan_pulses, SAMP, "samp root")
-    initial `ROOT_MONITOR(sub_root, sub_rise, sub_fall, sub_fast_pulses, sub_scan_pulses, SUB, "sub root")
-    initial `ROOT_MONITOR(ctrl_root, ctrl_src_rise, ctrl_src_fall, ctrl_fast_pulses, ctrl_scan_pulses, CTRL, "aclk root")
+    int ctrl_edges = 0;
+    always @(posedge aclk) ctrl_edges++;
+
+    initial `ROOT_MONITOR(samp_root, samp_rise, samp_fall, samp_edges, samp_fast_pulses, samp_scan_pulses, SAMP, "samp root")
+    initial `ROOT_MONITOR(sub_root, sub_rise, sub_fall, sub_edges, sub_fast_pulses, sub_scan_pulses, SUB, "sub root")
+    initial `ROOT_MONITOR(ctrl_root, ctrl_src_rise, ctrl_src_fall, ctrl_edges, ctrl_fast_pulses, ctrl_scan_pulses, CTRL, "aclk root")
 
     task automatic clear_counts;
         samp_fast_pulses = 0;
@@ -211,11 +236,52 @@ module occ_tb;
         sub_scan_pulses = 0;
         ctrl_fast_pulses = 0;
         ctrl_scan_pulses = 0;
+        foreach (first_fast_edge[index]) begin
+            first_fast_edge[index] = -1;
+            last_fast_edge[index] = -1;
+        end
     endtask
 
     task automatic expect_count(input string what, input int seen, input int wanted);
         checks++;
         if (seen != wanted) fail($sformatf("%s: %0d pulses, expected %0d", what, seen, wanted));
+    endtask
+
+    // Place the capture pulses of one fast root among its source edges after the fall of
+    // scan_en. The later edge is allowed only when the fall comes less than CLOSE before a
+    // source edge. A fall at the very time of an edge may also be taken by that edge, which
+    // the count already holds, and then shows one edge early.
+    int  edge_seen[2][8];
+    int  late_allowed[2];
+    // Time from each fall to the next source edge: the least for a fall taken on time, and
+    // the most for one taken an edge late. They bound where the first flop takes the fall.
+    real on_time_least[2] = '{1.0e9, 1.0e9};
+    real late_most[2] = '{-1.0, -1.0};
+
+    task automatic expect_capture_edges(input string what, input int index, input int side,
+                                        input int edges_at_fall, input real lead, input real period);
+        bit close, at_edge;
+        int first, last;
+        checks++;
+        first = first_fast_edge[index] - edges_at_fall;
+        last = last_fast_edge[index] - edges_at_fall;
+        at_edge = lead >= period - 0.001 || lead <= 0.001;
+        close = lead < CLOSE || at_edge;
+        if (first_fast_edge[index] < 0) begin
+            fail($sformatf("%s capture pulses: none placed", what));
+            return;
+        end
+        edge_seen[side][first > 7 ? 7 : (first < 0 ? 0 : first)]++;
+        if (close) late_allowed[side]++;
+        if (first == 6 && lead < on_time_least[side]) on_time_least[side] = lead;
+        if (first == 7 && lead > late_most[side]) late_most[side] = lead;
+        if (last != first + 1) fail($sformatf("%s capture pulses on edges %0d and %0d, not consecutive", what, first, last));
+        else if (!(first == 6 || (close && first == 7) || (at_edge && first == 5))) begin
+            if (close) fail($sformatf("%s capture pulses on edges %0d and %0d after scan_en falls %0.3f ns before an edge, expected 6 and 7 or 7 and 8",
+                                      what, first, last, lead));
+            else fail($sformatf("%s capture pulses on edges %0d and %0d after scan_en falls %0.3f ns before an edge, expected 6 and 7",
+                                what, first, last, lead));
+        end
     endtask
 
     task automatic random_wait(input real span);
@@ -236,6 +302,9 @@ module occ_tb;
 
     // one shift and capture trigger
     task automatic trigger(input int shift_length);
+        real fall_time;
+        int  samp_edges_at_fall, sub_edges_at_fall;
+        real samp_lead, sub_lead;
         clear_counts();
         scan_pulses(shift_length);
         random_wait(20.0);
@@ -249,9 +318,16 @@ module occ_tb;
 
         clear_counts();
         scan_en = 1'b0;
+        fall_time = $realtime;
+        samp_edges_at_fall = samp_edges;
+        sub_edges_at_fall = sub_edges;
+        samp_lead = samp_rise + SAMP_HALF * 2.0 - fall_time;
+        sub_lead = sub_rise + SUB_HALF * 2.0 - fall_time;
         #(SETTLE);
         expect_count("samp root capture pulses", samp_fast_pulses, 2);
         expect_count("sub root capture pulses", sub_fast_pulses, 2);
+        expect_capture_edges("samp root", SAMP, 0, samp_edges_at_fall, samp_lead, SAMP_HALF * 2.0);
+        expect_capture_edges("sub root", SUB, 1, sub_edges_at_fall, sub_lead, SUB_HALF * 2.0);
         expect_count("aclk root pulses before its capture", ctrl_fast_pulses + ctrl_scan_pulses, 0);
 
         clear_counts();
@@ -331,6 +407,15 @@ module occ_tb;
             if (span_count[index] == 0) fail({span_names[index], " pulses never seen"});
             else if (latency_low[index] <= 0.0) fail({span_names[index], " pulses without delay"});
 `endif
+        end
+        for (int side = 0; side < 2; side++) begin
+            string counts;
+            counts = "";
+            for (int first = 0; first < 8; first++) counts = {counts, $sformatf(" %0d", edge_seen[side][first])};
+            $display("occ: %s first capture pulse on edge 0 to 7 or later after scan_en falls:%s; %0d falls allowed the later edge",
+                side == 0 ? "samp root" : "sub root", counts, late_allowed[side]);
+            $display("occ: %s falls before the next edge: on time from %0.3f ns, an edge late up to %0.3f ns (-1: none)",
+                side == 0 ? "samp root" : "sub root", on_time_least[side], late_most[side]);
         end
         $display("occ: %0d checks, %0d triggers, %0d errors", checks, triggers, errors);
         if (errors == 0) $display("OCC PASS");
