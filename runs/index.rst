@@ -23,8 +23,8 @@ Releases are named by commit, and the repository holds no tags:
      - none
      - ``eco_release12.rst`` (ECO trials)
    * - 1.3
-     - not released
-     - record run of 44911f0 (earlier 11d4d3b, bbfb8cc)
+     - 4930a7a
+     - record run of 44911f0 (earlier 11d4d3b, bbfb8cc); release run of 4930a7a in its build
      - ``repairs.rst``, ``clock_trim.rst``
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
@@ -410,6 +410,24 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 28 passed (lock not applicable in the clone); own checks 9 of 9 passed (clk_sub skew 0.494 ns slow, 0.229 ns fast); power 124.20 mW, wire 1,807,858 um
      - 454,317 um\ :sup:`2` placed (sign-off figure)
+   * - ``repairs.rst``, section Release run of the third layout
+     - 4930a7a (release 1.3), on the build of 44911f0
+     - whole sign-off with ``--release``, faults, own checks
+     - +0.427 ns (sign-off)
+     - 0 ns
+     - +0.069 ns (func, shift and capture)
+     - 0
+     - SIGNOFF PASS, 31 passed; 14 of 14 faults caught, record compared; own checks 9 of 9 passed; mutants 90% and 90% on the design's own bench
+     - 454,317 um\ :sup:`2` placed (sign-off figure)
+   * - ``own_checks.rst``, section Capture pulse placement
+     - 2e59e10, on the final netlist and delays of 44911f0
+     - clock controller simulation, RTL and final netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - capture pulses on edge 6, or 7 for falls up to 3.884 ns before a ``clk_sub`` edge (slow corner); mutant 107 fails the check
+     - not measured
    * - ``xcheck_release13.rst``
      - c5cd95a on the placement of bbfb8cc
      - scan stitch only, four-state simulation of the bbfb8cc final netlist

@@ -213,3 +213,49 @@ On the final layout of the clean-checkout run of 29abfd9 (finished at fdff80a), 
             pass occ_timed_gate_stretched: the command exited with 2 and printed 'samp root fast pulse cut short or stretched'
 
 Both netlist patches applied with an offset of 389 lines, one with fuzz 1. The release run of d0118cf, on the layout of the clean-checkout run of 9ea1d78, planted all seven with ``signoff run --release`` and every one was caught (``signoff_9ea1d78.rst``, section Release run).
+
+Capture pulse placement
+-----------------------
+
+Mutant 107 of the release draw (the capture count of both fast controllers restarted at 1 in place of 0 after each shift) survived the release run of 4930a7a, whose mutant check counts the design's own bench alone. It opens the gate one edge early, so the two capture pulses come on edges 5 and 6 after ``scan_en`` falls, with one settling cycle where the design plan asks for two. The clock controller testbench counted the pulses and their widths but not where they came, and passed on it. The record run's draw caught it only in the test-mode bench (``sumbawa_dbe_test_tb``, run ``test_resets``).
+
+``tests/occ/occ_tb.sv`` now counts the rising edges of each fast source and places each capture pair among them: the first pulse must come on the sixth edge after the fall and the second on the next, or on the seventh and eighth when the fall comes less than ``CLOSE_NS`` before an edge, as the interface specification allows (section Test modes). With zero delay ``CLOSE_NS`` is 0.001 ns, so only a fall at the very time of an edge may be taken late, and such a fall may also show one edge early, since the count already holds that edge. With the layout's delays (``make own-occ-timed-slow``, ``-fast``) it is the specification's 5 ns. Each seed prints the edges of the first pulses and, for the falls taken on time and one edge late, the least and the most time from the fall to the next edge.
+
+Runs, with the testbench and scripts of 2e59e10:
+
+- RTL, ``scripts/occ_sim.sh rtl 4 10`` (the CI run) and ``rtl 8 20``: every seed passed, every first pulse on edge 6.
+- Final netlist of the record run of 44911f0 (its build, unchanged), zero delay, 8 seeds of 20 rounds: ``occ_sim: 8 passed, 0 failed``.
+- Same netlist with the layout's delays, 8 seeds of 20 rounds, 312 falls a root: ``occ_sim: 8 passed, 0 failed`` at both corners. The fall of ``scan_en`` reaches the first synchronizer flop after the clock edge does, so a fall shortly before an edge is taken by the next one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root, corner
+     - First pulse on edge 6, 7
+     - Latest fall taken late, before the edge
+     - Earliest fall taken on time, before the edge
+   * - ``clk_samp``, slow
+     - 286, 26
+     - 1.219 ns
+     - 1.481 ns
+   * - ``clk_sub``, slow
+     - 244, 68
+     - 3.884 ns
+     - 3.918 ns
+   * - ``clk_samp``, fast
+     - 294, 18
+     - 0.538 ns
+     - 0.747 ns
+   * - ``clk_sub``, fast
+     - 287, 25
+     - 1.595 ns
+     - 1.798 ns
+
+A first version of the check allowed the later edge only within 0.001 ns of an edge in the timed runs too, and failed them on every seed with ``capture pulses on edges 7 and 8``. The interface specification said "one edge later when the fall is close to an edge" with no figure; it now says less than 5 ns before an edge, and the design plan's protocol window (section Test protocol) allows 5 ns for each change.
+
+The bad input is the mutant itself, as the new fault ``occ_capture_early`` (``tests/faults/occ_capture_early.patch``, command ``scripts/occ_sim.sh rtl 4 10``). Applied by hand in a scratch copy, every seed failed (``occ: FAIL at 1459.518 ns: samp root capture pulses on edges 5 and 6 after scan_en falls 10.542 ns before an edge, expected 6 and 7``, ``occ_sim: 0 passed, 4 failed``). From a copy of the configuration with this fault alone and without the ``release`` key::
+
+    PASS  faults       1 of 1 items passed, 10 s
+            pass occ_capture_early: the command exited with 1 and printed 'capture pulses on edges 5 and 6'
+
+No release run has planted it yet.

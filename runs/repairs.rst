@@ -346,3 +346,25 @@ Two statements of the documents did not hold for the design at dede600 (RTL of 1
 
 - ``CREDIT_OVERFLOW_*`` in the table of edges. The row of ``FIFO_UNDERFLOW`` and ``DROP_*`` gave edge 5 after the ``clk_sub`` edge of the event for ``CREDIT_OVERFLOW_*`` too. In ``output_buffer`` the credit is registered at the ``clk_sub`` edge that takes it at the ports, and ``credit_toggle`` changes one ``clk_sub`` cycle later. The toggle then crosses ``u_credit_usb_sync`` (or ``u_credit_lsb_sync``) and the toggle detector of ``axi_regs`` into the sticky bit, so edge 5 after the port edge is the figure with no late flop, and a read at edge 5 can miss the bit when the synchronizer's first flop resolves late. ``CREDIT_OVERFLOW_*`` now has a row of its own: edge 6 after the ``clk_sub`` edge at which the lost credit is taken at the ports. The sentence on ``STATUS`` events lost before a reset (section Resets of one domain) counts from that event, as the table now gives it, and its own clause for ``CREDIT_OVERFLOW_*`` was taken out; its figure of 149 ns is unchanged.
 - The synthesized cell count in the README's closed list. It gave 38,491 cells, the figure of the first layout of release 1.3 (bbfb8cc). The record run of 44911f0 synthesized 38,533 cells, as its table and ``runs/signoff.csv`` give, and the closed list now says so.
+
+Release run of the third layout
+-------------------------------
+
+With the record of 44911f0 committed (dede600) and the two statements above corrected (4930a7a), a fresh clone of 4930a7a beside the project's checkout took the build folder of the record run as its own, and ``make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`` ran from 04:54 to 06:05. The flow's inputs are those of 44911f0, so no stage of the flow was rebuilt: the views were checked again, the hand-off SDCs took 454 s, and then the sign-off and ``make own-final`` ran side by side. The own checks ended ``own_final: 0 failed``, and sign-off ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 623 s
+    PASS  drc          3 of 3 items passed, 2222 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 1224 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sumbawa_dbe: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every one of the 14 faults of the configuration was planted in a copy of the project and its build and caught, ``clock_tap_delayed`` with ``FAIL slow_func_clk_sub_skew_ns``. The recorded figures were met exactly, since the build is the record's: power 124.20 mW, routed wire 1,807,858 um, setup +0.427 ns, hold +0.069 ns, 38,533 synthesized cells.
+
+At a release, sign-off counts the design's own bench alone for coverage and mutants, and not the project's extra benches. Coverage read 97.4% of lines and 96.1% of branches (99.2% and 98.9% with the extra benches in the record run). Of the same draw, 27 of 30 mutants were caught (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). The survivors were 25, 26 and 108, as in the record run, and two that the extra benches had caught there:
+
+- 23, bit 12 of the ``usb_im`` threshold stuck at 1 in the readback's copy: the record run's draw caught it in ``threshold_readback_tb``, run ``updates`` at ``sub_phase_ps=14000``.
+- 107, the capture count restarted at 1 after a shift: caught there in ``sumbawa_dbe_test_tb``, run ``test_resets``. The clock controller testbench did not catch it, and now places the capture pulses among the clock's edges (``own_checks.rst``, section Capture pulse placement), with the new fault ``occ_capture_early``, which no release run has planted yet.
+
+Release 1.3 is the build of 4930a7a.
