@@ -170,7 +170,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It passed in a clean clone of 44911f0 with an empty environment.
+It runs the model tests, `signoff run signoff/sumbawa_dbe.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and the floorplan and scan check, `signoff run --early` on the stitched placement, the clock controller and four-state simulations, and the unit tests of the reset synchronizer and of the configuration copy. It passed in a clean clone of 8abfba2 with an empty environment, in about 9 minutes.
 
 The whole sign-off is:
 
