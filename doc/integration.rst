@@ -3,7 +3,7 @@ Sumbawa-DBE integration notes
 
 Sumbawa-DBE is a flat sky130hd block (top module ``sumbawa_dbe``) that you place once per coarse channel, eight times on the station back-end chip. Its die is 3,003.80 x 1,512.32 um with the core inset by 10.12 um at the west and east edges and 10.88 um at the south and north edges. Every functional pin is on the south long edge, in the order of the chip spine, and the test pins are on the west edge. Power comes in on met5 straps at the west and east edges. The ports, the registers and the behaviour at each reset are specified in the interface specification.
 
-These notes describe release 1.1. Release 1.3, the build of commit 4930a7a, adds the read-only registers ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` (interface specification, section Active thresholds) and the repairs that the README lists. It was laid out again on the same outline and pin plan and is signed off (README, section Status). Its interface changes are in the interface specification and section Resets below. The figures below are of release 1.1 and earlier runs, each named, and were not measured again on release 1.3.
+These notes describe release 1.1. Release 1.3, the build of commit bd83be2, adds the read-only registers ``THRESH_ACTIVE_USB`` and ``THRESH_ACTIVE_LSB`` (interface specification, section Active thresholds) and the repairs that the README lists. It was laid out again on the same outline and pin plan and is signed off (README, section Status). Its interface changes are in the interface specification and section Resets below. The figures below are of release 1.1 and earlier runs, each named, and were not measured again on release 1.3.
 
 Release 1.1 changes the placement and the flow, and the RTL in two places: each SRAM port is clocked through a gate of its own, and the configuration registers of ``sample_config`` through test-enabled gates that ``scan_en`` holds open in shift. Nothing at the ports or in the registers shows either. The outline and the pin plan are those of release 1.0. Release 1.1 is signed off from its clean-checkout run of commit 1152f1c (run S6 below). The figures of S6 replace those of earlier runs for power, hold, the ``aclk`` phase window and the four-state simulation. The other figures below come from the run of 602ecd0 (S4), whose layout differs from S6 by the SRAM port gates, the register gates and the ECO, or from release 1.0 (H1). Each figure names the part of a run that produced it:
 

@@ -23,8 +23,8 @@ Releases are named by commit, and the repository holds no tags:
      - none
      - ``eco_release12.rst`` (ECO trials)
    * - 1.3
-     - 4930a7a
-     - record run of 44911f0 (earlier 11d4d3b, bbfb8cc); release run of 4930a7a in its build
+     - bd83be2
+     - record run of 44911f0 (earlier 11d4d3b, bbfb8cc); release runs of 4930a7a and bd83be2 in its build
      - ``repairs.rst``, ``clock_trim.rst``
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics until the clock tree exists.
@@ -410,14 +410,23 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - SIGNOFF PASS, 28 passed (lock not applicable in the clone); own checks 9 of 9 passed (clk_sub skew 0.494 ns slow, 0.229 ns fast); power 124.20 mW, wire 1,807,858 um
      - 454,317 um\ :sup:`2` placed (sign-off figure)
-   * - ``repairs.rst``, section Release run of the third layout
-     - 4930a7a (release 1.3), on the build of 44911f0
+   * - ``repairs.rst``, section Release runs of the third layout
+     - 4930a7a, on the build of 44911f0
      - whole sign-off with ``--release``, faults, own checks
      - +0.427 ns (sign-off)
      - 0 ns
      - +0.069 ns (func, shift and capture)
      - 0
      - SIGNOFF PASS, 31 passed; 14 of 14 faults caught, record compared; own checks 9 of 9 passed; mutants 90% and 90% on the design's own bench
+     - 454,317 um\ :sup:`2` placed (sign-off figure)
+   * - ``repairs.rst``, section Release runs of the third layout
+     - bd83be2 (release 1.3), on the build of 44911f0
+     - whole sign-off with ``--release``, faults, own checks
+     - +0.427 ns (sign-off)
+     - 0 ns
+     - +0.069 ns (func, shift and capture)
+     - 0
+     - SIGNOFF PASS, 31 passed; 15 of 15 faults caught, ``occ_capture_early`` among them; own checks 9 of 9 passed with the capture pulses placed
      - 454,317 um\ :sup:`2` placed (sign-off figure)
    * - ``own_checks.rst``, section Capture pulse placement
      - 2e59e10, on the final netlist and delays of 44911f0

@@ -258,4 +258,4 @@ The bad input is the mutant itself, as the new fault ``occ_capture_early`` (``te
     PASS  faults       1 of 1 items passed, 10 s
             pass occ_capture_early: the command exited with 1 and printed 'capture pulses on edges 5 and 6'
 
-No release run has planted it yet.
+The release run of bd83be2 planted it with the other 14 and caught it (``pass occ_capture_early: the command exited with 1 and printed 'capture pulses on edges 5 and 6'``), and its ``make own-final`` ran the placement check on the final netlist with zero delay and at both corners (``occ_sim: 8 passed, 0 failed`` each).

@@ -337,7 +337,7 @@ with the same skew in capture, and capture against functional insertion 0.000 ns
      - 93.3%, 95% (survivors 25, 26 and 108)
      - 93.3%, 95% (survivors 25, 26 and 108)
 
-The record was not committed as a release, and no ``--release`` run was made.
+The record run itself made no ``--release`` run. The release run came later, in the same build (section Release runs of the third layout).
 
 Two statements corrected after the third layout
 -----------------------------------------------
@@ -347,8 +347,8 @@ Two statements of the documents did not hold for the design at dede600 (RTL of 1
 - ``CREDIT_OVERFLOW_*`` in the table of edges. The row of ``FIFO_UNDERFLOW`` and ``DROP_*`` gave edge 5 after the ``clk_sub`` edge of the event for ``CREDIT_OVERFLOW_*`` too. In ``output_buffer`` the credit is registered at the ``clk_sub`` edge that takes it at the ports, and ``credit_toggle`` changes one ``clk_sub`` cycle later. The toggle then crosses ``u_credit_usb_sync`` (or ``u_credit_lsb_sync``) and the toggle detector of ``axi_regs`` into the sticky bit, so edge 5 after the port edge is the figure with no late flop, and a read at edge 5 can miss the bit when the synchronizer's first flop resolves late. ``CREDIT_OVERFLOW_*`` now has a row of its own: edge 6 after the ``clk_sub`` edge at which the lost credit is taken at the ports. The sentence on ``STATUS`` events lost before a reset (section Resets of one domain) counts from that event, as the table now gives it, and its own clause for ``CREDIT_OVERFLOW_*`` was taken out; its figure of 149 ns is unchanged.
 - The synthesized cell count in the README's closed list. It gave 38,491 cells, the figure of the first layout of release 1.3 (bbfb8cc). The record run of 44911f0 synthesized 38,533 cells, as its table and ``runs/signoff.csv`` give, and the closed list now says so.
 
-Release run of the third layout
--------------------------------
+Release runs of the third layout
+--------------------------------
 
 With the record of 44911f0 committed (dede600) and the two statements above corrected (4930a7a), a fresh clone of 4930a7a beside the project's checkout took the build folder of the record run as its own, and ``make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release`` ran from 04:54 to 06:05. The flow's inputs are those of 44911f0, so no stage of the flow was rebuilt: the views were checked again, the hand-off SDCs took 454 s, and then the sign-off and ``make own-final`` ran side by side. The own checks ended ``own_final: 0 failed``, and sign-off ended::
 
@@ -367,4 +367,10 @@ At a release, sign-off counts the design's own bench alone for coverage and muta
 - 23, bit 12 of the ``usb_im`` threshold stuck at 1 in the readback's copy: the record run's draw caught it in ``threshold_readback_tb``, run ``updates`` at ``sub_phase_ps=14000``.
 - 107, the capture count restarted at 1 after a shift: caught there in ``sumbawa_dbe_test_tb``, run ``test_resets``. The clock controller testbench did not catch it, and now places the capture pulses among the clock's edges (``own_checks.rst``, section Capture pulse placement), with the new fault ``occ_capture_early``, which no release run has planted yet.
 
-Release 1.3 is the build of 4930a7a.
+A second release run was made after the clock controller testbench began to place the capture pulses and the fault ``occ_capture_early`` was added (2e59e10). A fresh clone of bd83be2 took the same build folder and ran the same command, with ``SIGNOFF_OUT=build/signoff/release2``, from 06:41 to 07:42. Again no stage was rebuilt, ``make own-final`` ended ``own_final: 0 failed``, and sign-off ended::
+
+    PASS  faults       15 of 15 items passed, 933 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sumbawa_dbe: 31 passed; not applicable: frozen, rebuilt, levels
+
+with ``pass occ_capture_early: the command exited with 1 and printed 'capture pulses on edges 5 and 6'``. Its mutant and coverage figures equal those of the first release run. Release 1.3 is the build of bd83be2.

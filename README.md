@@ -4,15 +4,15 @@ Sumbawa-DBE is a sideband-separating VLBI subband back end for one coarse channe
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of release 1.3, from the record run of commit 44911f0 in `runs/repairs.rst`, released as the build of 4930a7a (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_11d4d3b.png` shows the second layout of release 1.3, `runs/routed_bbfb8cc.png` the first, `runs/routed_1152f1c.png` release 1.1, `runs/routed_596360a.png` the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
+The picture shows the routed layout of release 1.3, from the record run of commit 44911f0 in `runs/repairs.rst`, released as the build of bd83be2 (met2 blue, met3 green, met4 red, the met5 straps grey, SRAM macros black inside their outlines). Bank 1 stands under bank 0 in column 1, the middle row is mirrored so that every pair of write ports faces the channel between the rows, and column 2 holds the resampler. `runs/routed_11d4d3b.png` shows the second layout of release 1.3, `runs/routed_bbfb8cc.png` the first, `runs/routed_1152f1c.png` release 1.1, `runs/routed_596360a.png` the run of 596360a, `runs/routed_602ecd0.png` the run of 602ecd0 and `runs/routed_9ea1d78.png` release 1.0.
 
 ## Status
 
-**Release 1.3 is signed off: the build of commit 4930a7a, whose release run ended `SIGNOFF PASS sumbawa_dbe: 31 passed` with every one of its 14 faults caught.** The record run of commit 44911f0 (`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`, 01:20 to 04:17, once without a break, in a fresh clone of 062c089 with an empty build folder, fast-forwarded to 44911f0 while detailed routing ran, before the ECO stage, whose script was the only file that changed) ended `SIGNOFF PASS sumbawa_dbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with power 124.20 mW, routed wire 1,807,858 um, setup +0.427 ns and hold +0.069 ns. Its own checks on the final layout ended `own_final: 0 failed`. The clock report reads `clk_sub` skew of 0.494 ns at the slow corner and 0.229 ns at the fast corner in func and capture, and `clk_samp` skew of 0.508 and 0.169 ns.
+**Release 1.3 is signed off: the build of commit bd83be2, whose release run ended `SIGNOFF PASS sumbawa_dbe: 31 passed` with every one of its 15 faults caught.** The record run of commit 44911f0 (`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`, 01:20 to 04:17, once without a break, in a fresh clone of 062c089 with an empty build folder, fast-forwarded to 44911f0 while detailed routing ran, before the ECO stage, whose script was the only file that changed) ended `SIGNOFF PASS sumbawa_dbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with power 124.20 mW, routed wire 1,807,858 um, setup +0.427 ns and hold +0.069 ns. Its own checks on the final layout ended `own_final: 0 failed`. The clock report reads `clk_sub` skew of 0.494 ns at the slow corner and 0.229 ns at the fast corner in func and capture, and `clk_samp` skew of 0.508 and 0.169 ns.
 
 The skew was mended where it arose. The rebalance stage balances the trunk's taps on a global route that the next stage routes again, and its estimates saw the trunk branch to nine `clk_sub` taps about 0.35 ns faster than its extraction, so it padded those taps, which then read up to 3.22 ns against 2.52 ns for the earliest sinks (0.697 ns in the record run of 11d4d3b). The ECO stage now trims the taps on the extracted parasitics of the routed layout (`flow/clock_trim.tcl`, `runs/clock_trim.rst`): in this layout it took the delay cells out of six late taps and padded five early ones.
 
-The lock check was not applicable in that clone, which had no lock reference beside it. With the record committed, a fresh clone of 4930a7a beside the project's checkout took that build folder and ran `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12" SIGNOFF_OUT=build/signoff/release` from 04:54 to 06:05 (`runs/repairs.rst`, section Release run of the third layout). The flow's inputs are those of 44911f0, so no stage was rebuilt. It ended `SIGNOFF PASS sumbawa_dbe: 31 passed; not applicable: frozen, rebuilt, levels`, with the lock check passed, the 14 faults of the configuration planted and caught, among them `clock_tap_delayed`, and the recorded figures met; its own checks ended `own_final: 0 failed`. At a release, sign-off counts the design's own bench alone for mutants and coverage: 27 of 30 and 18 of 20 mutants, 97.4% of lines and 96.1% of branches.
+The lock check was not applicable in that clone, which had no lock reference beside it. With the record committed, fresh clones beside the project's checkout took that build folder and ran `make signoff THREADS=9 SIGNOFF_ARGS="--release -j 12"` twice (`runs/repairs.rst`, section Release runs of the third layout): at 4930a7a from 04:54 to 06:05, with 14 faults, and at bd83be2 from 06:41 to 07:42, with the new fault `occ_capture_early` as the 15th and the clock controller simulation that places the capture pulses. The flow's inputs are those of 44911f0, so neither rebuilt a stage. Both ended `SIGNOFF PASS sumbawa_dbe: 31 passed; not applicable: frozen, rebuilt, levels`, with the lock check passed, every fault of the configuration planted and caught, among them `clock_tap_delayed`, and the recorded figures met; their own checks ended `own_final: 0 failed`. At a release, sign-off counts the design's own bench alone for mutants and coverage: 27 of 30 and 18 of 20 mutants, 97.4% of lines and 96.1% of branches.
 
 Release 1.3 holds the threshold readback, two read-only registers `THRESH_ACTIVE_USB` and `THRESH_ACTIVE_LSB` that show the thresholds in use (interface specification, section Active thresholds), and the repair of five defects that legal inputs showed in it:
 
@@ -40,7 +40,7 @@ Releases are named by commit. The repository holds no tags. Build a release from
 | 1.0 | d0118cf | clean checkout of 9ea1d78 | `runs/signoff_9ea1d78.rst` | SIGNOFF PASS |
 | 1.1 | 1d2a6fd | clean checkout of 1152f1c | `runs/signoff.rst` | SIGNOFF PASS, 29 checks (record) and 31 with 13 of 13 faults caught (release) |
 | 1.2 | not released | none | `runs/eco_release12.rst` (ECO trials) | set aside |
-| 1.3 | 4930a7a | record run of 44911f0 (earlier layouts: 11d4d3b, bbfb8cc) | `runs/repairs.rst`, `runs/clock_trim.rst` | SIGNOFF PASS, 28 checks (record; lock not applicable in that clone) and 31 with 14 of 14 faults caught (release, in the record's build); own checks 9 of 9 passed in both (11d4d3b: 1 of 9 failed, bbfb8cc: 2 of 9) |
+| 1.3 | bd83be2 | record run of 44911f0 (earlier layouts: 11d4d3b, bbfb8cc) | `runs/repairs.rst`, `runs/clock_trim.rst` | SIGNOFF PASS, 28 checks (record; lock not applicable in that clone) and 31 with 15 of 15 faults caught (release, in the record's build; 4930a7a before it: 14 of 14); own checks 9 of 9 passed in both (11d4d3b: 1 of 9 failed, bbfb8cc: 2 of 9) |
 
 The clean-checkout run of f6da2be (`runs/signoff_f6da2be.rst`, record 9e93360) signed off release 1.1 without the register gates at 125.27 mW. It is not a release. The run of 602ecd0, which missed the first power goal of release 1.1 (136.35 mW against 135.0 mW), is `runs/signoff_602ecd0.rst`, and the run of 596360a, which met every goal and missed one slew limit by 2 ps, `runs/signoff_596360a.rst`.
 
@@ -106,7 +106,7 @@ Release 1.3 keeps the outline and every limit of release 1.0 and the power, setu
 | Clock skew within clk_samp and clk_sub | 0.6 ns or less | slow corner: clk_samp 0.508 ns, clk_sub 0.494 ns; fast corner: 0.169 ns, 0.229 ns (func and capture) | own clock report |
 | Insertion delay, every mode, to every flop and macro clock pin | 3.5 ns or less | 3.226 ns (shift, scan_clk), 3.119 ns (func, clk_sub), at the slow corner | own clock report |
 | Capture insertion against functional | within 0.2 ns | 0.000 ns | own clock report |
-| Clock controller simulation | two full-width pulses per trigger, none while shifting, on edges 6 and 7 after `scan_en` falls (7 and 8 for a fall less than 5 ns before an edge) | passes on the final netlist with zero delay and with the layout's delays at both corners; the placement of the pulses was checked on that netlist after the release run, with the testbench of 2e59e10 (`runs/own_checks.rst`, section Capture pulse placement) | own checks |
+| Clock controller simulation | two full-width pulses per trigger, none while shifting, on edges 6 and 7 after `scan_en` falls (7 and 8 for a fall less than 5 ns before an edge) | passes on the final netlist with zero delay and with the layout's delays at both corners; the placement of the pulses is checked since 2e59e10, on that netlist in the release run of bd83be2 (`runs/own_checks.rst`, section Capture pulse placement) | own checks |
 | Four-state reset simulation | no control output or clock unknown after reset | passes on the RTL and on the final netlist (flops at 1 ns from clock to output) | own checks |
 | Scan chains | eight, equal within one flop | flush passes on the final netlist (chains of 722 flops) | own checks |
 
@@ -119,7 +119,7 @@ Every figure in these tables comes from the record run of commit 44911f0 (`runs/
 - The full RTL, every unit of the plan, with `TAPS` = 2, frozen at 75f54c7 and changed four times after the freeze (above).
 - Self-checking testbench of twelve runs and a test-mode bench; benches of the readback (four runs), the epoch flags (two), the read-out window (four) and the register resets (eight); coverage in CI.
 - Constraints for the three modes; the flow from synthesis to the GDS with scan chains, the designed clock trunk balanced again on global routes and trimmed on the extracted routed layout in the ECO stage, hold repair in every mode at the clock tree and at global route, buffering of long nets before antenna repair, an ECO stage that repairs the routed database and fails when a step stops, extraction and the hand-off views; `make signoff`.
-- Releases 1.0 (d0118cf) and 1.1 (1d2a6fd), each signed off from its clean-checkout run, and release 1.3 (4930a7a), signed off by a release run in the build of its clean-clone record run.
+- Releases 1.0 (d0118cf) and 1.1 (1d2a6fd), each signed off from its clean-checkout run, and release 1.3 (bd83be2), signed off by a release run in the build of its clean-clone record run.
 - The size check of sign-off against the locked plan of 38,000 cells passes with 38,533 synthesized cells, against at most 57,000.
 - The five defects of the delivered readback design and review faults T1 and T2, each with a test that failed before its repair; the interface specification states the repaired behaviour.
 - The four-state simulation of the final netlist and the insertion limit of every mode, which the first layout of release 1.3 missed (`runs/xcheck_release13.rst`, `runs/clock_flag_gates.rst`).
@@ -131,7 +131,6 @@ Every figure in these tables comes from the record run of commit 44911f0 (`runs/
 
 ### Open
 
-- The fault `occ_capture_early` (2e59e10) came after the release run, so no release run has planted it; it was seen to fail the clock controller simulation from a copy of the configuration with it alone (`runs/own_checks.rst`, section Capture pulse placement).
 - At a release, mutants 23 (a readback bit) and 107 (the capture count) survive the design's own bench, which is locked. The readback bench and the test-mode bench catch them in the record run, and the clock controller simulation now fails on 107 as well.
 - The 5 ns within which a fall of `scan_en` may be taken one edge late was measured on one layout (3.884 ns at most for `clk_sub` at the slow corner) and is held by the timed clock controller simulation of each layout; no timing check bounds the delay of `scan_en` or `test_mode` to the controllers' synchronizers, and that of `test_mode` was not measured.
 - The clock tap trim balances on the extracted layout only the taps that carry balance cells or can take a pad; it judges each move on placement estimates added to the extraction, and its result is measured only by the clock report after the ECO route. In the development build its prediction (0.477 ns) was within 0.02 ns of the result (0.494 ns); its first version, judged on the extraction alone, missed by 0.32 ns. The trim takes 13 minutes of the ECO stage.
